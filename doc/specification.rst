@@ -1,0 +1,679 @@
+==========================
+Cuyahoga-NTM specification
+==========================
+
+Cuyahoga-NTM is the neutral-territory import and match unit of a molecular-dynamics node ASIC.
+It takes tower and plate atom records from the network, tests every tower atom of a group against
+every plate atom of a set, sends the pairs that this node owns to the force pipelines, and adds the
+forces that come back into partial sums, which leave for the atoms' home nodes. The node carries
+four of these units, and each serves a quarter of the node's import region.
+
+The block is one flat hard macro on ASAP7, closed at 1.125 GHz (888.9 ps) with about 50,000 placed
+cells and ten SRAM macros. The level, the top module and the sign-off configuration are all called
+``ntm``. The block implements no coherence, memory-ordering or link-replay protocol. Its ports and
+registers are specified in the Cuyahoga-NTM interface specification, and what the chip has to
+provide is in the Cuyahoga-NTM integration notes.
+
+Data flow
+=========
+
+Records enter on the west edge. Plate records fill one of two plate sets while the other is
+matched, and tower records load the lanes. The sequencer then starts a pass, in which the plate
+set's broadcast copy is read at one address per cycle and every lane sees each plate atom once.
+Each lane holds one tower atom and applies a distance test and the ownership rule. Its hits wait
+in the lane's hit FIFO, and a round-robin merge moves them into the pair queue. The formatter joins
+the lane's tower record with the plate's pair-formation copy and issues one 256-bit pair per cycle
+on the east edge. Every pair comes back as one force return, which is added into a tower sum and,
+with the opposite sign, into a plate sum. Finished sums leave as export records on the west edge.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Unit
+     - Role
+     - Estimate (cells)
+   * - ``import_stage``
+     - tower and plate stream registers, region check, plate set fill, tower group loading
+     - 1,500
+   * - ``plate_store``
+     - four ``sram_sp_256x128``, a broadcast copy and a pair-formation copy for each of two sets
+     - macros
+   * - ``broadcast_tree``
+     - fan-out of the 110-bit plate record to every lane over two register levels
+     - 1,000
+   * - ``match_lane`` x LANES
+     - two tower record banks, distance test, ownership rule, 16-entry hit FIFO
+     - 1,700 each
+   * - ``pair_merge``
+     - round-robin merge of the hit FIFOs into the 64-entry pair queue
+     - 2,500
+   * - ``pair_formatter``
+     - lane record mux tree, pair-formation read, skid buffer and pair output register
+     - 4,500
+   * - ``force_accumulator`` x 2
+     - tower sums (two ``sram_1r1w_64x64``) and plate sums (four ``sram_1r1w_128x64``)
+     - 2,000 each
+   * - ``export_stage``
+     - export FIFOs for both accumulators, arbiter, chunk-done record, export output register
+     - 2,000
+   * - ``sequencer``
+     - pass, group and chunk control, outstanding-pair counts, sweep triggers
+     - 1,500
+   * - ``csr`` and ``axi_lite_slave``
+     - configuration and counters on ``clk``, AXI4-Lite protocol on ``aclk``
+     - 1,500
+
+SRAMs, clock gates and the reset pipelines sit behind the wrappers ``sram_sp_256x128``,
+``sram_1r1w_64x64``, ``sram_1r1w_128x64``, ``clock_gate`` and ``reset_pipeline``.
+
+Record formats
+==============
+
+Both import streams carry 128-bit records. Bits 109:0 form the 110-bit record that is broadcast to
+the lanes and stored in them.
+
+.. list-table:: Import record
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 23:0, 47:24, 71:48
+     - x, y, z, two's complement, relative to this node's box
+   * - 75:72, 79:76, 83:80
+     - home-box offsets dx, dy, dz, two's complement, in boxes
+   * - 103:84
+     - atom ID
+   * - 109:104
+     - atom type
+   * - 110
+     - last (closes a tower group or a plate set)
+   * - 111
+     - chunk end (tower stream only, ignored on the plate stream)
+   * - 112
+     - out of region, set by the import stage (ignored on arrival)
+   * - 127:113
+     - reserved, ignored
+
+The lanes keep a 111-bit record, the out-of-region bit above record bits 109:0. A plate store word
+holds the record in bits 109:0, the out-of-region bit in bit 110 and zero in bits 127:111.
+
+A pair carries both records with a return tag in place of their upper bits. The tower slot is the
+ring position times LANES plus the lane (see Schedule).
+
+.. list-table:: Pair
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 109:0
+     - tower record bits 109:0
+   * - 115:110
+     - tower slot
+   * - 116
+     - tower epoch
+   * - 127:117
+     - zero
+   * - 237:128
+     - plate record bits 109:0
+   * - 245:238
+     - plate index
+   * - 246
+     - set bit
+   * - 255:247
+     - zero
+
+A force return echoes the pair's tag, so bits 111:96 equal pair bits 246:238 above pair bits
+116:110.
+
+.. list-table:: Force return
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 31:0, 63:32, 95:64
+     - fx, fy, fz, two's complement fixed point
+   * - 101:96
+     - tower slot
+   * - 102
+     - tower epoch
+   * - 110:103
+     - plate index
+   * - 111
+     - set bit
+   * - 127:112
+     - ignored
+
+.. list-table:: Export record
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 31:0, 63:32, 95:64
+     - sum x, y, z, wraparound two's complement (zero in a chunk-done record)
+   * - 103:96
+     - index, the lane for a tower sum, the plate index for a plate sum, 0 for chunk done
+   * - 105:104
+     - kind, 0 tower sum, 1 plate sum, 2 chunk done (3 is never sent)
+   * - 111:106
+     - zero
+   * - 127:112
+     - sequence, the group sequence for a tower sum, the chunk sequence for a plate sum or chunk done
+
+The network resolves (kind, sequence, index) to the atom that it sent, so no atom IDs are stored
+beside the sums. Tower sums add +F and plate sums add -F, both as 32-bit wraparound sums.
+
+Schedule
+========
+
+Groups, sets and chunks
+-----------------------
+
+A tower group is up to LANES tower records. They are loaded one per cycle into the lanes' free
+bank, the first record into lane 0. A group closes at its ``last`` record or at its LANES-th
+record, whichever comes first, and a longer group is a network error whose extra records start a
+new group. A lane left empty by a short group matches nothing. The group's chunk end is the OR of
+the chunk end bits of its records.
+
+A plate set is 1 to 256 plate records, written at indices 0, 1, 2 and so on into both copies of one
+set buffer. It closes at its ``last`` record or at its 256th record.
+
+A chunk is one plate set matched against the tower groups that the network sends for it. The k-th
+plate set of the plate stream belongs to the k-th chunk of the tower stream, which is made of the
+groups up to and including the k-th group with chunk end. The network sends the tower groups again
+for every plate set. This costs LANES tower records per pass and saves a 64-entry tower record
+store.
+
+The group sequence counter numbers tower groups in tower-stream order and the chunk sequence counter
+numbers plate sets in plate-stream order. Both are 16 bits, wrap, reset to 0 and can be preset
+through the GROUP_SEQ and CHUNK_SEQ registers. A group takes its sequence when its first record is
+accepted, and a set likewise.
+
+Passes
+------
+
+One pass matches one group against one set. The broadcast copy is read at one address per cycle,
+from index 0 to the set's last index, and every lane sees every plate atom of the set once. The
+bank select, the set bit and an end-of-pass marker travel down the broadcast pipeline with the
+records, so passes follow each other with no idle cycle when the next group and set are ready.
+
+A pass has ended only when its marker has left the last stage of every lane. Up to seven records of
+a pass are still in the macro read, the two broadcast levels and the four lane stages after its
+last read. Every release below (lane bank, set buffer, group closure, sweep) waits for the end of the
+pass to avoid matching those records against a new group or freeing what they still use.
+
+Tower sums form a ring of RING = floor(64 / LANES) group positions. The tower slot of a lane is the
+ring position times LANES plus the lane. The ring position is its own counter modulo RING, with an
+epoch bit that toggles at each wrap. It is not derived from the group sequence, because RING need
+not divide 2^16.
+
+Start rules
+-----------
+
+The sequencer starts a pass only when all of these hold:
+
+* The group is fully loaded and the set is fully written.
+* The ring position that the group will use is free, which means that its previous group has been
+  swept, so a tower slot is never reused while it is live.
+* For the first pass of chunk c, the plate sweep of chunk c-2 (the same set bit) has finished.
+
+Two further rules hold back the import streams:
+
+* A set buffer is refilled only when its previous chunk's passes have ended and none of its pairs
+  remains in the lane pipelines, the hit FIFOs, the queue or the formatter.
+* A lane bank is reloaded only when its pass has ended and no unformatted hit refers to it, which
+  the sequencer tracks with a count per bank.
+
+Match lane
+==========
+
+Each lane holds two tower record banks. One is matched while the next group loads into the other.
+The lane pipeline has four stages:
+
+#. 25-bit coordinate differences
+#. magnitudes and quantization
+#. squares
+#. sum, compare and ownership
+
+A hit enters the lane's 16-entry hit FIFO as the set bit, the bank and the plate index. The stall
+is registered, so a FIFO raises it while its free entries are no more than the hits that can still
+arrive after it is raised. The stall freezes the broadcast read and every lane through their clock
+gates. No hit is ever dropped.
+
+A lane reports a hit when it holds a tower record, neither record is out of region, the pair
+passes the distance test and the ownership rule keeps it.
+
+Distance test
+-------------
+
+On each axis the lane forms d = tower coordinate minus plate coordinate and
+
+   q = min(\|d\| >> SHIFT, 255).
+
+The pair passes when qx² + qy² + qz² <= CUTOFF_LP. Software programs
+CUTOFF_LP = floor(rc² / 4^SHIFT) for the cutoff radius rc in coordinate units.
+
+The test never rejects a pair within rc. Take a pair with dx² + dy² + dz² <= rc². The shift rounds
+down and the clamp at 255 can only lower q, so q <= \|d\| / 2^SHIFT on every axis. Then
+
+   qx² + qy² + qz² <= (dx² + dy² + dz²) / 4^SHIFT <= rc² / 4^SHIFT.
+
+The left side is an integer, so it is also at most floor(rc² / 4^SHIFT) = CUTOFF_LP, and the pair
+passes. The test may pass pairs that lie beyond rc.
+
+The coordinates are 24-bit two's complement, from -2^23 to 2^23 - 1, so a difference lies between
+-(2^24 - 1) and 2^24 - 1 and needs 25 bits. Its magnitude fits in 24 bits. The largest sum of
+squares is 3 x 255² = 195,075, which fits in the 18 bits of CUTOFF_LP. Software uses the smallest
+SHIFT for which rc / 2^SHIFT is below 255, which gives the tightest test.
+
+Ownership rule
+--------------
+
+The tower atom must have dx = dy = 0 and the plate atom dz = 0, so that the tower atom's home column
+meets the plate atom's home slab. The lane then forms key = (dz, dy, dx) for each atom and compares
+the keys as signed values in that order. The pair is kept when key(tower) < key(plate), or when the
+keys are equal and ID(tower) < ID(plate).
+
+Exactly one node keeps each pair. Let atom a have home box A and atom b home box B. The pair is
+tested at node N = (A.x, A.y, B.z) with a as tower and b as plate, and at node
+M = (B.x, B.y, A.z) with b as tower and a as plate. At N the tower offset is (0, 0, A.z - B.z) and
+the plate offset is (B.x - A.x, B.y - A.y, 0). At M both offsets are the negations of these, so
+both keys are negated. Negation reverses a lexicographic order, so when the keys differ exactly
+one of N and M finds key(tower) < key(plate). The keys are equal only when A = B. Then N and M are
+the same node, both orientations arrive there, and exactly one of them has ID(tower) < ID(plate).
+A self-pair has equal IDs and is never kept. If N and M are one node for another reason (a small
+periodic grid), both orientations are tested there and the same argument holds. The distance test
+sees the same magnitudes at N and M, so it passes the pair at both or at neither.
+
+The argument needs each pair to be imported at both nodes or at neither. That holds when the import
+region is symmetric, with each minimum equal to minus its maximum.
+
+Import region
+-------------
+
+A tower record is in region when its dz lies in [DZ_MIN, DZ_MAX], and a plate record when its dx
+lies in [DX_MIN, DX_MAX] and its dy in [DY_MIN, DY_MAX]. The import stage checks each record with
+the values that the region registers hold when the record is accepted.
+
+A record outside the region is counted and kept in its place with its out-of-region bit set, so it
+matches nothing. It keeps its index, and its ``last`` and chunk end bits still frame the group, the
+set and the chunk. Dropping it instead would shift the following indices, so the sums would be
+credited to the wrong atoms, and a dropped ``last`` would leave a set or a chunk open.
+
+Pair issue
+==========
+
+Hits merge round-robin, one per cycle, into the 64-entry pair queue, held in flops. An entry holds
+the lane, the bank, the plate index and the set bit. The merge and the pair port both move one pair
+per cycle, so bursts of spatially close hits are absorbed by the hit FIFOs, and the queue covers
+back-pressure at the port.
+
+The formatter pops one entry per cycle. In its first cycle it reads the pair-formation copy at the
+plate index and selects the lane's record through a registered mux tree, with one 4:1 stage for
+each row of four lanes and a final stage over the rows at the formatter. Only four 110-bit rows
+then converge on the east side, where 32 would without the tree. The tower slot and epoch come from
+the ring position and epoch of the group that was loaded in the hit's bank. In its second cycle the
+pair enters a skid buffer, and from there the output register, which drives ``pair_data`` and
+``pair_valid`` directly.
+
+The output register advances when ``pair_ready`` is high or when it holds no pair. ``pair_ready``
+therefore drives the register's load enable within the cycle, through its clock gates or a shallow
+buffer tree. This is one of the two paths where a port input feeds more than one flop, and it is
+budgeted at about 250 ps. The skid buffer's own ready is registered. One pair leaves per cycle
+whenever the queue holds one and ``pair_ready`` is high. A pair that is handed to the skid buffer
+retires its hit, which releases its lane record and plate store word.
+
+Every issued pair returns exactly one force record, in any order.
+
+Force accumulation
+==================
+
+Each return updates a tower entry with +F and a plate entry with -F, in two identical pipelines
+that run in step. The tower sums are addressed by the tower slot (64 entries, two 64x64 macros side
+by side). The plate sums are addressed by the plate index (256 entries in two banks selected by
+index bit 7, each bank two 128x64 macros side by side). Each entry uses 96 of its 128 bits.
+
+.. list-table:: Accumulator pipeline
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - S0
+     - ``frc_data`` and ``frc_valid`` registered at the port
+   * - S1
+     - directory read and update (live, epoch), outstanding counts, macro read address
+   * - S2
+     - macro data or forwarded sum, add, result register
+   * - S3
+     - macro write, with the result kept one more cycle for forwarding
+
+The loop runs from the S2 result register through a forwarding mux to the adder and back into the
+result register, in one cycle. The mux chooses the S2 result, the S3 write data or the macro
+output. The S3 path is needed because the macro returns the old word when it reads an address
+that is being written. Returns to one atom on consecutive cycles therefore add without a stall.
+The loop is a full 32-bit carry chain, which cannot be split, and it sits beside its macros.
+
+A return is in its sums 4 cycles after it is accepted, where acceptance is the clock edge with
+``frc_valid`` and ``frc_ready`` high. From that edge on, the macros hold it and every sweep or
+eviction that reads the entry includes it. The chunk-done handshake with the network counts on 6
+cycles.
+
+Directory and epochs
+--------------------
+
+Each accumulator keeps a directory in flops with a live bit and an epoch bit per entry. The
+directory is updated in order at S1. For the tower sums the epoch is the ring position's epoch, and
+for the plate sums it is the set bit, since at most two chunks, one per set bit, hold plate sums at
+a time.
+
+* A return that finds its entry not live starts from zero and makes the entry live with its epoch.
+* A return that finds its entry live with its own epoch adds to the sum.
+* A plate return that finds its entry live with the other epoch sends the old sum, with its own
+  chunk sequence, to the export FIFO and starts from zero. This eviction can split one atom's plate
+  sum for a chunk into several export records, and the receiver adds records with equal kind,
+  sequence and index.
+
+A tower entry is never found live with the other epoch, because the ring position is reused only
+after its sweep.
+
+Outstanding counts
+------------------
+
+The sequencer counts the hits of each pass as they are written into the lane FIFOs, for the pass's
+ring position and its set. Each accepted return subtracts one from its group's count and one from
+its chunk's count at S1. A group holds at most LANES x 256 hits, and at most RING groups are live,
+so a chunk's count never exceeds RING x LANES x 256 (16,384 at 16 lanes).
+
+A group is finished when its pass has ended and its count is zero. A chunk is finished when its last
+pass has ended and its count is zero.
+
+A return is stray when its tower slot is not below RING x LANES, when its group or its chunk has
+nothing outstanding, or when its tower epoch is not the current epoch of its ring position. A stray
+return is dropped and counted. It changes no sum and no count, so no count goes below zero.
+
+Sweeps and chunk done
+---------------------
+
+A finished group is swept. Each live entry of its ring position leaves as a tower sum, with the lane
+as index and the group sequence, and its live bit is cleared. The ring position is then free. A
+finished chunk is swept likewise over its 256 plate entries, and only entries of its own epoch
+leave. The chunk-done record for chunk c follows once its plate sweep and the tower sweeps of all
+its groups are done, and chunk-done records leave in chunk order. Only entries that received at
+least one return that was not stray are exported, so an atom with no pair exports nothing.
+
+A sweep op is injected when no return uses that bank and travels the same S1 to S3 pipeline, so
+that the forwarding also covers a return that is still in flight for the entry.
+
+``frc_ready`` falls when either export FIFO has fewer free entries than the ops that could still
+reach it. Sweep ops wait while the export FIFOs are short of room, so that ``frc_ready`` is low only
+under export back-pressure and in reset.
+
+Export
+======
+
+The export stage holds one FIFO for each accumulator, an arbiter between them, the chunk-done
+record and the export output register. The register drives ``exp_data`` and ``exp_valid``, and
+``exp_ready`` drives its load enable within the cycle, as ``pair_ready`` does at the pair port. One
+record leaves per cycle whenever one is waiting and ``exp_ready`` is high. Apart from the chunk-done
+order above, the order of export records is free.
+
+Configuration and counters
+==========================
+
+The configuration and counter registers live on ``clk`` in ``csr``, and the AXI4-Lite protocol runs
+on ``aclk`` in ``axi_lite_slave``. They meet through single-cycle timed paths with no synchronizer,
+which is possible because ``aclk`` is divided from the same source as ``clk``.
+
+#. The AXI slave takes one access at a time, as the interface specification describes.
+#. Once ``csr_ready`` is high, the slave holds ``csr_request`` high for exactly one ``aclk`` cycle,
+   with ``csr_write``, ``csr_address[7:2]``, ``csr_write_data`` and ``csr_write_strobe`` stable.
+#. The CSR acts on the rising edge of ``csr_request`` as its own ``request_seen`` flop sees it. It
+   writes the register or reads it into ``csr_read_data`` and ``csr_error``.
+#. The slave samples ``csr_read_data`` and ``csr_error`` at the next ``aclk`` edge and returns the
+   response.
+
+``request_seen`` resets to 1, so neither reset alone creates an access. ``csr_ready`` is a ``clk``
+flop that is low in reset. It tells the slave that the ``clk`` domain is out of reset.
+
+The configuration reaches the import stage and the lanes as static signals, with no handshake.
+
+Clocks and resets
+=================
+
+``clk`` runs at 1.125 GHz. ``aclk`` runs at 562.5 MHz, is divided outside the block from the same
+source and is synchronous to ``clk``, so every ``aclk`` edge falls just after a ``clk`` edge. The
+divider puts ``aclk`` behind ``clk`` at the pins by its clock-to-output and routing, within the
+window that the integration notes give. The constraints model that window as source latency on
+``aclk`` (minimum and maximum), the two trees are balanced inside the block, and hold is repaired
+against both ends of the window.
+
+Resets are synchronous and active low. ``rst_n`` enters a three-flop ``reset_pipeline`` on ``clk``,
+whose first flop sits at the pin, and the pipeline's output resets every ``clk`` unit. ``aresetn``
+enters a two-flop ``reset_pipeline`` on ``aclk``.
+
+* A ``clk`` reset alone clears the datapath, the directories, the counts, the counters and the
+  registers.
+* An ``aclk`` reset alone clears only the AXI slave's protocol state. Configuration, counters and
+  traffic on ``clk`` carry on.
+
+While a domain is in reset its ports accept no transfer, and the AXI slave hands no access to the
+CSR while the ``clk`` domain is in reset. The interface specification gives the cycles. The node
+resets the force pipelines and the network channels with ``rst_n``, so no return from before a
+reset arrives after it. A stray one is dropped and counted as above.
+
+Modes and scan
+==============
+
+The block has two modes. In ``func`` both clocks run at their functional rates and ``scan_en`` is
+low. In ``shift`` both clocks run at 100 MHz from the tester and ``scan_en`` is high.
+
+Every flop is a scan flop. The chains are stitched by location after placement, in 16 chains, 15
+on ``clk`` (``scan_in[14:0]`` to ``scan_out[14:0]``) and one on ``aclk`` (``scan_in[15]`` to
+``scan_out[15]``). Keeping the ``aclk`` flops in their own chain avoids a lock-up latch between
+the domains. The scan ports stand in the RTL, with the outputs tied low until stitching.
+
+Clock gates (``ICGx1_ASAP7_75t_L`` behind ``clock_gate``) gate each lane, the tower record banks,
+which load once per pass, the queue and formatter, the accumulators and the export FIFOs. Their
+test enable is ``scan_en``, so every gated flop shifts.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.4 times as wide as it is high. It is sized at RTL freeze from the cell
+and macro area at 52% utilization and then stays fixed. A first estimate of 14,800 um² of cells and
+macros gives a core of about 200 x 143 um. The floorplan is set before RTL freeze from the rules
+below and the first placement's congestion map.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - plate store
+   * - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.0
+     - tower sums
+   * - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - plate sums
+
+The ten macros take 7,210 um². Each has all its signal pins on one long edge, on M4.
+
+Bands
+-----
+
+Data flows from west to east, and the bands follow it:
+
+* The west band holds the import and export port registers, the import stage and the export FIFOs.
+* West of centre, the two broadcast copies abut the south edge at the root of the broadcast tree.
+* The centre holds the lanes as a 4 x 4 array (rows of four at other lane counts). The broadcast
+  enters from the west, and hits and record rows leave to the east.
+* The east group holds the six register files in two columns that face each other, with the
+  accumulators between them beside the force-return registers, then the queue and formatter, and
+  the east port registers in a band along the edge. Each column is one 64x64 and two 128x64
+  macros, 95.2 um high. The group needs about 100 um of the width.
+* The pair-formation copies sit south of centre-east, since their read has a full cycle to reach
+  the pair register.
+* The AXI slave and the CSR sit just below the north edge.
+
+The registers of the 388 force-pipeline pins sit within about 20 um of the east edge, because those
+ports leave little time inside the block (see Timing budgets). The integration notes list the pin
+edges.
+
+Macro rules
+-----------
+
+* A macro's pin edge always faces a channel of logic at least 5 to 8 um wide, never another macro.
+* Macros abut the core edge, so that no thin row forms between a macro and the edge.
+* Every macro output is registered within the next cycle, and no macro output feeds a port.
+
+Layers and power grid
+---------------------
+
+Signals route on M1 to M7. M8 and M9 carry the power mesh and nothing else. The grid runs M1 and M2
+rails, straps on M5 to M7 (denser over the SRAMs and register files, where the local power density
+is highest) and an M8 and M9 mesh of wide straps, with macro grids reaching the SRAMs' M4 power
+pins. The power sources are the points on the M9 straps under each of the chip's bump pads, which
+the integration notes describe. One feed point per bump is too weak at this power density (design
+review, item R9).
+
+Sizes and margins
+=================
+
+Lane count
+----------
+
+LANES is the sizing parameter, legal from 12 to 20, and every unit works at any value in that
+range. It is set once, after the first synthesis, to bring the placed cell count nearest 50,000
+within the throughput bound below. Until then the planned value is the default, LANES = 16, which
+gives about 46,000 mapped cells before clock-tree, hold and repair buffers.
+
+.. list-table:: Sizes against LANES
+   :header-rows: 1
+   :widths: 12 12 16 30 30
+
+   * - LANES
+     - RING
+     - Tower slots
+     - Candidate tests (10^9 per second)
+     - Pairs per cycle at 1 kept in 20
+   * - 12
+     - 5
+     - 60
+     - 13.5
+     - 0.60
+   * - 13
+     - 4
+     - 52
+     - 14.6
+     - 0.65
+   * - 14
+     - 4
+     - 56
+     - 15.8
+     - 0.70
+   * - 15
+     - 4
+     - 60
+     - 16.9
+     - 0.75
+   * - 16
+     - 4
+     - 64
+     - 18.0
+     - 0.80
+   * - 17
+     - 3
+     - 51
+     - 19.1
+     - 0.85
+   * - 18
+     - 3
+     - 54
+     - 20.3
+     - 0.90
+   * - 19
+     - 3
+     - 57
+     - 21.4
+     - 0.95
+   * - 20
+     - 3
+     - 60
+     - 22.5
+     - 1.00
+
+RING = floor(64 / LANES), so the tower slots always fit in the 64-entry tower sums and the 6-bit
+slot field. Each lane tests one candidate per cycle, so the block tests 1.125 GHz x LANES
+candidates per second.
+
+Throughput
+----------
+
+The target is at least 94% of LANES candidate tests per cycle over the sustained workload. That
+workload sends 4 groups per set and plate sets in box order, as the network sends them, with
+positions for which under one candidate in twenty is kept. The candidate rate is CANDIDATE_CYCLES
+over the ``clk`` cycles from the first record accepted at an import port to the last pair taken at
+the pair port, in percent, and the testbench reports it as ``candidate_rate_pct``. Pass and set
+changes cost no cycle by design, so the 6% allowance covers hit-FIFO stalls and start-up.
+
+The pair port takes one pair per cycle, so LANES times the kept fraction must stay under about
+0.85, which leaves room for bursts. At the workload's kept fraction this bounds LANES at 17.
+
+The tower stream carries LANES records per pass, which is 6% of its cycles at 16 lanes and
+256-record sets. The plate stream carries one set per chunk, a quarter of its cycles at 4 groups
+per set.
+
+FIFOs and queue
+---------------
+
+In box order about 13 consecutive plates can hit all 16 lanes of a compact group, and only the hit
+FIFOs absorb such a burst. A one-pass queue model put the candidate rate in box order at 67 to 72%
+with 4-entry hit FIFOs and at 97 to 99% with 16 entries, so the hit FIFOs have 16 entries.
+
+The pair queue has 64 entries of LANE_W + 10 bits (14 at 16 lanes). At 0.8 pairs per cycle it
+absorbs about 80 cycles of ``pair_ready`` low before the hit FIFOs fill and the lanes stall.
+
+Timing budgets
+--------------
+
+The clock period is 888.9 ps, with 27 ps of setup uncertainty and 5% OCV at SS (0.63 V, 100 C).
+Hold is checked at SS and FF with 8 ps of uncertainty.
+
+The force pipelines take 578 ps of the period on each side, which leaves 888.9 - 578 = 311 ps
+inside the block for every pair and force-return port. The ``pair_ready`` and ``exp_ready`` paths to
+their output registers' load enables are budgeted at about 250 ps of that. The network ports leave
+489 ps inside the block.
+
+The SRAM clock-to-output is 218 ps in the macros' typical-only view, and 240 ps with the 10% derate
+that such a view gets at SS, which leaves about 620 ps for the logic and setup behind a macro
+output. The macro inputs need about 50 ps of hold at every corner, a few buffers per pin over
+roughly 620 pins. These SRAM figures rest on the abstract macro models and are estimates.
+
+SLVT cells are at most 28% of the cells. Synthesis maps flops and clock buffers to LVT and uses SLVT
+only where repair needs it. The accumulator loop has to close within that cap.
+
+IR budget
+---------
+
+The static drop limit is 2% of the supply on each rail, 14 mV at the typical 0.70 V. This is the
+block's part of the node's budget. It covers the drop from the feed points under the pads to every
+cell and macro pin, and the chip level budgets the drop above the pads, which adds to it.
+
+The plan estimates the block's power density at 1.3 to 1.6 W/mm², and 5.7 W/mm² over the register
+files. With the macro power of the integration notes, the ten macros draw 21 mW. The denser straps
+over the macros and the feed points on the M9 straps under each pad are sized for that density.
+These power figures rest on the abstract macro models and are estimates.
