@@ -1,0 +1,106 @@
+===========================
+Cuyahoga-NTM design review
+===========================
+
+The plan was reviewed before any design work, against the requirements alone. Each finding below
+is a concrete case that broke the plan as first written. The table gives the case, its severity,
+the fix that the specification now carries, and the testbench run or sign-off check that covers
+it. Testbench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``pair_ready`` only registered, the output register cannot tell whether its pair left,
+       so it repeats it, drops it or idles, and the port moves one pair every two cycles
+       (``exp_ready`` likewise).
+     - high
+     - ``pair_ready`` and ``exp_ready`` drive their output register's load enable within the
+       cycle, budgeted at about 250 ps, behind a skid buffer with a registered ready.
+     - ``+test=backpressure`` with random ``pair_ready`` and ``exp_ready`` (no pair lost or
+       repeated, ``pair_port_bubbles`` = 0), and the port paths at SS in the sign-off ``slack``
+       and ``sdc`` checks.
+   * - R2
+     - A hit FIFO that fills while the registered stall still reads 0 loses the next hit, and its
+       group never reaches zero outstanding, so the ring deadlocks.
+     - high
+     - The stall rises while the free entries are no more than the hits that can still arrive, and
+       it freezes the broadcast read and every lane through their clock gates.
+     - ``+test=backpressure`` with dense hits and long pair back-pressure, checked pair for pair
+       against the model, and an assertion that no hit FIFO is written when full.
+   * - R3
+     - A bank, set or group released at a pass's last read is reused while up to seven of its
+       records are still in the broadcast and lane pipelines.
+     - high
+     - An end-of-pass marker travels with the records, and every release waits until it has left
+       the last stage of every lane.
+     - ``+test=short`` with 1-record plate sets, 1-record groups and hits on plates 250 to 255 of
+       back-to-back passes.
+   * - R4
+     - Plate sets in box order make about 13 consecutive plates hit all 16 lanes, and 4-entry hit
+       FIFOs then hold the candidate rate at 67 to 72%.
+     - high
+     - 16-entry hit FIFOs, the sustained workload in box order, and LANES times the kept fraction
+       under about 0.85.
+     - ``+test=workload``, ``candidate_rate_pct`` at least 94.
+   * - R5
+     - At LANES = 12 a ring position taken from the 16-bit group sequence repeats at the wrap while
+       the earlier group is live, so a new group adds into its sums.
+     - medium
+     - The ring position is its own counter modulo RING, with an epoch bit that toggles at each
+       wrap, and the start rule checks that position.
+     - ``+test=ring`` with the group sequence preset near its wrap through GROUP_SEQ, checked
+       against the model.
+   * - R6
+     - Dropping an out-of-region plate record shifts every later index, so sums go to the wrong
+       atoms, and a dropped ``last`` or chunk end leaves a set or chunk open.
+     - high
+     - An out-of-region record is counted and kept at its index with its out-of-region bit set, and
+       its framing bits still act.
+     - ``+test=region``, including a record that carries ``last`` and one that carries chunk end.
+   * - R7
+     - After a ``clk`` reset alone, a return from before the reset finds its entry not live, leaves
+       a stale sum and drives its group's count below zero.
+     - medium
+     - The node resets the force pipelines and network channels with ``rst_n``, and a return with
+       nothing outstanding is dropped and counted.
+     - ``+test=reset`` (each reset alone in mid-traffic, an access in the first cycle after each,
+       a stray return after a ``clk`` reset) and ``+test=returns``.
+   * - R8
+     - With ``exp_ready`` low for a long time, ``frc_ready`` falls and the 6-cycle return bound has
+       no start.
+     - low
+     - The bound counts from acceptance and is 4 cycles, and ``frc_ready`` falls only under export
+       back-pressure.
+     - An assertion of the bound, active in every run.
+   * - R9
+     - One feed point per bump, on a 50 um pitch per rail at 1.6 W/mm², gives about 2.7% of static
+       drop against the 2% limit.
+     - medium
+     - The sources are the points on the M9 straps under each 16 um pad, with wide M8 and M9 straps
+       and denser M5 to M7 straps over the macros.
+     - The sign-off ``ir`` check, with its drop map kept under runs/.
+   * - R10
+     - The broadcast copies side by side with both pin edges east bury one copy's pins, and the
+       east third cannot hold the pair-formation copies and the register-file columns within the
+       core height.
+     - medium
+     - Every pin edge faces a logic channel 5 to 8 um wide, the register-file columns face each
+       other, the east group gets about 100 um, and the pair-formation copies sit south of
+       centre-east.
+     - ``make check-floorplan`` (run in CI), the sign-off ``macros`` check, and the first
+       placement's congestion map.
+   * - R11
+     - An ``aclk`` that leaves the divider 30 to 70 ps after ``clk`` breaks ``clk`` to ``aclk``
+       hold that was repaired with balanced trees and no lag.
+     - medium
+     - The integration notes state the pin window, the constraints model it as source latency on
+       ``aclk`` (minimum and maximum), and hold is repaired against both ends.
+     - The sign-off ``slack`` check in ``func`` at SS and FF, with that latency in the
+       constraints.
