@@ -314,16 +314,17 @@ back-pressure at the port.
 
 The formatter pops one entry per cycle. In its first cycle it reads the pair-formation copy at the
 plate index and selects the lane's record through a registered mux tree, with one 4:1 stage for
-each row of four lanes and a final stage over the rows at the formatter. Only four 110-bit rows
-then converge on the east side, where 32 would without the tree. The tower slot and epoch come from
+each row of four lanes and a final stage over the rows at the formatter. At 16 lanes only four
+110-bit rows then converge on the east side, where 32 (16 lanes of two banks) would without the
+tree. The tower slot and epoch come from
 the ring position and epoch of the group that was loaded in the hit's bank. In its second cycle the
 pair enters a skid buffer, and from there the output register, which drives ``pair_data`` and
 ``pair_valid`` directly.
 
 The output register advances when ``pair_ready`` is high or when it holds no pair. ``pair_ready``
 therefore drives the register's load enable within the cycle, through its clock gates or a shallow
-buffer tree. This is one of the two paths where a port input feeds more than one flop, and it is
-budgeted at about 250 ps. The skid buffer's own ready is registered. One pair leaves per cycle
+buffer tree. This is one of the two paths where a port input feeds more than one flop, and its
+budget is given under Timing budgets. The skid buffer's own ready is registered. One pair leaves per cycle
 whenever the queue holds one and ``pair_ready`` is high. A pair that is handed to the skid buffer
 retires its hit, which releases its lane record and plate store word.
 
@@ -373,8 +374,8 @@ a time.
 
 * A return that finds its entry not live starts from zero and makes the entry live with its epoch.
 * A return that finds its entry live with its own epoch adds to the sum.
-* A plate return that finds its entry live with the other epoch sends the old sum, with its own
-  chunk sequence, to the export FIFO and starts from zero. This eviction can split one atom's plate
+* A plate return that finds its entry live with the other epoch sends the old sum, with the chunk
+  sequence of the old sum's chunk, to the export FIFO and starts from zero. This eviction can split one atom's plate
   sum for a chunk into several export records, and the receiver adds records with equal kind,
   sequence and index.
 
@@ -486,7 +487,7 @@ Floorplan
 
 The outline is a rectangle 1.4 times as wide as it is high. It is sized at RTL freeze from the cell
 and macro area at 52% utilization and then stays fixed. A first estimate of 14,800 um² of cells and
-macros gives a core of about 200 x 143 um. The floorplan is set before RTL freeze from the rules
+macros gives a core of about 200 x 143 um. We set the floorplan before RTL freeze from the rules
 below and the first placement's congestion map.
 
 .. list-table:: Macros
@@ -558,8 +559,8 @@ Lane count
 
 LANES is the sizing parameter, legal from 12 to 20, and every unit works at any value in that
 range. It is set once, after the first synthesis, to bring the placed cell count nearest 50,000
-within the throughput bound below. Until then the planned value is the default, LANES = 16, which
-gives about 46,000 mapped cells before clock-tree, hold and repair buffers.
+within the throughput bound below. Until then we plan for the default, LANES = 16, which gives
+about 46,000 mapped cells before clock-tree, hold and repair buffers.
 
 .. list-table:: Sizes against LANES
    :header-rows: 1
@@ -659,7 +660,7 @@ their output registers' load enables are budgeted at about 250 ps of that. The n
 489 ps inside the block.
 
 The SRAM clock-to-output is 218 ps in the macros' typical-only view, and 240 ps with the 10% derate
-that such a view gets at SS, which leaves about 620 ps for the logic and setup behind a macro
+that a typical-only view gets, which leaves about 620 ps for the logic and setup behind a macro
 output. The macro inputs need about 50 ps of hold at every corner, a few buffers per pin over
 roughly 620 pins. These SRAM figures rest on the abstract macro models and are estimates.
 
@@ -673,7 +674,7 @@ The static drop limit is 2% of the supply on each rail, 14 mV at the typical 0.7
 block's part of the node's budget. It covers the drop from the feed points under the pads to every
 cell and macro pin, and the chip level budgets the drop above the pads, which adds to it.
 
-The plan estimates the block's power density at 1.3 to 1.6 W/mm², and 5.7 W/mm² over the register
+We estimate the block's power density at 1.3 to 1.6 W/mm², and 5.7 W/mm² over the register
 files. With the macro power of the integration notes, the ten macros draw 21 mW. The denser straps
 over the macros and the feed points on the M9 straps under each pad are sized for that density.
 These power figures rest on the abstract macro models and are estimates.
