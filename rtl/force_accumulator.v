@@ -1,0 +1,460 @@
+// Force sum accumulator with a one-cycle forwarding loop, for tower or plate sums.
+module force_accumulator #(
+    parameter PLATE = 0,
+    parameter LANES = 16
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         return_valid,
+    input  wire [111:0] return_data,
+    input  wire         sweep_request,
+    input  wire [2:0]   sweep_position,
+    input  wire         sweep_epoch,
+    input  wire         sweep_allow,
+    output wire         sweep_done,
+    output wire         export_valid,
+    output wire [7:0]   export_address,
+    output wire         export_epoch,
+    output wire [95:0]  export_sum,
+    output wire [1:0]   export_pending
+);
+
+    localparam ENTRIES = PLATE ? 256 : 64;
+    localparam ADDRESS_W = PLATE ? 8 : 6;
+
+    // Each side reads only its own half of the tag, and the plate side has no ring position.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [111:0] tag_and_force;
+    wire [2:0]   ring_position;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign tag_and_force = return_data;
+    assign ring_position = sweep_position;
+
+    // RETURN FIELDS
+    wire [ADDRESS_W-1:0] return_address;
+    wire                 return_epoch;
+    wire [95:0]          return_force;
+
+    generate
+        if (PLATE) begin : gen_plate_fields
+            assign return_address = tag_and_force[110:103];
+            assign return_epoch = tag_and_force[111];
+            assign return_force[31:0] = 32'd0 - tag_and_force[31:0];
+            assign return_force[63:32] = 32'd0 - tag_and_force[63:32];
+            assign return_force[95:64] = 32'd0 - tag_and_force[95:64];
+        end else begin : gen_tower_fields
+            assign return_address = tag_and_force[101:96];
+            assign return_epoch = tag_and_force[102];
+            assign return_force = tag_and_force[95:0];
+        end
+    endgenerate
+
+    // DIRECTORY
+    reg [ENTRIES-1:0] live;
+    reg [ENTRIES-1:0] epoch;
+
+    // SWEEP CANDIDATES
+    reg                  s1_valid;
+    reg                  s1_sweep;
+    reg [ADDRESS_W-1:0]  s1_address;
+    reg                  s1_epoch;
+    reg [95:0]           s1_force;
+
+    wire [ENTRIES-1:0] sweep_entries;
+    wire [ENTRIES-1:0] in_flight_entry;
+    wire [ENTRIES-1:0] candidates;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : gen_entry
+            if (PLATE) begin : gen_plate_range
+                assign sweep_entries[entry] = live[entry] && (epoch[entry] == sweep_epoch);
+            end else begin : gen_tower_range
+                localparam integer POSITION = entry / LANES;
+                assign sweep_entries[entry] = live[entry] && (epoch[entry] == sweep_epoch) && (ring_position == POSITION[2:0]);
+            end
+        end
+    endgenerate
+
+    // The entry of a sweep op still in S1 is live until the end of the cycle.
+    assign in_flight_entry = (s1_valid && s1_sweep) ? ({{(ENTRIES-1){1'b0}}, 1'b1} << s1_address) : {ENTRIES{1'b0}};
+    assign candidates = sweep_entries & ~in_flight_entry;
+
+    // FIND FIRST
+    genvar level;
+    genvar node;
+    generate
+        for (level = 1; level <= ADDRESS_W; level = level + 1) begin : gen_level
+            wire [(ENTRIES>>level)-1:0]       any;
+            wire [(ENTRIES>>level)*level-1:0] index;
+            for (node = 0; node < (ENTRIES >> level); node = node + 1) begin : gen_node
+                if (level == 1) begin : gen_leaf
+                    assign any[node] = candidates[2*node] | candidates[2*node+1];
+                    assign index[node] = !candidates[2*node];
+                end else begin : gen_inner
+                    wire             left_any;
+                    wire             right_any;
+                    wire [level-2:0] left_index;
+                    wire [level-2:0] right_index;
+                    assign left_any = gen_level[level-1].any[2*node];
+                    assign right_any = gen_level[level-1].any[2*node+1];
+                    assign left_index = gen_level[level-1].index[(2*node)*(level-1) +: (level-1)];
+                    assign right_index = gen_level[level-1].index[(2*node+1)*(level-1) +: (level-1)];
+                    assign any[node] = left_any | right_any;
+                    assign index[node*level +: level] = left_any ? {1'b0, left_index} : {1'b1, right_index};
+                end
+            end
+        end
+    endgenerate
+
+    wire                 candidate_found;
+    wire [ADDRESS_W-1:0] candidate_address;
+
+    assign candidate_found = gen_level[ADDRESS_W].any[0];
+    assign candidate_address = gen_level[ADDRESS_W].index[ADDRESS_W-1:0];
+
+    // S1 ENTRY
+    // A sweep op takes a slot only when no return enters, so returns never stall.
+    wire sweep_inject;
+    wire op_valid;
+
+    assign sweep_inject = sweep_request && sweep_allow && candidate_found && !return_valid;
+    assign op_valid = return_valid || sweep_inject;
+
+    wire s1_clk;
+
+    clock_gate u_gate_s1 (
+        .clk         (clk),
+        .enable      (op_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s1_clk)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s1_valid <= 1'b0;
+            s1_sweep <= 1'b0;
+        end else begin
+            s1_valid <= op_valid;
+            s1_sweep <= sweep_inject;
+        end
+    end
+
+    always @(posedge s1_clk) begin
+        if (return_valid) begin
+            s1_address <= return_address;
+            s1_epoch <= return_epoch;
+            s1_force <= return_force;
+        end else begin
+            s1_address <= candidate_address;
+            s1_epoch <= sweep_epoch;
+        end
+    end
+
+    // S1 DIRECTORY LOOKUP
+    reg                  s2_valid;
+    reg                  s2_write;
+    reg                  s2_export;
+    reg [ADDRESS_W-1:0]  s2_address;
+    reg                  s2_export_epoch;
+    reg [95:0]           s2_force;
+    reg                  s3_write;
+    reg                  s3_export;
+    reg [ADDRESS_W-1:0]  s3_address;
+    reg                  s3_export_epoch;
+
+    wire entry_live;
+    wire entry_epoch;
+    wire epoch_match;
+    wire s1_return;
+    wire s1_sweep_hit;
+    wire s1_evict;
+    wire s1_start_zero;
+    wire match_result;
+    wire match_written;
+    wire take_result;
+    wire take_written;
+    wire take_macro;
+    wire read_macro;
+
+    assign entry_live = live[s1_address];
+    assign entry_epoch = epoch[s1_address];
+    assign epoch_match = entry_epoch == s1_epoch;
+    assign s1_return = s1_valid && !s1_sweep;
+    assign s1_sweep_hit = s1_valid && s1_sweep && entry_live && epoch_match;
+    assign s1_evict = s1_return && entry_live && !epoch_match;
+    assign s1_start_zero = !entry_live || !epoch_match;
+
+    // Forwarding selects: the op now in S2 will be in the result register, the op now in S3 in the written register.
+    assign match_result = s2_write && (s2_address == s1_address);
+    assign match_written = s3_write && (s3_address == s1_address);
+    assign take_result = match_result;
+    assign take_written = !match_result && match_written;
+    assign take_macro = !match_result && !match_written;
+    assign read_macro = s1_valid && entry_live && take_macro;
+
+    // DIRECTORY UPDATE
+    wire directory_clk;
+
+    clock_gate u_gate_directory (
+        .clk         (clk),
+        .enable      (s1_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (directory_clk)
+    );
+
+    always @(posedge directory_clk) begin
+        if (!rst_n) begin
+            live <= {ENTRIES{1'b0}};
+        end else if (s1_return) begin
+            live[s1_address] <= 1'b1;
+        end else if (s1_sweep_hit) begin
+            live[s1_address] <= 1'b0;
+        end
+    end
+
+    always @(posedge directory_clk) begin
+        if (s1_return) begin
+            epoch[s1_address] <= s1_epoch;
+        end
+    end
+
+    // S2 REGISTERS
+    reg capture_result;
+    reg capture_written;
+    reg capture_bank0;
+    reg capture_bank1;
+    reg loop_result;
+    reg loop_written;
+    reg loop_bank0;
+    reg loop_bank1;
+
+    wire s1_bank;
+    wire s2_clk;
+
+    assign s1_bank = PLATE ? s1_address[ADDRESS_W-1] : 1'b0;
+
+    clock_gate u_gate_s2 (
+        .clk         (clk),
+        .enable      (s1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s2_clk)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s2_valid <= 1'b0;
+            s2_write <= 1'b0;
+            s2_export <= 1'b0;
+        end else begin
+            s2_valid <= s1_valid;
+            s2_write <= s1_return;
+            s2_export <= s1_sweep_hit || s1_evict;
+        end
+    end
+
+    always @(posedge s2_clk) begin
+        s2_address <= s1_address;
+        s2_export_epoch <= entry_epoch;
+        s2_force <= s1_force;
+        capture_result <= take_result;
+        capture_written <= take_written;
+        capture_bank0 <= take_macro && !s1_bank;
+        capture_bank1 <= take_macro && s1_bank;
+        loop_result <= take_result && !s1_start_zero;
+        loop_written <= take_written && !s1_start_zero;
+        loop_bank0 <= take_macro && !s1_bank && !s1_start_zero;
+        loop_bank1 <= take_macro && s1_bank && !s1_start_zero;
+    end
+
+    // SUM MACROS
+    // Sums use 96 of the 128 bits across the two macros of a bank, and the upper 32 are written as zero.
+    reg  [95:0] sum_result;
+    reg  [95:0] sum_written;
+    wire [95:0] bank0_data;
+    wire [95:0] bank1_data;
+
+    generate
+        if (PLATE) begin : gen_plate_macros
+            genvar bank;
+            for (bank = 0; bank < 2; bank = bank + 1) begin : gen_bank
+                localparam [0:0] BANK = bank;
+                wire [63:0] low_data;
+                /* verilator lint_off UNUSEDSIGNAL */
+                wire [63:0] high_data;
+                /* verilator lint_on UNUSEDSIGNAL */
+                wire        read_bank;
+                wire        write_bank;
+
+                assign read_bank = read_macro && (s1_bank == BANK);
+                assign write_bank = s3_write && (s3_address[ADDRESS_W-1] == BANK);
+
+                sram_1r1w_128x64 u_low (
+                    .clk           (clk),
+                    .read_enable   (read_bank),
+                    .read_address  (s1_address[6:0]),
+                    .read_data     (low_data),
+                    .write_enable  (write_bank),
+                    .write_address (s3_address[6:0]),
+                    .write_data    (sum_result[63:0])
+                );
+
+                sram_1r1w_128x64 u_high (
+                    .clk           (clk),
+                    .read_enable   (read_bank),
+                    .read_address  (s1_address[6:0]),
+                    .read_data     (high_data),
+                    .write_enable  (write_bank),
+                    .write_address (s3_address[6:0]),
+                    .write_data    ({32'd0, sum_result[95:64]})
+                );
+            end
+            assign bank0_data = {gen_bank[0].high_data[31:0], gen_bank[0].low_data};
+            assign bank1_data = {gen_bank[1].high_data[31:0], gen_bank[1].low_data};
+        end else begin : gen_tower_macros
+            wire [63:0] low_data;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [63:0] high_data;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            sram_1r1w_64x64 u_low (
+                .clk           (clk),
+                .read_enable   (read_macro),
+                .read_address  (s1_address),
+                .read_data     (low_data),
+                .write_enable  (s3_write),
+                .write_address (s3_address),
+                .write_data    (sum_result[63:0])
+            );
+
+            sram_1r1w_64x64 u_high (
+                .clk           (clk),
+                .read_enable   (read_macro),
+                .read_address  (s1_address),
+                .read_data     (high_data),
+                .write_enable  (s3_write),
+                .write_address (s3_address),
+                .write_data    ({32'd0, sum_result[95:64]})
+            );
+
+            assign bank0_data = {high_data[31:0], low_data};
+            assign bank1_data = 96'd0;
+        end
+    endgenerate
+
+    // S2 FORWARDING LOOP
+    // Only the one-hot select and the adders lie between the result register and itself.
+    wire [95:0] loop_operand;
+    wire [95:0] loop_sum;
+    wire [95:0] old_sum;
+
+    assign loop_operand = ({96{loop_result}} & sum_result) | ({96{loop_written}} & sum_written) | ({96{loop_bank0}} & bank0_data) | ({96{loop_bank1}} & bank1_data);
+    assign loop_sum[31:0] = loop_operand[31:0] + s2_force[31:0];
+    assign loop_sum[63:32] = loop_operand[63:32] + s2_force[63:32];
+    assign loop_sum[95:64] = loop_operand[95:64] + s2_force[95:64];
+
+    assign old_sum = ({96{capture_result}} & sum_result) | ({96{capture_written}} & sum_written) | ({96{capture_bank0}} & bank0_data) | ({96{capture_bank1}} & bank1_data);
+
+    wire result_clk;
+    wire written_clk;
+    wire export_clk;
+
+    clock_gate u_gate_result (
+        .clk         (clk),
+        .enable      (s2_write),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    clock_gate u_gate_written (
+        .clk         (clk),
+        .enable      (s3_write),
+        .test_enable (scan_en),
+        .gated_clk   (written_clk)
+    );
+
+    clock_gate u_gate_export (
+        .clk         (clk),
+        .enable      (s2_export),
+        .test_enable (scan_en),
+        .gated_clk   (export_clk)
+    );
+
+    always @(posedge result_clk) begin
+        sum_result <= loop_sum;
+    end
+
+    // S3 WRITE AND EXPORT
+    reg [95:0] export_register;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s3_write <= 1'b0;
+            s3_export <= 1'b0;
+        end else begin
+            s3_write <= s2_write;
+            s3_export <= s2_export;
+        end
+    end
+
+    wire s3_clk;
+
+    clock_gate u_gate_s3 (
+        .clk         (clk),
+        .enable      (s2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s3_clk)
+    );
+
+    always @(posedge s3_clk) begin
+        s3_address <= s2_address;
+    end
+
+    always @(posedge export_clk) begin
+        s3_export_epoch <= s2_export_epoch;
+        export_register <= old_sum;
+    end
+
+    always @(posedge written_clk) begin
+        sum_written <= sum_result;
+    end
+
+    assign export_valid = s3_export;
+    assign export_address = {{(8-ADDRESS_W){1'b0}}, s3_address};
+    assign export_epoch = s3_export_epoch;
+    assign export_sum = export_register;
+    assign export_pending = {1'b0, s1_valid} + {1'b0, s2_export} + {1'b0, s3_export};
+
+    // SWEEP DONE
+    assign sweep_done = sweep_request && !candidate_found && !(s1_valid && s1_sweep) && !s2_export && !s3_export;
+
+    // CHECKS
+    reg [2:0]             check_valid;
+    reg [3*ADDRESS_W-1:0] check_address;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            check_valid <= 3'd0;
+        end else begin
+            check_valid <= {check_valid[1:0], return_valid};
+        end
+    end
+
+    always @(posedge clk) begin
+        check_address <= {check_address[2*ADDRESS_W-1:0], return_address};
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (check_valid[2]) begin
+                assert (s3_write && (s3_address == check_address[3*ADDRESS_W-1:2*ADDRESS_W]));
+            end
+            if (s2_write && s3_write && (s2_address == s3_address)) begin
+                assert (!loop_written && !loop_bank0 && !loop_bank1);
+            end
+        end
+    end
+
+endmodule
