@@ -1,0 +1,269 @@
+// Match lane: tower record banks, distance test, ownership rule and hit FIFO.
+module match_lane (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         stall,
+
+    input  wire         load_valid,
+    input  wire         load_strobe,
+    input  wire         load_clear,
+    input  wire         load_bank,
+    input  wire [109:0] load_record,
+    input  wire         load_eligible,
+
+    input  wire         plate_eligible,
+    input  wire         plate_key_positive,
+    input  wire         plate_key_zero,
+    input  wire [71:0]  plate_position,
+    input  wire [19:0]  plate_id,
+    input  wire [9:0]   plate_entry,
+
+    input  wire [4:0]   shift,
+    input  wire [23:0]  saturate_mask,
+    input  wire [17:0]  cutoff,
+
+    output reg          hit_valid,
+    output wire [9:0]   hit_entry,
+    input  wire         hit_pop,
+    output reg          hit_written,
+    output reg          nearly_full,
+
+    output wire [219:0] bank_record
+);
+
+    localparam DEPTH = 16;
+
+    // TOWER RECORD BANKS
+    // Each bank is clocked only when its own record is loaded. The eligible
+    // bit is cleared in every lane at the start of a group, so a lane left
+    // empty by a short group matches nothing.
+    reg [109:0] bank_0;
+    reg [109:0] bank_1;
+    reg [1:0]   bank_eligible;
+    wire        bank_0_clk;
+    wire        bank_1_clk;
+
+    clock_gate u_bank_0_gate (
+        .clk         (clk),
+        .enable      (load_valid & load_strobe & ~load_bank),
+        .test_enable (scan_en),
+        .gated_clk   (bank_0_clk)
+    );
+
+    clock_gate u_bank_1_gate (
+        .clk         (clk),
+        .enable      (load_valid & load_strobe & load_bank),
+        .test_enable (scan_en),
+        .gated_clk   (bank_1_clk)
+    );
+
+    always @(posedge bank_0_clk) begin
+        bank_0 <= load_record;
+    end
+
+    always @(posedge bank_1_clk) begin
+        bank_1 <= load_record;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            bank_eligible <= 2'b00;
+        end else if (load_valid && (load_strobe || load_clear)) begin
+            bank_eligible[load_bank] <= load_strobe & load_eligible;
+        end
+    end
+
+    assign bank_record = {bank_1, bank_0};
+
+    // LANE PIPELINE CLOCK
+    wire lane_clk;
+
+    clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (~stall | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+    );
+
+    // STAGE 1: DIFFERENCES AND OWNERSHIP
+    wire         plate_bank = plate_entry[8];
+    wire [71:0]  tower_position = plate_bank ? bank_1[71:0] : bank_0[71:0];
+    wire [3:0]   tower_dz = plate_bank ? bank_1[83:80] : bank_0[83:80];
+    wire [19:0]  tower_id = plate_bank ? bank_1[103:84] : bank_0[103:84];
+    wire         tower_eligible = bank_eligible[plate_bank];
+
+    wire [24:0] difference_x = {tower_position[23], tower_position[23:0]} - {plate_position[23], plate_position[23:0]};
+    wire [24:0] difference_y = {tower_position[47], tower_position[47:24]} - {plate_position[47], plate_position[47:24]};
+    wire [24:0] difference_z = {tower_position[71], tower_position[71:48]} - {plate_position[71], plate_position[71:48]};
+
+    // The tower key is (dz, 0, 0) and the plate key (0, dy, dx), so only the
+    // sign of the tower dz and the plate flags decide before the ID.
+    wire tower_dz_negative = tower_dz[3];
+    wire tower_dz_zero = (tower_dz == 4'd0);
+    wire id_less = (tower_id < plate_id);
+    wire key_less = tower_dz_negative | (tower_dz_zero & plate_key_positive);
+    wire key_equal = tower_dz_zero & plate_key_zero;
+    wire owned = plate_eligible & tower_eligible & (key_less | (key_equal & id_less));
+
+    reg [24:0] stage_1_x;
+    reg [24:0] stage_1_y;
+    reg [24:0] stage_1_z;
+    reg        stage_1_owned;
+    reg [9:0]  stage_1_entry;
+
+    always @(posedge lane_clk) begin
+        if (!rst_n) begin
+            stage_1_owned <= 1'b0;
+        end else begin
+            stage_1_owned <= owned;
+        end
+    end
+
+    always @(posedge lane_clk) begin
+        stage_1_x <= difference_x;
+        stage_1_y <= difference_y;
+        stage_1_z <= difference_z;
+        stage_1_entry <= plate_entry;
+    end
+
+    // STAGE 2: MAGNITUDES AND QUANTIZATION
+    // A magnitude fits in 24 bits. The saturation test uses the mask rather
+    // than the high bits of the shift, so only its low byte is kept.
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [7:0] quantize;
+        input [24:0] difference;
+        input [4:0]  amount;
+        input [23:0] mask;
+        reg   [23:0] magnitude;
+        reg   [23:0] shifted;
+        begin
+            magnitude = difference[24] ? (~difference[23:0] + 24'd1) : difference[23:0];
+            shifted = magnitude >> amount;
+            quantize = (|(magnitude & mask)) ? 8'hff : shifted[7:0];
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg [7:0] stage_2_x;
+    reg [7:0] stage_2_y;
+    reg [7:0] stage_2_z;
+    reg       stage_2_owned;
+    reg [9:0] stage_2_entry;
+
+    always @(posedge lane_clk) begin
+        if (!rst_n) begin
+            stage_2_owned <= 1'b0;
+        end else begin
+            stage_2_owned <= stage_1_owned;
+        end
+    end
+
+    always @(posedge lane_clk) begin
+        stage_2_x <= quantize(stage_1_x, shift, saturate_mask);
+        stage_2_y <= quantize(stage_1_y, shift, saturate_mask);
+        stage_2_z <= quantize(stage_1_z, shift, saturate_mask);
+        stage_2_entry <= stage_1_entry;
+    end
+
+    // STAGE 3: SQUARES
+    reg [15:0] stage_3_x;
+    reg [15:0] stage_3_y;
+    reg [15:0] stage_3_z;
+    reg        stage_3_owned;
+    reg [9:0]  stage_3_entry;
+
+    always @(posedge lane_clk) begin
+        if (!rst_n) begin
+            stage_3_owned <= 1'b0;
+        end else begin
+            stage_3_owned <= stage_2_owned;
+        end
+    end
+
+    always @(posedge lane_clk) begin
+        stage_3_x <= stage_2_x * stage_2_x;
+        stage_3_y <= stage_2_y * stage_2_y;
+        stage_3_z <= stage_2_z * stage_2_z;
+        stage_3_entry <= stage_2_entry;
+    end
+
+    // STAGE 4: SUM, COMPARE AND HIT
+    wire [17:0] distance = {2'b00, stage_3_x} + {2'b00, stage_3_y} + {2'b00, stage_3_z};
+    wire        within_cutoff = (distance <= cutoff);
+
+    reg       stage_4_hit;
+    reg [9:0] stage_4_entry;
+
+    always @(posedge lane_clk) begin
+        if (!rst_n) begin
+            stage_4_hit <= 1'b0;
+        end else begin
+            stage_4_hit <= stage_3_owned & within_cutoff;
+        end
+    end
+
+    always @(posedge lane_clk) begin
+        stage_4_entry <= stage_3_entry;
+    end
+
+    // HIT FIFO WRITE SIDE
+    // Entries and the write pointer are on the lane clock, so a stalled hit
+    // stays in stage 4 and is written when the stall falls.
+    reg [9:0] fifo_entry [0:DEPTH-1];
+    reg [3:0] write_pointer;
+
+    always @(posedge lane_clk) begin
+        if (stage_4_hit) begin
+            fifo_entry[write_pointer] <= stage_4_entry;
+        end
+    end
+
+    always @(posedge lane_clk) begin
+        if (!rst_n) begin
+            write_pointer <= 4'd0;
+        end else if (stage_4_hit) begin
+            write_pointer <= write_pointer + 4'd1;
+        end
+    end
+
+    // HIT FIFO READ SIDE
+    // The stall is one register behind nearly_full, so one more hit can be
+    // written after nearly_full is seen. Raising it at 15 entries keeps
+    // that hit inside the 16.
+    wire       fifo_write = stage_4_hit & ~stall;
+    reg  [3:0] read_pointer;
+    reg  [4:0] fill;
+    wire [4:0] fill_next = fill + {4'd0, fifo_write} - {4'd0, hit_pop};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_pointer <= 4'd0;
+            fill <= 5'd0;
+            hit_valid <= 1'b0;
+            nearly_full <= 1'b0;
+            hit_written <= 1'b0;
+        end else begin
+            if (hit_pop) begin
+                read_pointer <= read_pointer + 4'd1;
+            end
+            fill <= fill_next;
+            hit_valid <= (fill_next != 5'd0);
+            nearly_full <= (fill_next >= DEPTH - 1);
+            hit_written <= fifo_write;
+        end
+    end
+
+    assign hit_entry = fifo_entry[read_pointer];
+
+    // CHECKS
+    always @(posedge clk) begin
+        if (rst_n && fifo_write) begin
+            assert (fill != DEPTH);
+        end
+        if (rst_n && hit_pop) begin
+            assert (hit_valid);
+        end
+    end
+
+endmodule
