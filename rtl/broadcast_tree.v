@@ -34,6 +34,7 @@ module broadcast_tree #(
 
     output reg  [4:0]           lane_shift,
     output reg  [23:0]          lane_saturate_mask,
+    output reg  [23:0]          lane_round_mask,
     output reg  [17:0]          lane_cutoff
 );
 
@@ -175,22 +176,26 @@ module broadcast_tree #(
     end
 
     // LANE CONFIGURATION
-    // Bit k of the mask is set where a magnitude bit makes the quantized
-    // value exceed 255 (k >= SHIFT + 8).
+    // The lanes quantize with two masks decoded once here. A difference bit
+    // at or above SHIFT + 8 saturates the result, and the bits below SHIFT
+    // are the ones shifted out.
     wire [5:0]  saturate_from = {1'b0, cfg_shift} + 6'd8;
     wire [23:0] saturate_mask;
+    wire [23:0] round_mask;
 
     genvar position;
     generate
         for (position = 0; position < 24; position = position + 1) begin : gen_mask
             localparam [5:0] POSITION = position;
             assign saturate_mask[position] = (POSITION >= saturate_from);
+            assign round_mask[position] = (POSITION < {1'b0, cfg_shift});
         end
     endgenerate
 
     always @(posedge clk) begin
         lane_shift <= cfg_shift;
         lane_saturate_mask <= saturate_mask;
+        lane_round_mask <= round_mask;
         lane_cutoff <= cfg_cutoff;
     end
 

@@ -21,6 +21,7 @@ module match_lane (
 
     input  wire [4:0]   shift,
     input  wire [23:0]  saturate_mask,
+    input  wire [23:0]  round_mask,
     input  wire [17:0]  cutoff,
 
     output reg          hit_valid,
@@ -128,19 +129,29 @@ module match_lane (
     end
 
     // STAGE 2: MAGNITUDES AND QUANTIZATION
-    // A magnitude fits in 24 bits. The saturation test uses the mask rather
-    // than the high bits of the shift, so only its low byte is kept.
+    // A negative difference is shifted in one's complement, which is its
+    // magnitude minus one, and the lost one is added back after the shift
+    // when the bits shifted out of the difference are all zero. This avoids
+    // a 24-bit negation ahead of the shifter. Bit k of saturate_mask is set
+    // for k >= SHIFT + 8 and bit k of round_mask for k < SHIFT.
     /* verilator lint_off UNUSEDSIGNAL */
     function [7:0] quantize;
         input [24:0] difference;
         input [4:0]  amount;
-        input [23:0] mask;
-        reg   [23:0] magnitude;
+        input [23:0] over_mask;
+        input [23:0] under_mask;
+        reg          negative;
+        reg   [23:0] folded;
         reg   [23:0] shifted;
+        reg          round_up;
+        reg   [8:0]  raised;
         begin
-            magnitude = difference[24] ? (~difference[23:0] + 24'd1) : difference[23:0];
-            shifted = magnitude >> amount;
-            quantize = (|(magnitude & mask)) ? 8'hff : shifted[7:0];
+            negative = difference[24];
+            folded = difference[23:0] ^ {24{negative}};
+            shifted = folded >> amount;
+            round_up = negative & ~|(difference[23:0] & under_mask);
+            raised = {1'b0, shifted[7:0]} + {8'd0, round_up};
+            quantize = (|(folded & over_mask) | raised[8]) ? 8'hff : raised[7:0];
         end
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
@@ -160,13 +171,30 @@ module match_lane (
     end
 
     always @(posedge lane_clk) begin
-        stage_2_x <= quantize(stage_1_x, shift, saturate_mask);
-        stage_2_y <= quantize(stage_1_y, shift, saturate_mask);
-        stage_2_z <= quantize(stage_1_z, shift, saturate_mask);
+        stage_2_x <= quantize(stage_1_x, shift, saturate_mask, round_mask);
+        stage_2_y <= quantize(stage_1_y, shift, saturate_mask, round_mask);
+        stage_2_z <= quantize(stage_1_z, shift, saturate_mask, round_mask);
         stage_2_entry <= stage_1_entry;
     end
 
     // STAGE 3: SQUARES
+    // Each cross product of a square appears twice, so it is added once at
+    // double weight, which leaves 36 partial products instead of 64.
+    function [15:0] square;
+        input [7:0] value;
+        integer     low;
+        integer     high;
+        begin
+            square = 16'd0;
+            for (low = 0; low < 8; low = low + 1) begin
+                square = square + ({15'd0, value[low]} << (2 * low));
+                for (high = low + 1; high < 8; high = high + 1) begin
+                    square = square + ({15'd0, value[low] & value[high]} << (low + high + 1));
+                end
+            end
+        end
+    endfunction
+
     reg [15:0] stage_3_x;
     reg [15:0] stage_3_y;
     reg [15:0] stage_3_z;
@@ -182,15 +210,21 @@ module match_lane (
     end
 
     always @(posedge lane_clk) begin
-        stage_3_x <= stage_2_x * stage_2_x;
-        stage_3_y <= stage_2_y * stage_2_y;
-        stage_3_z <= stage_2_z * stage_2_z;
+        stage_3_x <= square(stage_2_x);
+        stage_3_y <= square(stage_2_y);
+        stage_3_z <= square(stage_2_z);
         stage_3_entry <= stage_2_entry;
     end
 
     // STAGE 4: SUM, COMPARE AND HIT
-    wire [17:0] distance = {2'b00, stage_3_x} + {2'b00, stage_3_y} + {2'b00, stage_3_z};
-    wire        within_cutoff = (distance <= cutoff);
+    // The three squares are reduced to two words, and the compare takes the
+    // sign of CUTOFF_LP minus both, so no full sum is formed.
+    wire [15:0] partial = stage_3_x ^ stage_3_y ^ stage_3_z;
+    wire [15:0] carries = (stage_3_x & stage_3_y) | (stage_3_x & stage_3_z) | (stage_3_y & stage_3_z);
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [18:0] margin = {1'b0, cutoff} + ~{3'b000, partial} + ~{2'b00, carries, 1'b0} + 19'd2;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        within_cutoff = ~margin[18];
 
     reg       stage_4_hit;
     reg [9:0] stage_4_entry;

@@ -226,6 +226,7 @@ module ntm #(
     wire               marker_bank;
     wire [4:0]         lane_shift;
     wire [23:0]        lane_saturate_mask;
+    wire [23:0]        lane_round_mask;
     wire [17:0]        lane_cutoff;
 
     broadcast_tree #(
@@ -254,6 +255,7 @@ module ntm #(
         .marker_bank        (marker_bank),
         .lane_shift         (lane_shift),
         .lane_saturate_mask (lane_saturate_mask),
+        .lane_round_mask    (lane_round_mask),
         .lane_cutoff        (lane_cutoff)
     );
 
@@ -289,6 +291,7 @@ module ntm #(
                 .plate_entry        (row_entry[ROW*10 +: 10]),
                 .shift              (lane_shift),
                 .saturate_mask      (lane_saturate_mask),
+                .round_mask         (lane_round_mask),
                 .cutoff             (lane_cutoff),
                 .hit_valid          (lane_hit_valid[lane]),
                 .hit_entry          (lane_hit_entry[lane*10 +: 10]),
@@ -607,8 +610,8 @@ module ntm #(
     );
 
     axi_lite_slave u_axi (
-        .clk              (aclk),
-        .rst_n            (areset_n),
+        .aclk             (aclk),
+        .aresetn          (areset_n),
         .s_axi_awaddr     (s_axi_awaddr),
         .s_axi_awvalid    (s_axi_awvalid),
         .s_axi_awready    (s_axi_awready),
