@@ -55,8 +55,8 @@ it. Testbench runs are named by their plusargs.
      - medium
      - The ring position is its own counter modulo RING, with an epoch bit that toggles at each
        wrap, and the start rule checks that position.
-     - ``+test=ring`` with the group sequence preset near its wrap through GROUP_SEQ, checked
-       against the model.
+     - ``+test=wrap`` with the sequences preset near their wrap through GROUP_SEQ and CHUNK_SEQ,
+       checked against the model.
    * - R6
      - Dropping an out-of-region plate record shifts every later index, so sums go to the wrong
        atoms, and a dropped ``last`` or chunk end leaves a set or chunk open.
@@ -70,15 +70,17 @@ it. Testbench runs are named by their plusargs.
      - medium
      - The node resets the force pipelines and network channels with ``rst_n``, and a return with
        nothing outstanding is dropped and counted.
-     - ``+test=reset`` (each reset alone in mid-traffic, an access in the first cycle after each,
-       a stray return after a ``clk`` reset) and ``+test=returns``.
+     - ``+test=clk_reset`` and ``+test=axi_reset`` (each reset alone in mid-traffic, an access in
+       the first cycle after it, a stray return after the ``clk`` reset), and ``+test=order`` for
+       stray returns in traffic and at idle.
    * - R8
      - With ``exp_ready`` low for a long time, ``frc_ready`` falls and the 6-cycle return bound has
        no start.
      - low
      - The bound counts from acceptance and is 4 cycles, and ``frc_ready`` falls only under export
        back-pressure.
-     - An assertion of the bound, active in every run.
+     - An assertion in the force accumulator that every accepted return is written at S3, active
+       in every run.
    * - R9
      - One feed point per bump, on a 50 um pitch per rail at 1.6 W/mm², gives about 2.7% of static
        drop against the 2% limit.
