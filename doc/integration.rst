@@ -107,9 +107,9 @@ the power mesh and nothing else.
 
 The chip feeds both rails from bump pads above the block. The pads are 16 um wide and lie on a
 50 um pitch for each rail, with the VSS pads staggered by 25 um from the VDD pads. The block's
-drop analysis takes its power sources as the points on the M9 straps under each pad. The straps of
-each rail are placed under its pads, so the chip must keep the pads where the block assumes them.
-For the drop analysis each ``fakeram_256x128`` draws
+drop analysis takes its power sources as the points on the M9 straps under each pad. The M9 straps
+are the block's supply pins and repeat every 10 um for each rail, so every pad finds straps of its
+own rail below it wherever the chip's bump grid falls. For the drop analysis each ``fakeram_256x128`` draws
 3.0 mW and each register file (``fakeregfile_64x64``, ``fakeregfile_128x64``) 1.5 mW. These macro
 figures rest on the abstract SRAM models and are estimates.
 
