@@ -379,6 +379,8 @@ module export_stage #(
 
     // EXPORT FIFOS
     // A taken head is retired one cycle later, so exp_ready reaches only the output register.
+    // Its entry already counts as free. A sweep op needs room for itself on top of the return margin,
+    // and the tower FIFO, which can wait behind plate records, keeps one entry more for returns.
     reg         taken;
     reg  [1:0]  taken_source;
     wire [1:0]  fifo_available;
@@ -393,6 +395,7 @@ module export_stage #(
     generate
         for (fifo = 0; fifo < 2; fifo = fifo + 1) begin : gen_fifo
             localparam [1:0] SOURCE = fifo;
+            localparam [3:0] SWEEP_MARGIN = fifo ? 4'd4 : 4'd5;
 
             reg  [2:0]          write_pointer;
             reg  [2:0]          read_pointer;
@@ -413,7 +416,7 @@ module export_stage #(
             assign pending = fifo ? plate_export_pending : tower_export_pending;
             assign retire = taken && (taken_source == SOURCE);
             assign head_pointer = read_pointer + {2'b00, retire};
-            assign free = DEPTH[3:0] - count;
+            assign free = DEPTH[3:0] - count + {3'b000, retire};
 
             for (slot = 0; slot < DEPTH; slot = slot + 1) begin : gen_slot
                 localparam [2:0] SLOT = slot;
@@ -467,14 +470,14 @@ module export_stage #(
             assign fifo_available[fifo] = (count - {3'b000, retire}) != 4'd0;
             assign fifo_empty[fifo] = count == 4'd0;
             assign fifo_room[fifo] = free >= ({2'b00, pending} + 4'd3);
-            assign fifo_sweep_room[fifo] = free >= ({2'b00, pending} + 4'd4);
+            assign fifo_sweep_room[fifo] = free >= ({2'b00, pending} + SWEEP_MARGIN);
             assign fifo_head[fifo*RECORD_W +: RECORD_W] = head;
             assign fifo_holds_set[2*fifo] = |(occupied & ~entry_set);
             assign fifo_holds_set[2*fifo+1] = |(occupied & entry_set);
 
             always @(posedge clk) begin
                 if (rst_n && push) begin
-                    assert (count != DEPTH[3:0]);
+                    assert ((count != DEPTH[3:0]) || retire);
                 end
             end
         end
@@ -569,7 +572,7 @@ module export_stage #(
     // IDLE
     always @(posedge clk) begin
         if (!rst_n) begin
-            return_idle <= 1'b0;
+            return_idle <= 1'b1;
         end else begin
             return_idle <= (&ring_free) && (&plate_epoch_free) && (&fifo_empty) && !exp_valid;
         end

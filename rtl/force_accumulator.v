@@ -452,7 +452,7 @@ module force_accumulator #(
                 assert (s3_write && (s3_address == check_address[3*ADDRESS_W-1:2*ADDRESS_W]));
             end
             if (s2_write && s3_write && (s2_address == s3_address)) begin
-                assert (!loop_written && !loop_bank0 && !loop_bank1);
+                assert (capture_result && !loop_written && !loop_bank0 && !loop_bank1);
             end
         end
     end
