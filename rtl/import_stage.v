@@ -4,6 +4,7 @@ module import_stage #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
 
     input  wire [127:0]     twr_data,
     input  wire             twr_valid,
@@ -97,13 +98,31 @@ module import_stage #(
     wire         tower_pop = ~tower_skid_empty & tower_take;
     wire [1:0]   tower_skid_count_next = tower_skid_count + {1'b0, tower_push} - {1'b0, tower_pop};
 
-    always @(posedge clk) begin
-        if (tower_push && !tower_skid_write) begin
-            tower_skid_0 <= tower_port_data;
-        end
-        if (tower_push && tower_skid_write) begin
-            tower_skid_1 <= tower_port_data;
-        end
+    // The skid entries are written only when the head stops, so each is
+    // clocked only when it is written.
+    wire tower_skid_0_clk;
+    wire tower_skid_1_clk;
+
+    clock_gate u_tower_skid_0_gate (
+        .clk         (clk),
+        .enable      (tower_push & ~tower_skid_write),
+        .test_enable (scan_en),
+        .gated_clk   (tower_skid_0_clk)
+    );
+
+    clock_gate u_tower_skid_1_gate (
+        .clk         (clk),
+        .enable      (tower_push & tower_skid_write),
+        .test_enable (scan_en),
+        .gated_clk   (tower_skid_1_clk)
+    );
+
+    always @(posedge tower_skid_0_clk) begin
+        tower_skid_0 <= tower_port_data;
+    end
+
+    always @(posedge tower_skid_1_clk) begin
+        tower_skid_1 <= tower_port_data;
     end
 
     always @(posedge clk) begin
@@ -162,13 +181,29 @@ module import_stage #(
     wire         plate_pop = ~plate_skid_empty & plate_take;
     wire [1:0]   plate_skid_count_next = plate_skid_count + {1'b0, plate_push} - {1'b0, plate_pop};
 
-    always @(posedge clk) begin
-        if (plate_push && !plate_skid_write) begin
-            plate_skid_0 <= plate_port_data;
-        end
-        if (plate_push && plate_skid_write) begin
-            plate_skid_1 <= plate_port_data;
-        end
+    wire plate_skid_0_clk;
+    wire plate_skid_1_clk;
+
+    clock_gate u_plate_skid_0_gate (
+        .clk         (clk),
+        .enable      (plate_push & ~plate_skid_write),
+        .test_enable (scan_en),
+        .gated_clk   (plate_skid_0_clk)
+    );
+
+    clock_gate u_plate_skid_1_gate (
+        .clk         (clk),
+        .enable      (plate_push & plate_skid_write),
+        .test_enable (scan_en),
+        .gated_clk   (plate_skid_1_clk)
+    );
+
+    always @(posedge plate_skid_0_clk) begin
+        plate_skid_0 <= plate_port_data;
+    end
+
+    always @(posedge plate_skid_1_clk) begin
+        plate_skid_1 <= plate_port_data;
     end
 
     always @(posedge clk) begin
@@ -249,15 +284,11 @@ module import_stage #(
         end
     end
 
+    // The load bus carries the head every cycle and is only used with load_valid.
     always @(posedge clk) begin
-        if (tower_take) begin
-            load_bank <= load_pointer;
-            load_record <= tower_head[109:0];
-            load_eligible <= ~tower_outside & tower_column;
-        end
-    end
-
-    always @(posedge clk) begin
+        load_bank <= load_pointer;
+        load_record <= tower_head[109:0];
+        load_eligible <= ~tower_outside & tower_column;
         group_close_bank <= load_pointer;
     end
 
@@ -295,15 +326,11 @@ module import_stage #(
         end
     end
 
+    // The fill word follows the head every cycle and is only used with fill_write.
     always @(posedge clk) begin
-        if (plate_take) begin
-            fill_set <= fill_pointer;
-            fill_index <= fill_count;
-            fill_record <= {plate_outside, plate_head[109:0]};
-        end
-    end
-
-    always @(posedge clk) begin
+        fill_set <= fill_pointer;
+        fill_index <= fill_count;
+        fill_record <= {plate_outside, plate_head[109:0]};
         set_close_set <= fill_pointer;
         set_last_index <= fill_count;
     end

@@ -135,6 +135,7 @@ module ntm #(
     ) u_import (
         .clk               (clk),
         .rst_n             (reset_n),
+        .scan_en           (scan_en),
         .twr_data          (twr_data),
         .twr_valid         (twr_valid),
         .twr_ready         (twr_ready),
