@@ -160,19 +160,18 @@ module broadcast_tree #(
         if (!rst_n) begin
             marker_valid_1 <= 1'b0;
             marker_end_1 <= 1'b0;
+            marker_bank_1 <= 1'b0;
             marker_valid <= 1'b0;
             marker_end <= 1'b0;
+            marker_bank <= 1'b0;
         end else begin
             marker_valid_1 <= broadcast_valid;
             marker_end_1 <= broadcast_valid & broadcast_end;
+            marker_bank_1 <= broadcast_bank;
             marker_valid <= marker_valid_1;
             marker_end <= marker_end_1;
+            marker_bank <= marker_bank_1;
         end
-    end
-
-    always @(posedge marker_clk) begin
-        marker_bank_1 <= broadcast_bank;
-        marker_bank <= marker_bank_1;
     end
 
     // LANE CONFIGURATION

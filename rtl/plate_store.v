@@ -124,15 +124,17 @@ module plate_store (
         if (!rst_n) begin
             broadcast_valid <= 1'b0;
             broadcast_end <= 1'b0;
+            broadcast_set <= 1'b0;
+            broadcast_bank <= 1'b0;
         end else begin
             broadcast_valid <= read_valid;
             broadcast_end <= read_valid & read_end;
+            broadcast_set <= read_set;
+            broadcast_bank <= read_bank;
         end
     end
 
     always @(posedge broadcast_clk) begin
-        broadcast_set <= read_set;
-        broadcast_bank <= read_bank;
         broadcast_index <= read_index;
     end
 

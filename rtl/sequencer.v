@@ -208,7 +208,14 @@ module sequencer #(
     end
 
     always @(posedge clk) begin
-        if (start) begin
+        if (!rst_n) begin
+            pass_ring_position <= {RING_W{1'b0}};
+            pass_epoch <= 1'b0;
+            pass_group_sequence <= 16'd0;
+            pass_set <= 1'b0;
+            pass_chunk_sequence <= 16'd0;
+            pass_chunk_first <= 1'b0;
+        end else if (start) begin
             pass_ring_position <= ring_position;
             pass_epoch <= ring_epoch;
             pass_group_sequence <= bank_sequence[pass_bank_pointer];
@@ -239,11 +246,19 @@ module sequencer #(
     end
 
     always @(posedge clk) begin
+        if (!rst_n) begin
+            read_set <= 1'b0;
+            read_bank <= 1'b0;
+        end else if (!stall && start) begin
+            read_set <= pass_set_pointer;
+            read_bank <= pass_bank_pointer;
+        end
+    end
+
+    always @(posedge clk) begin
         if (!stall) begin
             if (start) begin
                 read_index <= 8'd0;
-                read_set <= pass_set_pointer;
-                read_bank <= pass_bank_pointer;
                 read_last <= set_last[pass_set_pointer];
             end else if (read_valid && !read_end) begin
                 read_index <= read_index + 8'd1;
@@ -260,13 +275,9 @@ module sequencer #(
     always @(posedge clk) begin
         if (!rst_n) begin
             shadow_end <= 4'd0;
+            shadow_bank <= 4'd0;
         end else if (!stall) begin
             shadow_end <= {shadow_end[2:0], marker_end};
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!stall) begin
             shadow_bank <= {shadow_bank[2:0], marker_bank};
         end
     end
@@ -304,27 +315,33 @@ module sequencer #(
     always @(posedge clk) begin
         if (!rst_n) begin
             written_end <= 1'b0;
+            written_bank <= 1'b0;
             counted_end <= 1'b0;
+            counted_bank <= 1'b0;
             hit_count <= {(LANE_W+1){1'b0}};
+            hit_bank <= 1'b0;
+            hit_ring_position <= {RING_W{1'b0}};
+            hit_set <= 1'b0;
             pass_end <= 1'b0;
+            pass_end_bank <= 1'b0;
+            pass_end_ring_position <= {RING_W{1'b0}};
+            pass_end_set <= 1'b0;
+            pass_end_chunk_last <= 1'b0;
         end else begin
             written_end <= shadow_end[3] & ~stall;
+            written_bank <= shadow_bank[3];
             counted_end <= written_end;
+            counted_bank <= written_bank;
             hit_count <= written_total;
+            hit_bank <= written_bank;
+            hit_ring_position <= bank_ring[written_bank];
+            hit_set <= bank_set[written_bank];
             pass_end <= counted_end;
+            pass_end_bank <= counted_bank;
+            pass_end_ring_position <= bank_ring[counted_bank];
+            pass_end_set <= bank_set[counted_bank];
+            pass_end_chunk_last <= bank_chunk_end[counted_bank];
         end
-    end
-
-    always @(posedge clk) begin
-        written_bank <= shadow_bank[3];
-        counted_bank <= written_bank;
-        hit_bank <= written_bank;
-        hit_ring_position <= bank_ring[written_bank];
-        hit_set <= bank_set[written_bank];
-        pass_end_bank <= counted_bank;
-        pass_end_ring_position <= bank_ring[counted_bank];
-        pass_end_set <= bank_set[counted_bank];
-        pass_end_chunk_last <= bank_chunk_end[counted_bank];
     end
 
     assign event_pass = pass_end;
@@ -403,13 +420,20 @@ module sequencer #(
         integer index;
 
         for (index = 0; index < 2; index = index + 1) begin
-            if (group_close && group_close_bank == index[0]) begin
-                bank_chunk_end[index] <= group_chunk_end;
-            end
-            if (start && pass_bank_pointer == index[0]) begin
-                bank_set[index] <= pass_set_pointer;
-                bank_ring[index] <= ring_position;
-                bank_epoch_bit[index] <= ring_epoch;
+            if (!rst_n) begin
+                bank_chunk_end[index] <= 1'b0;
+                bank_set[index] <= 1'b0;
+                bank_ring[index] <= {RING_W{1'b0}};
+                bank_epoch_bit[index] <= 1'b0;
+            end else begin
+                if (group_close && group_close_bank == index[0]) begin
+                    bank_chunk_end[index] <= group_chunk_end;
+                end
+                if (start && pass_bank_pointer == index[0]) begin
+                    bank_set[index] <= pass_set_pointer;
+                    bank_ring[index] <= ring_position;
+                    bank_epoch_bit[index] <= ring_epoch;
+                end
             end
         end
     end
