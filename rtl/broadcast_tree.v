@@ -27,6 +27,7 @@ module broadcast_tree #(
     output wire [ROWS*72-1:0]   row_position,
     output wire [ROWS*20-1:0]   row_id,
     output wire [ROWS*10-1:0]   row_entry,
+    output wire [ROWS-1:0]      row_bank_early,
 
     output reg                  marker_valid,
     output reg                  marker_end,
@@ -139,6 +140,7 @@ module broadcast_tree #(
             assign row_position[row*72 +: 72] = word_rest[101:30];
             assign row_id[row*20 +: 20] = word_rest[29:10];
             assign row_entry[row*10 +: 10] = word_rest[9:0];
+            assign row_bank_early[row] = source[8];
         end
     endgenerate
 

@@ -18,6 +18,7 @@ module match_lane (
     input  wire [71:0]  plate_position,
     input  wire [19:0]  plate_id,
     input  wire [9:0]   plate_entry,
+    input  wire         plate_bank_early,
 
     input  wire [4:0]   shift,
     input  wire [23:0]  saturate_mask,
@@ -87,12 +88,25 @@ module match_lane (
         .gated_clk   (lane_clk)
     );
 
+    // BANK SELECT
+    // The lane keeps its own copy of the record's bank bit, taken from the
+    // first broadcast level at the edge that loads the row register, so the
+    // select of about a hundred bank muxes starts at a local flop.
+    reg bank_select;
+
+    always @(posedge lane_clk) begin
+        if (!rst_n) begin
+            bank_select <= 1'b0;
+        end else begin
+            bank_select <= plate_bank_early;
+        end
+    end
+
     // STAGE 1: DIFFERENCES AND OWNERSHIP
-    wire         plate_bank = plate_entry[8];
-    wire [71:0]  tower_position = plate_bank ? bank_1[71:0] : bank_0[71:0];
-    wire [3:0]   tower_dz = plate_bank ? bank_1[83:80] : bank_0[83:80];
-    wire [19:0]  tower_id = plate_bank ? bank_1[103:84] : bank_0[103:84];
-    wire         tower_eligible = bank_eligible[plate_bank];
+    wire [71:0]  tower_position = bank_select ? bank_1[71:0] : bank_0[71:0];
+    wire [3:0]   tower_dz = bank_select ? bank_1[83:80] : bank_0[83:80];
+    wire [19:0]  tower_id = bank_select ? bank_1[103:84] : bank_0[103:84];
+    wire         tower_eligible = bank_eligible[bank_select];
 
     wire [24:0] difference_x = {tower_position[23], tower_position[23:0]} - {plate_position[23], plate_position[23:0]};
     wire [24:0] difference_y = {tower_position[47], tower_position[47:24]} - {plate_position[47], plate_position[47:24]};
@@ -297,6 +311,9 @@ module match_lane (
         end
         if (rst_n && hit_pop) begin
             assert (hit_valid);
+        end
+        if (rst_n && plate_eligible) begin
+            assert (bank_select == plate_entry[8]);
         end
     end
 

@@ -222,6 +222,7 @@ module ntm #(
     wire [ROWS*72-1:0] row_position;
     wire [ROWS*20-1:0] row_id;
     wire [ROWS*10-1:0] row_entry;
+    wire [ROWS-1:0]    row_bank_early;
     wire               marker_valid;
     wire               marker_end;
     wire               marker_bank;
@@ -251,6 +252,7 @@ module ntm #(
         .row_position       (row_position),
         .row_id             (row_id),
         .row_entry          (row_entry),
+        .row_bank_early     (row_bank_early),
         .marker_valid       (marker_valid),
         .marker_end         (marker_end),
         .marker_bank        (marker_bank),
@@ -290,6 +292,7 @@ module ntm #(
                 .plate_position     (row_position[ROW*72 +: 72]),
                 .plate_id           (row_id[ROW*20 +: 20]),
                 .plate_entry        (row_entry[ROW*10 +: 10]),
+                .plate_bank_early   (row_bank_early[ROW]),
                 .shift              (lane_shift),
                 .saturate_mask      (lane_saturate_mask),
                 .round_mask         (lane_round_mask),
