@@ -195,12 +195,13 @@ def pack_export(kind, sequence, index, sums):
 
 
 # STREAM FRAMING
+# Each returns lists of record positions in its stream.
 
 def split_groups(tower_words, lanes):
     groups = []
     current = []
-    for word in tower_words:
-        current.append(word)
+    for position, word in enumerate(tower_words):
+        current.append(position)
         if record_last(word) or len(current) == lanes:
             groups.append(current)
             current = []
@@ -209,12 +210,12 @@ def split_groups(tower_words, lanes):
     return groups
 
 
-def split_chunks(groups):
+def split_chunks(tower_words, groups):
     chunks = []
     current = []
     for group in groups:
         current.append(group)
-        if any(record_chunk_end(word) for word in group):
+        if any(record_chunk_end(tower_words[position]) for position in group):
             chunks.append(current)
             current = []
     if current:
@@ -225,8 +226,8 @@ def split_chunks(groups):
 def split_sets(plate_words):
     sets = []
     current = []
-    for word in plate_words:
-        current.append(word)
+    for position, word in enumerate(plate_words):
+        current.append(position)
         if record_last(word) or len(current) == SET_SIZE:
             sets.append(current)
             current = []
@@ -251,6 +252,7 @@ class Segment:
 @dataclass
 class Result:
     pairs: list = field(default_factory=list)
+    pair_sources: list = field(default_factory=list)
     exports: list = field(default_factory=list)
     region_misses: int = 0
     passes: int = 0
@@ -287,23 +289,21 @@ class Block:
         config = segment.config
         result = Result(group_sequence=self.group_sequence, chunk_sequence=self.chunk_sequence)
 
-        tower_atoms = {}
+        towers = []
         for word in segment.towers:
             atom = unpack_record(word)
             inside = tower_in_region(atom, config)
-            tower_atoms[word] = (atom, inside)
+            towers.append((word, atom, inside))
             result.region_misses += not inside
-        plate_sets = []
-        for plate_words in split_sets(segment.plates):
-            plate_set = []
-            for word in plate_words:
-                atom = unpack_record(word)
-                inside = plate_in_region(atom, config)
-                plate_set.append((word, atom, inside))
-                result.region_misses += not inside
-            plate_sets.append(plate_set)
+        plates = []
+        for word in segment.plates:
+            atom = unpack_record(word)
+            inside = plate_in_region(atom, config)
+            plates.append((word, atom, inside))
+            result.region_misses += not inside
 
-        chunks = split_chunks(split_groups(segment.towers, self.lanes))
+        chunks = split_chunks(segment.towers, split_groups(segment.towers, self.lanes))
+        plate_sets = split_sets(segment.plates)
         if len(chunks) != len(plate_sets):
             raise ValueError("segment has %d tower chunks and %d plate sets" % (len(chunks), len(plate_sets)))
 
@@ -311,15 +311,18 @@ class Block:
             plate_sums = {}
             for group in chunk:
                 tower_sums = {}
-                for lane, tower_word in enumerate(group):
-                    tower, tower_inside = tower_atoms[tower_word]
+                for lane, tower_position in enumerate(group):
+                    tower_word, tower, tower_inside = towers[tower_position]
                     if not tower_inside:
                         continue
-                    for index, (plate_word, plate, plate_inside) in enumerate(plate_set):
+                    for index, plate_position in enumerate(plate_set):
+                        plate_word, plate, plate_inside = plates[plate_position]
                         if not plate_inside or not kept(tower, plate, config):
                             continue
                         slot = self.ring_position * self.lanes + lane
-                        result.pairs.append(pack_pair(tower_word, plate_word, slot, self.epoch, index, self.set_bit))
+                        pair = pack_pair(tower_word, plate_word, slot, self.epoch, index, self.set_bit)
+                        result.pairs.append(pair)
+                        result.pair_sources.append((tower_position, plate_position, pair_tag(pair)))
                         fx, fy, fz = force(tower.ident, plate.ident)
                         old = tower_sums.get(lane, (0, 0, 0))
                         tower_sums[lane] = ((old[0] + fx) & MASK32, (old[1] + fy) & MASK32, (old[2] + fz) & MASK32)

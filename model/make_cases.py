@@ -1,0 +1,440 @@
+import argparse
+import os
+import random
+import re
+import sys
+
+from ntm_model import (Atom, Block, Config, Segment, bits, cutoff_for_radius, pack_pair, pack_record,
+                       quantize, SET_SIZE)
+
+BOX = 1 << 20
+SHIFT = 12
+RADIUS = BOX * 3 // 4
+STANDARD_REGION = dict(tower_dz=(-1, 1), plate_dx=(-1, 1), plate_dy=(-1, 1))
+
+FLAG_RESET = 1
+FLAG_INTERRUPTED = 2
+SEGMENT_WORDS = 20
+
+
+def standard_config(radius=RADIUS, shift=SHIFT, **region):
+    settings = dict(STANDARD_REGION)
+    settings.update(region)
+    return Config(cutoff=cutoff_for_radius(radius, shift), shift=shift, **settings)
+
+
+def read_lanes(root):
+    path = os.path.join(root, "rtl", "ntm.v")
+    if os.path.exists(path):
+        found = re.search(r"parameter\s+LANES\s*=\s*(\d+)", open(path).read())
+        if found:
+            return int(found.group(1))
+    return 16
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name, lanes, seed):
+        self.name = name
+        self.lanes = lanes
+        self.rng = random.Random(seed)
+        self.next_ident = 1
+        self.segments = []
+        self.alternates = []
+
+    def atom(self, offset, position=None, spread=None):
+        if position is None:
+            position = [self.rng.randrange(BOX) for _ in range(3)]
+        if spread is not None:
+            position = [p + self.rng.randint(-spread, spread) for p in position]
+        coordinates = [p + o * BOX for p, o in zip(position, offset)]
+        atom = Atom(*coordinates, *offset, ident=self.next_ident, kind=self.next_ident % 61)
+        self.next_ident += 1
+        return atom
+
+    def segment(self, config, chunks, alternate=None, **flags):
+        """chunks: list of (groups, plates); records are Atom or (Atom, options)."""
+        tower_words = []
+        plate_words = []
+        for groups, plates in chunks:
+            for number, group in enumerate(groups):
+                for position, entry in enumerate(group):
+                    atom, options = entry if isinstance(entry, tuple) else (entry, {})
+                    final = position == len(group) - 1
+                    last = options.get("last", final)
+                    chunk_end = options.get("chunk_end", final and number == len(groups) - 1)
+                    tower_words.append(pack_record(atom, last, chunk_end, options.get("upper", 0)))
+            for position, entry in enumerate(plates):
+                atom, options = entry if isinstance(entry, tuple) else (entry, {})
+                last = options.get("last", position == len(plates) - 1)
+                plate_words.append(pack_record(atom, last, options.get("chunk_end", 0), options.get("upper", 0)))
+        self.segments.append(Segment(config, tower_words, plate_words, **flags))
+        self.alternates.append(alternate)
+
+
+# WORKLOAD
+
+def workload(lanes):
+    case = Case("workload", lanes, 11)
+    config = standard_config(radius=BOX * 7 // 10)
+    chunks = []
+    for _ in range(8):
+        counts = [SET_SIZE // 9 + (i < SET_SIZE % 9) for i in range(9)]
+        plates = []
+        home = []
+        boxes = [(dx, dy) for dy in (-1, 0, 1) for dx in (-1, 0, 1)]
+        for (dx, dy), count in zip(boxes, counts):
+            atoms = [case.atom((dx, dy, 0)) for _ in range(count)]
+            plates.extend(atoms)
+            if dx == 0 and dy == 0:
+                home = list(atoms)
+
+        # column atoms nearest the home box fill the groups, in box order
+        rest = 4 * lanes - len(home)
+        below = sorted((case.atom((0, 0, -1)) for _ in range(2 * rest)), key=lambda a: -a.z)[:rest - rest // 2]
+        above = sorted((case.atom((0, 0, 1)) for _ in range(2 * rest)), key=lambda a: a.z)[:rest // 2]
+        for atoms in (below, home, above):
+            case.rng.shuffle(atoms)
+        towers = below + home + above
+        groups = [towers[i:i + lanes] for i in range(0, len(towers), lanes)]
+        chunks.append((groups, plates))
+    case.segment(config, chunks)
+    return case
+
+
+# DENSE HITS FOR BACK-PRESSURE
+
+def dense_cluster(case, lanes, plate_count, group_sizes):
+    centre = [BOX // 2, BOX // 2, 0]
+    groups = []
+    for size in group_sizes:
+        group = [case.atom((0, 0, -1), [centre[0], centre[1], BOX - BOX // 8], BOX // 4) for _ in range(size)]
+        groups.append(group)
+    plates = [case.atom((0, 0, 0), [centre[0], centre[1], BOX // 8], BOX // 3) for _ in range(plate_count)]
+    return groups, plates
+
+
+def backpressure(lanes):
+    case = Case("backpressure", lanes, 12)
+    chunks = [dense_cluster(case, lanes, 40, [lanes, lanes]),
+              dense_cluster(case, lanes, 64, [lanes, lanes - 3]),
+              dense_cluster(case, lanes, 33, [lanes, lanes])]
+    case.segment(standard_config(), chunks)
+    return case
+
+
+# SAME-ATOM BURSTS
+
+def burst(lanes):
+    case = Case("burst", lanes, 13)
+    config = standard_config()
+    near = BOX // 5
+
+    # one tower against every plate
+    centre = [BOX // 2, BOX // 2, BOX // 4]
+    plates = [case.atom((0, 0, 0), centre, near) for _ in range(64)]
+    group = []
+    for lane in range(lanes):
+        if lane == 3:
+            group.append(case.atom((0, 0, -1), [centre[0], centre[1], BOX - BOX // 8], BOX // 32))
+        else:
+            group.append(case.atom((0, 0, -1), [BOX // 16 * (lane % 4), BOX - BOX // 16 * (lane // 4), BOX // 4], BOX // 32))
+    case.segment(config, [([group], plates)])
+
+    # every tower against plate 10
+    plates = [case.atom((1, 1, 0), [BOX // 2, BOX // 2, BOX - 1 - BOX // 8], BOX // 8) for _ in range(48)]
+    plates[10] = case.atom((0, 0, 0), [BOX // 2, BOX // 2, BOX // 16], BOX // 32)
+    groups = [[case.atom((0, 0, -1), [BOX // 2, BOX // 2, BOX - BOX // 16], BOX // 8) for _ in range(lanes)]
+              for _ in range(2)]
+    case.segment(config, [(groups, plates)])
+    return case
+
+
+# SHORT SETS, GROUPS AND LATE PLATES
+
+def short(lanes):
+    case = Case("short", lanes, 14)
+    config = standard_config()
+    spot = [BOX // 2, BOX // 2, BOX // 8]
+    high = [BOX // 2, BOX // 2, BOX - BOX // 8]
+
+    def hit_pair():
+        return case.atom((0, 0, -1), high, BOX // 16), case.atom((0, 0, 0), spot, BOX // 16)
+
+    chunks = []
+    for number in range(10):
+        tower, plate = hit_pair()
+        if number == 4:
+            plate = case.atom((1, 1, 0), [BOX - 1, BOX - 1, BOX - 1], 0)
+        if number == 2:
+            groups = [[tower], [hit_pair()[0]], [hit_pair()[0]]]
+        elif number == 3:
+            groups = [[tower, hit_pair()[0], hit_pair()[0]]]
+        else:
+            groups = [[tower]]
+        chunks.append((groups, [plate]))
+    chunks.append(([[hit_pair()[0]]], [hit_pair()[1], hit_pair()[1]]))
+    case.segment(config, chunks)
+
+    # hits on plates 0 to 5 and 250 to 255 in back-to-back passes
+    chunks = []
+    for number in range(2):
+        late = [BOX // 4, BOX // 4, BOX // 8]
+        early = [3 * BOX // 4, 3 * BOX // 4, BOX // 8]
+        plates = []
+        for index in range(SET_SIZE):
+            if index >= 250:
+                plates.append(case.atom((0, 0, 0), late, BOX // 16))
+            elif index < 6:
+                plates.append(case.atom((0, 0, 0), early, BOX // 16))
+            else:
+                plates.append(case.atom((1, 1, 0), [BOX // 2, BOX // 2, BOX - 1 - BOX // 16], BOX // 16))
+        late_towers = [late[0], late[1], BOX - BOX // 8]
+        early_towers = [early[0], early[1], BOX - BOX // 8]
+        full = [(case.atom((0, 0, -1), late_towers, BOX // 16), {"last": 0}) for _ in range(lanes)]
+        three = [case.atom((0, 0, -1), early_towers, BOX // 16) for _ in range(3)]
+        again = [case.atom((0, 0, -1), late_towers, BOX // 16) for _ in range(lanes)]
+        one = [(case.atom((0, 0, -1), late_towers, BOX // 16), {"chunk_end": 1})]
+        if number == 0:
+            chunks.append(([full, three, again, one], plates))
+        else:
+            # chunk end on a middle record still ends the chunk with this group
+            again[2] = (again[2], {"chunk_end": 1})
+            again[-1] = (again[-1], {"chunk_end": 0})
+            # the set closes at its 256th record without last
+            plates[-1] = (plates[-1], {"last": 0})
+            chunks.append(([full, three, again], plates))
+    case.segment(config, chunks)
+    return case
+
+
+# OUT-OF-REGION RECORDS
+
+def region(lanes):
+    case = Case("region", lanes, 15)
+    config = standard_config()
+    high = [BOX // 2, BOX // 2, BOX - BOX // 8]
+    spot = [BOX // 2, BOX // 2, BOX // 8]
+    spread = BOX // 8
+
+    def tower(outside=False, **options):
+        atom = case.atom((0, 0, -2) if outside else (0, 0, -1), high, spread)
+        if outside:
+            atom.z += BOX
+        return (atom, options) if options else atom
+
+    def plate(outside=None, wide=False, **options):
+        offset = outside or (0, 0, 0)
+        atom = case.atom(offset, spot, BOX if wide else spread)
+        atom.x -= offset[0] * BOX
+        atom.y -= offset[1] * BOX
+        return (atom, options) if options else atom
+
+    garbage = lambda: case.rng.randrange(1 << 16) | 1
+    first = [tower() for _ in range(lanes - 1)] + [tower(True)]
+    first[2] = tower(True)
+    first[5] = tower(upper=garbage())
+    second = [tower(), tower(True), tower(), tower(True, chunk_end=1)]
+    plates = [plate() for _ in range(40)]
+    plates[0] = plate((-2, 0, 0))
+    plates[7] = plate((0, 2, 0))
+    plates[8] = plate(upper=garbage(), chunk_end=1)
+    plates[39] = plate((2, -2, 0))
+    chunk_a = ([first, second], plates)
+
+    third = [tower() for _ in range(6)]
+    third[4] = tower(True, chunk_end=1)
+    third[5] = tower(upper=garbage())
+    plates = [plate(wide=True) if index % 9 else plate(wide=True, upper=garbage()) for index in range(SET_SIZE)]
+    plates[10] = plate((0, -3, 0))
+    plates[255] = plate((-2, 0, 0))
+    chunk_b = ([third], plates)
+
+    # a set that closes on an out-of-region record
+    fourth = [tower(True) for _ in range(3)] + [tower()]
+    plates = [plate() for _ in range(5)] + [plate((3, 0, 0))]
+    chunk_c = ([fourth], plates)
+    case.segment(config, [chunk_a, chunk_b, chunk_c])
+
+    # an asymmetric region with another cutoff
+    config = Config(cutoff=cutoff_for_radius(BOX * 6 // 10, 11), shift=11,
+                    tower_dz=(-1, 0), plate_dx=(-1, 0), plate_dy=(0, 1))
+    groups = [[tower() for _ in range(lanes)], [tower(True), tower(), tower()]]
+    plates = [plate() for _ in range(20)] + [plate((1, 0, 0)) for _ in range(4)] + [plate((0, -1, 0))]
+    case.segment(config, [(groups, plates)])
+    return case
+
+
+# RETURN ORDER AND STRAY RETURNS
+
+def moderate(case, lanes, plate_count, group_sizes):
+    groups = [[case.atom((0, 0, -1), [BOX // 2, BOX // 2, BOX - BOX // 4], BOX // 2) for _ in range(size)]
+              for size in group_sizes]
+    plates = [case.atom((0, 0, 0), [BOX // 2, BOX // 2, BOX // 4], BOX) for _ in range(plate_count)]
+    return groups, plates
+
+
+def order(lanes):
+    case = Case("order", lanes, 16)
+    config = standard_config()
+    case.segment(config, [moderate(case, lanes, 128, [lanes, lanes - 5])], reset=True)
+    case.segment(config, [moderate(case, lanes, 60, [lanes, lanes]), moderate(case, lanes, 90, [7, lanes])])
+    return case
+
+
+# RESETS
+
+def clk_reset(lanes):
+    case = Case("clk_reset", lanes, 17)
+    config = standard_config()
+    case.segment(config, [moderate(case, lanes, 100, [lanes, lanes]), moderate(case, lanes, 100, [lanes])],
+                 interrupted=True)
+    case.segment(config, [moderate(case, lanes, 50, [lanes, 9]), moderate(case, lanes, 70, [lanes])], reset=True)
+    return case
+
+
+def axi_reset(lanes):
+    case = Case("axi_reset", lanes, 18)
+    config = standard_config()
+    case.segment(config, [moderate(case, lanes, 120, [lanes, lanes, lanes]), moderate(case, lanes, 80, [lanes])])
+    case.segment(config, [moderate(case, lanes, 40, [lanes])])
+    return case
+
+
+# REGISTERS
+
+def registers(lanes):
+    case = Case("registers", lanes, 19)
+    config = standard_config()
+    chunks = [moderate(case, lanes, 100, [lanes, lanes]), moderate(case, lanes, 64, [lanes, 11])]
+
+    # the alternate cutoff sits in a gap of the candidates' sums, so a write during traffic changes no result
+    sums = set()
+    for groups, plates in chunks:
+        for group in groups:
+            for tower in group:
+                for plate in plates:
+                    sums.add(sum(quantize(a - b, SHIFT) ** 2 for a, b in
+                                 ((tower.x, plate.x), (tower.y, plate.y), (tower.z, plate.z))))
+    alternate_cutoff = config.cutoff
+    while alternate_cutoff + 1 not in sums and alternate_cutoff - config.cutoff < 64:
+        alternate_cutoff += 1
+    alternate = Config(cutoff=alternate_cutoff, shift=SHIFT, tower_dz=(-2, 1), plate_dx=(-1, 2), plate_dy=(-2, 1))
+    case.segment(config, chunks, alternate=alternate)
+    case.segment(config, [moderate(case, lanes, 30, [lanes])])
+    return case
+
+
+# SEQUENCE WRAP
+
+def wrap(lanes):
+    case = Case("wrap", lanes, 20)
+    config = standard_config()
+    chunks = [moderate(case, lanes, 24, [lanes, 4, lanes]) for _ in range(3)]
+    case.segment(config, chunks, group_sequence=0xFFFD, chunk_sequence=0xFFFE)
+    chunks = [moderate(case, lanes, 20, [lanes, lanes]) for _ in range(2)]
+    case.segment(config, chunks, group_sequence=0x7FFF)
+    return case
+
+
+CASES = [workload, backpressure, burst, short, region, order, clk_reset, axi_reset, registers, wrap]
+
+
+# OUTPUT
+
+def same_outcome(first, second):
+    return (first.pairs == second.pairs and first.exports == second.exports
+            and first.region_misses == second.region_misses)
+
+
+def rebuild_pair(tower_word, plate_word, tag):
+    """The bench forms each expected pair from its two stream records and the tag, as here."""
+    return pack_pair(tower_word, plate_word, bits(tag, 0, 6), bits(tag, 6, 1), bits(tag, 7, 8), bits(tag, 15, 1))
+
+
+def write_hex(path, width, words, command, notes=()):
+    digits = (width + 3) // 4
+    with open(path, "w") as handle:
+        handle.write("// generated by %s, do not edit\n" % command)
+        for line in notes:
+            handle.write("// %s\n" % line)
+        for word in words:
+            handle.write("%0*x\n" % (digits, word))
+
+
+def build(case, out, command):
+    block = Block(case.lanes)
+    config_words = [case.lanes, len(case.segments)]
+    notes = ["lanes %d, %d segments" % (case.lanes, len(case.segments))]
+    towers = []
+    plates = []
+    pairs = []
+    exports = []
+    tower_base = 0
+    plate_base = 0
+    for number, (segment, alternate) in enumerate(zip(case.segments, case.alternates)):
+        state = (block.ring_position, block.epoch, block.set_bit, block.group_sequence, block.chunk_sequence)
+        result = block.run(segment)
+        flags = FLAG_RESET * segment.reset | FLAG_INTERRUPTED * segment.interrupted
+        if alternate is None:
+            alternate = segment.config
+        else:
+            shadow = Block(case.lanes)
+            (shadow.ring_position, shadow.epoch, shadow.set_bit, shadow.group_sequence,
+             shadow.chunk_sequence) = state
+            check = Segment(alternate, segment.towers, segment.plates, segment.group_sequence,
+                            segment.chunk_sequence, segment.reset)
+            if not same_outcome(result, shadow.run(check)):
+                raise SystemExit("%s: the alternate configuration changes the result" % case.name)
+        candidates = result.candidate_cycles * case.lanes
+        words = [flags, segment.config.cutoff_register(), segment.config.tower_region_register(),
+                 segment.config.plate_region_register(), result.group_sequence, result.chunk_sequence,
+                 len(segment.towers), len(segment.plates), len(result.pairs), len(result.exports),
+                 result.region_misses, result.passes, result.candidate_cycles, result.next_group_sequence,
+                 result.next_chunk_sequence, result.chunks, alternate.cutoff_register(),
+                 alternate.tower_region_register(), alternate.plate_region_register(), 0]
+        assert len(words) == SEGMENT_WORDS
+        config_words.extend(words)
+        notes.append("segment %d: %d tower and %d plate records, %d passes, %d pairs (%.2f%% of %d candidates), "
+                     "%d exports, %d region misses" %
+                     (number, len(segment.towers), len(segment.plates), result.passes, len(result.pairs),
+                      100.0 * len(result.pairs) / max(candidates, 1), candidates, len(result.exports),
+                      result.region_misses))
+        for pair, (tower, plate, tag) in zip(result.pairs, result.pair_sources):
+            if rebuild_pair(segment.towers[tower], segment.plates[plate], tag) != pair:
+                raise SystemExit("%s: pair reference does not rebuild the pair" % case.name)
+            pairs.append((tower_base + tower) << 32 | (plate_base + plate) << 16 | tag)
+        tower_base += len(segment.towers)
+        plate_base += len(segment.plates)
+        towers.extend(segment.towers)
+        plates.extend(segment.plates)
+        exports.extend(ordinal << 128 | record for ordinal, record in result.exports)
+
+    base = os.path.join(out, case.name)
+    write_hex(base + "_config.hex", 32, config_words, command, notes)
+    write_hex(base + "_tower.hex", 128, towers, command)
+    write_hex(base + "_plate.hex", 128, plates, command)
+    write_hex(base + "_pairs.hex", 48, pairs, command)
+    write_hex(base + "_exports.hex", 144, exports, command)
+    return notes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", default=".")
+    parser.add_argument("--lanes", type=int)
+    parser.add_argument("--out", default="tests/cases")
+    args = parser.parse_args()
+    lanes = args.lanes or read_lanes(args.root)
+    os.makedirs(args.out, exist_ok=True)
+    command = "model/make_cases.py (make model)"
+    for make in CASES:
+        case = make(lanes)
+        for line in build(case, args.out, command):
+            print("%s: %s" % (case.name, line))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
