@@ -1,0 +1,1413 @@
+`timescale 1ns/1ps
+
+module ntm_tb;
+
+  localparam int TOWER_MAX = 4096;
+  localparam int PLATE_MAX = 4096;
+  localparam int PAIR_MAX = 16384;
+  localparam int EXPORT_MAX = 8192;
+  localparam int CONFIG_MAX = 512;
+  localparam int SEGMENT_MAX = 8;
+  localparam int SEGMENT_WORDS = 20;
+  localparam int CHUNK_MAX = 64;
+  localparam int ERROR_LIMIT = 20;
+  localparam int CYCLE_LIMIT = 400000;
+  localparam int QUIET_LIMIT = 20000;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CTRL = 8'h04;
+  localparam logic [7:0] REG_STATUS = 8'h08;
+  localparam logic [7:0] REG_CUTOFF = 8'h0C;
+  localparam logic [7:0] REG_TOWER_REGION = 8'h10;
+  localparam logic [7:0] REG_PLATE_REGION = 8'h14;
+  localparam logic [7:0] REG_GROUP_SEQ = 8'h18;
+  localparam logic [7:0] REG_CHUNK_SEQ = 8'h1C;
+  localparam logic [7:0] REG_COUNTER_CLEAR = 8'h20;
+  localparam logic [7:0] REG_CANDIDATE_CYCLES = 8'h40;
+  localparam logic [7:0] REG_STALL_CYCLES = 8'h44;
+  localparam logic [7:0] REG_PAIRS = 8'h48;
+  localparam logic [7:0] REG_RETURNS = 8'h4C;
+  localparam logic [7:0] REG_STRAY_RETURNS = 8'h50;
+  localparam logic [7:0] REG_REGION_MISSES = 8'h54;
+  localparam logic [7:0] REG_EXPORTS = 8'h58;
+  localparam logic [7:0] REG_PASSES = 8'h5C;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // segment words in the case configuration
+  localparam int SEG_FLAGS = 0;
+  localparam int SEG_CUTOFF = 1;
+  localparam int SEG_TOWER_REGION = 2;
+  localparam int SEG_PLATE_REGION = 3;
+  localparam int SEG_GROUP_SEQ = 4;
+  localparam int SEG_CHUNK_SEQ = 5;
+  localparam int SEG_TOWERS = 6;
+  localparam int SEG_PLATES = 7;
+  localparam int SEG_PAIRS = 8;
+  localparam int SEG_EXPORTS = 9;
+  localparam int SEG_REGION_MISSES = 10;
+  localparam int SEG_PASSES = 11;
+  localparam int SEG_CANDIDATES = 12;
+  localparam int SEG_NEXT_GROUP_SEQ = 13;
+  localparam int SEG_NEXT_CHUNK_SEQ = 14;
+  localparam int SEG_CHUNKS = 15;
+  localparam int SEG_ALT_CUTOFF = 16;
+  localparam int SEG_ALT_TOWER_REGION = 17;
+  localparam int SEG_ALT_PLATE_REGION = 18;
+
+  localparam int RETURN_FIFO = 0;
+  localparam int RETURN_RANDOM = 1;
+  localparam int RETURN_BURST = 2;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic aresetn = 1'b0;
+  real period_ns = 0.888889;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888889;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // DUT
+  logic [127:0] twr_data = '0;
+  logic twr_valid = 1'b0;
+  wire twr_ready;
+  logic [127:0] plt_data = '0;
+  logic plt_valid = 1'b0;
+  wire plt_ready;
+  wire [127:0] exp_data;
+  wire exp_valid;
+  logic exp_ready = 1'b0;
+  wire [255:0] pair_data;
+  wire pair_valid;
+  logic pair_ready = 1'b0;
+  logic [127:0] frc_data = '0;
+  logic frc_valid = 1'b0;
+  wire frc_ready;
+  logic [7:0] s_axi_awaddr = '0;
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [7:0] s_axi_araddr = '0;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  ntm dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .aclk          (aclk),
+    .aresetn       (aresetn),
+    .twr_data      (twr_data),
+    .twr_valid     (twr_valid),
+    .twr_ready     (twr_ready),
+    .plt_data      (plt_data),
+    .plt_valid     (plt_valid),
+    .plt_ready     (plt_ready),
+    .exp_data      (exp_data),
+    .exp_valid     (exp_valid),
+    .exp_ready     (exp_ready),
+    .pair_data     (pair_data),
+    .pair_valid    (pair_valid),
+    .pair_ready    (pair_ready),
+    .frc_data      (frc_data),
+    .frc_valid     (frc_valid),
+    .frc_ready     (frc_ready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // CASE DATA
+  string test_name = "";
+  logic [31:0] config_words [CONFIG_MAX];
+  logic [127:0] tower_records [TOWER_MAX];
+  logic [127:0] plate_records [PLATE_MAX];
+  logic [47:0] pair_references [PAIR_MAX];  // {tower record, plate record, tag}
+  logic [143:0] export_records [EXPORT_MAX];
+  int case_lanes = 0;
+  int segment_count = 0;
+  int tower_base [SEGMENT_MAX];
+  int plate_base [SEGMENT_MAX];
+  int pair_base [SEGMENT_MAX];
+  int export_base [SEGMENT_MAX];
+  int lanes = 0;
+  int ring = 0;
+
+  function automatic int segment_word(int segment, int word);
+    return int'(config_words[2 + segment * SEGMENT_WORDS + word]);
+  endfunction
+
+  // ERRORS
+  int errors = 0;
+  int cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("stopping after %0d errors", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic logic [31:0] next_random(ref logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  // FORCE FUNCTION
+  function automatic logic [95:0] force_of(logic [19:0] tower_id, logic [19:0] plate_id);
+    logic [31:0] t;
+    logic [31:0] p;
+    logic [31:0] fx;
+    logic [31:0] fy;
+    logic [31:0] fz;
+    t = {12'd0, tower_id};
+    p = {12'd0, plate_id};
+    fx = t * 32'h9E3779B1 + p * 32'h85EBCA77;
+    fy = ((t ^ (p << 5)) * 32'hC2B2AE3D) ^ 32'h27D4EB2F;
+    fz = (p * 32'h165667B1) ^ (t << 12) ^ t;
+    return {fz, fy, fx};
+  endfunction
+
+  function automatic logic [255:0] expected_pair(logic [47:0] reference);
+    logic [127:0] tower;
+    logic [127:0] plate;
+    tower = tower_records[reference[47:32]];
+    plate = plate_records[reference[31:16]];
+    return {9'd0, reference[15:7], plate[109:0], 11'd0, reference[6:0], tower[109:0]};
+  endfunction
+
+  function automatic logic [15:0] pair_tag(logic [255:0] pair);
+    return {pair[246:238], pair[116:110]};
+  endfunction
+
+  function automatic string describe_pair(logic [255:0] pair);
+    return $sformatf("tower id %0d slot %0d epoch %0d, plate id %0d index %0d set %0d",
+                     pair[103:84], pair[115:110], pair[116], pair[231:212], pair[245:238], pair[246]);
+  endfunction
+
+  function automatic logic [25:0] export_key(logic [127:0] record);
+    return {record[105:104], record[127:112], record[103:96]};
+  endfunction
+
+  function automatic string describe_key(logic [25:0] key);
+    return $sformatf("kind %0d sequence 0x%04h index %0d", key[25:24], key[23:8], key[7:0]);
+  endfunction
+
+  // BENCH STATE
+  // The driver block below owns the port signals of the streams; the main thread only arms it.
+  logic [31:0] drive_random = 32'h1234_5678;
+  logic [31:0] main_random = 32'h9ABC_DEF1;
+
+  int tower_next = 0;
+  int tower_end = 0;
+  int plate_next = 0;
+  int plate_end = 0;
+  int gap_percent = 0;
+
+  int pair_ready_percent = 100;
+  int pair_ready_low_max = 1;
+  int pair_ready_low = 0;
+  int exp_ready_percent = 100;
+  int exp_ready_low_max = 1;
+  int exp_ready_low = 0;
+
+  int return_mode = RETURN_FIFO;
+  int return_latency = 4;
+  int return_percent = 100;
+  bit return_garbage = 1'b0;
+  logic [127:0] return_data [$];
+  int return_due [$];
+  bit return_stray [$];
+  bit stray_now = 1'b0;
+  logic [127:0] stray_data = '0;
+  bit frc_stray = 1'b0;
+  bit flushing = 1'b0;
+  int flush_count = 0;
+  int last_pair_cycle = 0;
+  int segment_pairs = 0;
+
+  int pair_expected [logic [255:0]];
+  int pairs_owed = 0;
+  logic [255:0] first_pair = '0;
+
+  logic [95:0] export_expected [logic [25:0]];
+  logic [95:0] export_sum [logic [25:0]];
+  int export_seen [logic [25:0]];
+  int export_chunk [logic [25:0]];
+  bit export_complete [logic [25:0]];
+  int chunk_keys [CHUNK_MAX];
+  int chunk_done_next = 0;
+  int chunk_total = 0;
+  bit exports_armed = 1'b0;
+  bit pairs_armed = 1'b0;
+
+  int tally_pairs = 0;
+  int tally_returns = 0;
+  int tally_strays = 0;
+  int tally_exports = 0;
+  int tally_region_misses = 0;
+  int tally_passes = 0;
+  int tally_candidates = 0;
+  int clear_cycle = 0;
+  int strays_sent = 0;
+
+  bit enable_sent = 1'b0;
+  bit imports_closed = 1'b0;
+  int first_import_cycle = -1;
+  int import_count = 0;
+  int quiet_cycles = 0;
+
+  bit count_bubbles = 1'b0;
+  int bubbles_pending = 0;
+  int pair_port_bubbles = 0;
+  bit seen_pair = 1'b0;
+  int return_stall_cycles = 0;
+  bit exp_ready_always = 1'b0;
+  int export_idle_run = 0;
+
+  bit pair_hold = 1'b0;
+  logic [255:0] pair_held = '0;
+  bit export_hold = 1'b0;
+  logic [127:0] export_held = '0;
+
+  int clk_edge_index = -1;
+  int clk_release_index = -1;
+  int aclk_edge_index = -1;
+  int aclk_release_index = -1;
+  int aclk_edges_in_clk_reset = 0;
+  int cycles_since_reset = 0;
+  bit reset_checks = 1'b0;
+
+  // PORT DRIVER AND CHECKERS
+  always @(posedge clk) begin
+    logic [127:0] record;
+    logic [25:0] key;
+    logic [95:0] total;
+    int pick;
+    int best;
+    int best_key;
+    int entry_key;
+    bit transfer;
+    bit ready_next;
+
+    cycle++;
+    if (cycle > CYCLE_LIMIT) begin
+      fail($sformatf("watchdog: %0d cycles", cycle));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // clk reset windows (edge 0 samples rst_n low, edge m samples it high again)
+    if (!rst_n) begin
+      if (clk_edge_index < 0 || clk_release_index >= 0) begin
+        clk_edge_index = 0;
+        clk_release_index = -1;
+        aclk_edges_in_clk_reset = 0;
+      end else begin
+        clk_edge_index++;
+      end
+    end else if (clk_edge_index >= 0) begin
+      clk_edge_index++;
+      if (clk_release_index < 0) clk_release_index = clk_edge_index;
+    end
+    if (clk_edge_index >= 0 && reset_checks) begin
+      if (clk_edge_index >= 3 && (clk_release_index < 0 || clk_edge_index <= clk_release_index + 2)) begin
+        if (twr_ready !== 1'b0 || plt_ready !== 1'b0 || frc_ready !== 1'b0)
+          fail($sformatf("readies twr %b plt %b frc %b at clk reset edge %0d (low expected from edge 3 to m + 2)",
+                         twr_ready, plt_ready, frc_ready, clk_edge_index));
+      end
+      if (clk_edge_index >= 4 && (clk_release_index < 0 || clk_edge_index <= clk_release_index + 3)) begin
+        if (pair_valid !== 1'b0 || exp_valid !== 1'b0)
+          fail($sformatf("pair_valid %b exp_valid %b at clk reset edge %0d (low expected from edge 4 to m + 3)",
+                         pair_valid, exp_valid, clk_edge_index));
+      end
+      if (aclk && clk_edge_index > 0) begin
+        aclk_edges_in_clk_reset++;
+        if (aclk_edges_in_clk_reset >= 4 && (clk_release_index < 0 || clk_edge_index <= clk_release_index + 2)) begin
+          if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+            fail($sformatf("AXI readies aw %b w %b ar %b at clk reset edge %0d, aclk edge %0d after edge 0",
+                           s_axi_awready, s_axi_wready, s_axi_arready, clk_edge_index, aclk_edges_in_clk_reset));
+        end
+      end
+    end
+    if (clk_release_index >= 0 && clk_edge_index > clk_release_index + 3) clk_edge_index = -1;
+    cycles_since_reset = clk_edge_index >= 0 ? 0 : cycles_since_reset + 1;
+
+    // aclk reset windows
+    if (aclk) begin
+      if (!aresetn) begin
+        if (aclk_edge_index < 0 || aclk_release_index >= 0) begin
+          aclk_edge_index = 0;
+          aclk_release_index = -1;
+        end else begin
+          aclk_edge_index++;
+        end
+      end else if (aclk_edge_index >= 0) begin
+        aclk_edge_index++;
+        if (aclk_release_index < 0) aclk_release_index = aclk_edge_index;
+      end
+      if (reset_checks && aclk_edge_index >= 3 && (aclk_release_index < 0 || aclk_edge_index <= aclk_release_index + 2)) begin
+        if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp,
+             s_axi_rdata} !== '0)
+          fail($sformatf("AXI outputs not low at aclk reset edge %0d (low expected from edge 3 to m + 2)",
+                         aclk_edge_index));
+      end
+      if (aclk_release_index >= 0 && aclk_edge_index > aclk_release_index + 2) aclk_edge_index = -1;
+    end
+
+    if (!rst_n) begin
+      // the network and the force pipelines are reset with rst_n
+      twr_valid <= 1'b0;
+      plt_valid <= 1'b0;
+      frc_valid <= 1'b0;
+      pair_ready <= 1'b0;
+      exp_ready <= 1'b0;
+      tower_next = tower_end;
+      plate_next = plate_end;
+      return_data.delete();
+      return_due.delete();
+      return_stray.delete();
+      flushing = 1'b0;
+      pair_hold = 1'b0;
+      export_hold = 1'b0;
+      export_idle_run = 0;
+    end else begin
+
+      // tower stream
+      if (twr_valid && twr_ready) begin
+        if (!enable_sent) fail("tower record taken before CTRL.ENABLE was written");
+        if (imports_closed) fail("tower record taken while CTRL.ENABLE is 0");
+        tower_next++;
+        import_count++;
+        if (first_import_cycle < 0) first_import_cycle = cycle;
+      end
+      if (!twr_valid || twr_ready) begin
+        if (tower_next < tower_end && (gap_percent == 0 || next_random(drive_random) % 100 >= gap_percent)) begin
+          twr_valid <= 1'b1;
+          twr_data <= tower_records[tower_next];
+        end else begin
+          twr_valid <= 1'b0;
+        end
+      end
+
+      // plate stream
+      if (plt_valid && plt_ready) begin
+        if (!enable_sent) fail("plate record taken before CTRL.ENABLE was written");
+        if (imports_closed) fail("plate record taken while CTRL.ENABLE is 0");
+        plate_next++;
+        import_count++;
+        if (first_import_cycle < 0) first_import_cycle = cycle;
+      end
+      if (!plt_valid || plt_ready) begin
+        if (plate_next < plate_end && (gap_percent == 0 || next_random(drive_random) % 100 >= gap_percent)) begin
+          plt_valid <= 1'b1;
+          plt_data <= plate_records[plate_next];
+        end else begin
+          plt_valid <= 1'b0;
+        end
+      end
+
+      // pair port
+      if (pair_hold && (pair_valid !== 1'b1 || pair_data !== pair_held))
+        fail("pair changed or withdrawn before it was taken");
+      transfer = pair_valid && pair_ready;
+      if (pair_valid === 1'b1 && pair_ready && !transfer) fail("pair_valid unknown");
+      if (seen_pair && count_bubbles && pair_ready && !pair_valid) bubbles_pending++;
+      if (transfer) begin
+        if (!pairs_armed || !pair_expected.exists(pair_data)) begin
+          fail($sformatf("unexpected pair: %s", describe_pair(pair_data)));
+        end else begin
+          pair_expected[pair_data]--;
+          if (pair_expected[pair_data] == 0) pair_expected.delete(pair_data);
+          pairs_owed--;
+        end
+        if (pair_data[255:247] != 0 || pair_data[127:117] != 0) fail("pair has reserved bits set");
+        if (!seen_pair) first_pair = pair_data;
+        seen_pair = 1'b1;
+        pair_port_bubbles += bubbles_pending;
+        bubbles_pending = 0;
+        tally_pairs++;
+        segment_pairs++;
+        last_pair_cycle = cycle;
+        record = {16'd0, pair_tag(pair_data), force_of(pair_data[103:84], pair_data[231:212])};
+        if (return_garbage) record[127:112] = next_random(drive_random);
+        return_data.push_back(record);
+        return_due.push_back(cycle + return_latency);
+        return_stray.push_back(1'b0);
+      end
+      pair_hold = pair_valid === 1'b1 && !pair_ready;
+      pair_held = pair_data;
+      ready_next = 1'b1;
+      if (pair_ready_low > 0) begin
+        pair_ready_low--;
+        ready_next = 1'b0;
+      end else if (pair_ready_percent < 100 && next_random(drive_random) % 100 >= pair_ready_percent) begin
+        pair_ready_low = next_random(drive_random) % pair_ready_low_max;
+        ready_next = 1'b0;
+      end
+      pair_ready <= ready_next;
+
+      // export port
+      if (export_hold && (exp_valid !== 1'b1 || exp_data !== export_held))
+        fail("export record changed or withdrawn before it was taken");
+      if (exp_valid && exp_ready) begin
+        key = export_key(exp_data);
+        tally_exports++;
+        if (exp_data[111:106] != 0 || exp_data[105:104] == 2'd3) begin
+          fail($sformatf("export record with reserved bits or kind 3: %h", exp_data));
+        end else if (!exports_armed || !export_expected.exists(key)) begin
+          fail($sformatf("unexpected export record: %s", describe_key(key)));
+        end else if (export_chunk[key] < chunk_done_next) begin
+          fail($sformatf("export record after its chunk-done record: %s", describe_key(key)));
+        end else if (exp_data[105:104] == 2'd2) begin
+          if (exp_data[95:0] != 0) fail($sformatf("chunk-done record with nonzero sums: %s", describe_key(key)));
+          if (export_chunk[key] != chunk_done_next) begin
+            fail($sformatf("chunk-done record out of order: %s, expected chunk %0d of the segment next",
+                           describe_key(key), chunk_done_next));
+          end else if (chunk_keys[chunk_done_next] != 0) begin
+            fail($sformatf("chunk-done record before %0d of its sums: %s", chunk_keys[chunk_done_next],
+                           describe_key(key)));
+          end
+          export_seen[key]++;
+          chunk_done_next++;
+        end else begin
+          total[31:0] = export_sum[key][31:0] + exp_data[31:0];
+          total[63:32] = export_sum[key][63:32] + exp_data[63:32];
+          total[95:64] = export_sum[key][95:64] + exp_data[95:64];
+          export_sum[key] = total;
+          export_seen[key]++;
+
+          // an evicted plate sum can arrive in parts, so a key is complete once its parts add up
+          if (!export_complete[key] && total == export_expected[key]) chunk_keys[export_chunk[key]]--;
+          if (export_complete[key] && total != export_expected[key]) chunk_keys[export_chunk[key]]++;
+          export_complete[key] = total == export_expected[key];
+          if (export_seen[key] > 1 && exp_data[105:104] != 2'd1)
+            fail($sformatf("tower sum exported twice: %s", describe_key(key)));
+        end
+      end
+      export_hold = exp_valid === 1'b1 && !exp_ready;
+      export_held = exp_data;
+      export_idle_run = exp_valid ? 0 : export_idle_run + 1;
+      ready_next = 1'b1;
+      if (exp_ready_low > 0) begin
+        exp_ready_low--;
+        ready_next = 1'b0;
+      end else if (exp_ready_percent < 100 && next_random(drive_random) % 100 >= exp_ready_percent) begin
+        exp_ready_low = next_random(drive_random) % exp_ready_low_max;
+        ready_next = 1'b0;
+      end
+      exp_ready <= ready_next;
+
+      // force returns
+      if (cycles_since_reset > 4 && frc_ready !== 1'b1) begin
+        if (exp_ready_always) fail("frc_ready low while exp_ready is held high");
+        else if (export_idle_run > 4) fail("frc_ready low while the export port has been idle for 4 cycles");
+      end
+      if (frc_valid && !frc_ready) return_stall_cycles++;
+      if (frc_valid && frc_ready) begin
+        tally_returns++;
+        if (frc_stray) tally_strays++;
+      end
+      if (!frc_valid || frc_ready) begin
+        pick = -1;
+        if (stray_now) begin
+          stray_now = 1'b0;
+          return_data.push_front(stray_data);
+          return_due.push_front(cycle);
+          return_stray.push_front(1'b1);
+          pick = 0;
+        end else if (return_data.size() > 0) begin
+          case (return_mode)
+            RETURN_FIFO: begin
+              if (return_due[0] <= cycle) pick = 0;
+            end
+            RETURN_RANDOM: begin
+              if (next_random(drive_random) % 100 < return_percent) begin
+                pick = next_random(drive_random) % return_data.size();
+                if (return_due[pick] > cycle) pick = -1;
+              end
+            end
+            default: begin
+              // hold every return until the pairs stop, then send them sorted by atom, back to back
+              if (!flushing && (pairs_owed == 0 || cycle - last_pair_cycle > 64)) begin
+                flushing = 1'b1;
+                flush_count++;
+              end
+              if (flushing) begin
+                best = 0;
+                best_key = 1 << 30;
+                for (int i = 0; i < return_data.size(); i++) begin
+                  if (flush_count[0]) entry_key = {return_data[i][101:96], return_data[i][110:103]};
+                  else entry_key = {return_data[i][110:103], return_data[i][101:96]};
+                  if (entry_key < best_key) begin
+                    best = i;
+                    best_key = entry_key;
+                  end
+                end
+                pick = best;
+              end
+            end
+          endcase
+        end
+        if (pick >= 0) begin
+          frc_valid <= 1'b1;
+          frc_data <= return_data[pick];
+          frc_stray = return_stray[pick];
+          return_data.delete(pick);
+          return_due.delete(pick);
+          return_stray.delete(pick);
+          if (return_data.size() == 0) flushing = 1'b0;
+        end else begin
+          frc_valid <= 1'b0;
+          frc_stray = 1'b0;
+        end
+      end
+    end
+
+    // progress
+    if ((twr_valid && twr_ready) || (plt_valid && plt_ready) || (pair_valid && pair_ready) || (exp_valid && exp_ready)
+        || (frc_valid && frc_ready) || !rst_n) begin
+      quiet_cycles = 0;
+    end else if (pairs_owed > 0 || tower_next < tower_end || plate_next < plate_end || return_data.size() > 0) begin
+      quiet_cycles++;
+      if (quiet_cycles == QUIET_LIMIT) begin
+        fail($sformatf("no transfer for %0d cycles: %0d pairs owed, tower %0d of %0d, plate %0d of %0d, %0d returns pending",
+                       QUIET_LIMIT, pairs_owed, tower_next, tower_end, plate_next, plate_end, return_data.size()));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // MAIN THREAD TIMING
+  // The main thread acts 100 ps after a falling clk edge, where no flop samples, so its own port writes and
+  // the driver block's state never race.
+  task automatic step();
+    @(negedge clk);
+    #0.1;
+  endtask
+
+  task automatic steps(int count);
+    repeat (count) step();
+  endtask
+
+  task automatic axi_step();
+    do step(); while (aclk);
+  endtask
+
+  // AXI MASTER
+  int axi_wait_limit = 2000;
+  int response_delay_max = 0;
+
+  task automatic axi_drop();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int order, output logic [1:0] response, output bit done);
+    bit address_taken;
+    bit data_taken;
+    int waited;
+    int delay;
+    int held;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    waited = 0;
+    held = 0;
+    done = 1'b0;
+    response = 2'bxx;
+    delay = response_delay_max > 0 ? next_random(main_random) % (response_delay_max + 1) : 0;
+    axi_step();
+    if (order != 2) begin
+      s_axi_awaddr = address;
+      s_axi_awvalid = 1'b1;
+    end
+    if (order != 1) begin
+      s_axi_wdata = data;
+      s_axi_wstrb = strobe;
+      s_axi_wvalid = 1'b1;
+    end
+    while (!done) begin
+      if (!aresetn) begin
+        axi_drop();
+        return;
+      end
+      if (s_axi_awvalid && s_axi_awready) address_taken = 1'b1;
+      if (s_axi_wvalid && s_axi_wready) data_taken = 1'b1;
+      if (s_axi_bvalid === 1'b1) begin
+        if (!(address_taken && data_taken) && !(s_axi_awvalid && s_axi_awready) && !(s_axi_wvalid && s_axi_wready))
+          fail($sformatf("write response to 0x%02h before both address and data were taken", address));
+        if (s_axi_bready) begin
+          response = s_axi_bresp;
+          done = 1'b1;
+        end else if (held >= delay) begin
+          s_axi_bready = 1'b1;
+          response = s_axi_bresp;
+          done = 1'b1;
+        end
+        held++;
+      end
+      axi_step();
+      if (address_taken) s_axi_awvalid = 1'b0;
+      if (data_taken) s_axi_wvalid = 1'b0;
+      if (order == 1 && address_taken && !data_taken && !s_axi_wvalid) begin
+        s_axi_wdata = data;
+        s_axi_wstrb = strobe;
+        s_axi_wvalid = 1'b1;
+      end
+      if (order == 2 && data_taken && !address_taken && !s_axi_awvalid) begin
+        s_axi_awaddr = address;
+        s_axi_awvalid = 1'b1;
+      end
+      if (done) s_axi_bready = 1'b0;
+      waited++;
+      if (waited > axi_wait_limit) begin
+        fail($sformatf("AXI write to 0x%02h timed out", address));
+        axi_drop();
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit done);
+    bit address_taken;
+    int waited;
+    int delay;
+    int held;
+    address_taken = 1'b0;
+    waited = 0;
+    held = 0;
+    done = 1'b0;
+    data = 'x;
+    response = 2'bxx;
+    delay = response_delay_max > 0 ? next_random(main_random) % (response_delay_max + 1) : 0;
+    axi_step();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    while (!done) begin
+      if (!aresetn) begin
+        axi_drop();
+        return;
+      end
+      if (s_axi_arvalid && s_axi_arready) address_taken = 1'b1;
+      if (s_axi_rvalid === 1'b1) begin
+        if (!address_taken && !(s_axi_arvalid && s_axi_arready))
+          fail($sformatf("read response for 0x%02h before its address was taken", address));
+        if (s_axi_rready || held >= delay) begin
+          s_axi_rready = 1'b1;
+          data = s_axi_rdata;
+          response = s_axi_rresp;
+          done = 1'b1;
+        end
+        held++;
+      end
+      axi_step();
+      if (address_taken) s_axi_arvalid = 1'b0;
+      if (done) s_axi_rready = 1'b0;
+      waited++;
+      if (waited > axi_wait_limit) begin
+        fail($sformatf("AXI read of 0x%02h timed out", address));
+        axi_drop();
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data, logic [1:0] expected = OKAY,
+                                logic [3:0] strobe = 4'hF, int order = 0);
+    logic [1:0] response;
+    bit done;
+    if (address == REG_CTRL && data[0] && strobe[0]) enable_sent = 1'b1;
+    axi_write(address, data, strobe, order, response, done);
+    if (!done) fail($sformatf("write to 0x%02h got no response", address));
+    else if (response !== expected)
+      fail($sformatf("write to 0x%02h: response %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    bit done;
+    axi_read(address, data, response, done);
+    if (!done) fail($sformatf("read of 0x%02h got no response", address));
+    else if (response !== expected)
+      fail($sformatf("read of 0x%02h: response %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) fail($sformatf("%s: 0x%02h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  // SEGMENTS
+  task automatic configure(int segment, bit sequences);
+    write_register(REG_CUTOFF, segment_word(segment, SEG_CUTOFF));
+    write_register(REG_TOWER_REGION, segment_word(segment, SEG_TOWER_REGION));
+    write_register(REG_PLATE_REGION, segment_word(segment, SEG_PLATE_REGION));
+    if (sequences) begin
+      write_register(REG_GROUP_SEQ, segment_word(segment, SEG_GROUP_SEQ));
+      write_register(REG_CHUNK_SEQ, segment_word(segment, SEG_CHUNK_SEQ));
+    end
+    write_register(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic expect_segment(int segment);
+    logic [255:0] pair;
+    logic [127:0] record;
+    logic [25:0] key;
+    int ordinal;
+    pair_expected.delete();
+    export_expected.delete();
+    export_sum.delete();
+    export_seen.delete();
+    export_chunk.delete();
+    export_complete.delete();
+    for (int i = 0; i < CHUNK_MAX; i++) chunk_keys[i] = 0;
+    for (int i = 0; i < segment_word(segment, SEG_PAIRS); i++) begin
+      pair = expected_pair(pair_references[pair_base[segment] + i]);
+      if (pair_expected.exists(pair)) pair_expected[pair]++;
+      else pair_expected[pair] = 1;
+    end
+    for (int i = 0; i < segment_word(segment, SEG_EXPORTS); i++) begin
+      record = export_records[export_base[segment] + i][127:0];
+      ordinal = int'(export_records[export_base[segment] + i][143:128]);
+      key = export_key(record);
+      if (export_expected.exists(key)) fail($sformatf("case repeats the export key %s", describe_key(key)));
+      export_expected[key] = record[95:0];
+      export_sum[key] = '0;
+      export_seen[key] = 0;
+      export_chunk[key] = ordinal;
+      export_complete[key] = 1'b0;
+      if (record[105:104] != 2'd2) chunk_keys[ordinal]++;
+    end
+    pairs_owed = segment_word(segment, SEG_PAIRS);
+    chunk_total = segment_word(segment, SEG_CHUNKS);
+    chunk_done_next = 0;
+    segment_pairs = 0;
+    pairs_armed = 1'b1;
+    exports_armed = 1'b1;
+  endtask
+
+  task automatic start_streams(int segment);
+    tower_next = tower_base[segment];
+    tower_end = tower_base[segment] + segment_word(segment, SEG_TOWERS);
+    plate_next = plate_base[segment];
+    plate_end = plate_base[segment] + segment_word(segment, SEG_PLATES);
+  endtask
+
+  task automatic wait_idle(string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    status = 0;
+    while (status[0] !== 1'b1) begin
+      read_register(REG_STATUS, status);
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("%s: STATUS.IDLE still 0 after %0d reads", what, polls));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_segment(int segment);
+    int waited;
+    waited = 0;
+    while (pairs_owed > 0 || chunk_done_next < chunk_total || return_data.size() > 0 || frc_valid
+           || tower_next < tower_end || plate_next < plate_end) begin
+      step();
+      waited++;
+      if (waited > CYCLE_LIMIT) begin
+        fail("segment did not finish");
+        return;
+      end
+    end
+    wait_idle($sformatf("segment %0d", segment));
+    steps(8);
+    if (pairs_owed != 0) fail($sformatf("segment %0d: %0d pairs missing", segment, pairs_owed));
+    foreach (pair_expected[pair]) begin
+      fail($sformatf("missing pair: %s", describe_pair(pair)));
+    end
+    foreach (export_expected[key]) begin
+      if (export_seen[key] == 0) fail($sformatf("missing export record: %s", describe_key(key)));
+      else if (export_sum[key] !== export_expected[key])
+        fail($sformatf("export %s sums %h, expected %h", describe_key(key), export_sum[key], export_expected[key]));
+    end
+    tally_region_misses += segment_word(segment, SEG_REGION_MISSES);
+    tally_passes += segment_word(segment, SEG_PASSES);
+    tally_candidates += segment_word(segment, SEG_CANDIDATES);
+    $display("segment %0d done at cycle %0d: %0d pairs, %0d export records", segment, cycle, segment_pairs,
+             tally_exports);
+  endtask
+
+  task automatic check_counters(int segment);
+    logic [31:0] stalls;
+    expect_register(REG_PAIRS, tally_pairs, "PAIRS");
+    expect_register(REG_RETURNS, tally_returns, "RETURNS");
+    expect_register(REG_STRAY_RETURNS, tally_strays, "STRAY_RETURNS");
+    expect_register(REG_EXPORTS, tally_exports, "EXPORTS");
+    expect_register(REG_REGION_MISSES, tally_region_misses, "REGION_MISSES");
+    expect_register(REG_PASSES, tally_passes, "PASSES");
+    expect_register(REG_CANDIDATE_CYCLES, tally_candidates, "CANDIDATE_CYCLES");
+    expect_register(REG_GROUP_SEQ, segment_word(segment, SEG_NEXT_GROUP_SEQ), "GROUP_SEQ");
+    expect_register(REG_CHUNK_SEQ, segment_word(segment, SEG_NEXT_CHUNK_SEQ), "CHUNK_SEQ");
+    read_register(REG_STALL_CYCLES, stalls);
+    if (stalls > cycle - clear_cycle) fail($sformatf("STALL_CYCLES %0d exceeds the %0d cycles counted", stalls,
+                                                     cycle - clear_cycle));
+  endtask
+
+  task automatic clear_tallies();
+    tally_pairs = 0;
+    tally_returns = 0;
+    tally_strays = 0;
+    tally_exports = 0;
+    tally_region_misses = 0;
+    tally_passes = 0;
+    tally_candidates = 0;
+    clear_cycle = cycle;
+  endtask
+
+  task automatic run_segment(int segment);
+    configure(segment, 1'b1);
+    expect_segment(segment);
+    start_streams(segment);
+    wait_segment(segment);
+    check_counters(segment);
+  endtask
+
+  task automatic wait_pairs(int count);
+    int waited;
+    waited = 0;
+    while (segment_pairs < count) begin
+      step();
+      waited++;
+      if (waited > CYCLE_LIMIT) begin
+        fail("pairs did not arrive");
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_stray(logic [15:0] tag, string what);
+    stray_data = {16'hA5A5, tag, 96'h0000_0001_0000_0001_0000_0001};
+    stray_now = 1'b1;
+    strays_sent++;
+    $display("stray return at cycle %0d: %s", cycle, what);
+    while (stray_now) step();
+  endtask
+
+  function automatic logic [15:0] make_tag(int slot, int epoch, int index, int set_bit);
+    return {set_bit[0], index[7:0], epoch[0], slot[5:0]};
+  endfunction
+
+  // TESTS
+  task automatic test_default();
+    for (int segment = 0; segment < segment_count; segment++) run_segment(segment);
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] passes;
+    logic [31:0] candidates;
+    logic [31:0] window_start;
+    logic [31:0] window_end;
+    int start_cycle;
+    int end_cycle;
+    int total;
+    real rate;
+    total = segment_word(0, SEG_PASSES);
+    configure(0, 1'b1);
+    expect_segment(0);
+    start_streams(0);
+
+    // sustained window, from the end of the first pass to the end of the last but one
+    passes = 0;
+    while (passes < 1) read_register(REG_PASSES, passes);
+    read_register(REG_CANDIDATE_CYCLES, window_start);
+    start_cycle = cycle;
+    while (passes < total - 1) read_register(REG_PASSES, passes);
+    read_register(REG_CANDIDATE_CYCLES, window_end);
+    end_cycle = cycle;
+
+    wait_segment(0);
+    check_counters(0);
+    read_register(REG_CANDIDATE_CYCLES, candidates);
+    $display("sustained window: %0d candidate cycles in %0d cycles (%0.2f%%)", window_end - window_start,
+             end_cycle - start_cycle, 100.0 * real'(window_end - window_start) / real'(end_cycle - start_cycle));
+    rate = 100.0 * real'(candidates) / real'(last_pair_cycle - first_import_cycle);
+    $display("first record taken at cycle %0d, last pair at cycle %0d, %0d candidate cycles", first_import_cycle,
+             last_pair_cycle, candidates);
+    $display("FIGURE candidate_rate_pct %0.2f", rate);
+  endtask
+
+  task automatic test_backpressure();
+    count_bubbles = 1'b1;
+    run_segment(0);
+    count_bubbles = 1'b0;
+    $display("FIGURE pair_port_bubbles %0d", pair_port_bubbles);
+  endtask
+
+  task automatic test_burst();
+    for (int segment = 0; segment < segment_count; segment++) run_segment(segment);
+    $display("%0d same-atom flushes", flush_count);
+    $display("FIGURE return_stall_cycles %0d", return_stall_cycles);
+  endtask
+
+  task automatic test_order();
+    int slot;
+    configure(0, 1'b1);
+    expect_segment(0);
+    start_streams(0);
+    wait_pairs(100);
+
+    // in traffic: a ring position that no group has used, and a set with no chunk
+    send_stray(make_tag(2 * lanes, 0, 3, 0), "unused ring position");
+    send_stray({~first_pair[246], first_pair[245:238], first_pair[116:110]}, "set without a chunk");
+    if (ring * lanes < 64) send_stray(make_tag(63, 0, 0, 0), "slot beyond the ring");
+    wait_segment(0);
+    check_counters(0);
+
+    // at idle: tags of finished groups, and a stale epoch
+    send_stray(pair_tag(first_pair), "finished group");
+    send_stray(pair_references[pair_base[0] + 7][15:0], "finished group");
+    send_stray({first_pair[246:238], ~first_pair[116], first_pair[115:110]}, "stale epoch");
+    steps(200);
+    wait_idle("after stray returns");
+    check_counters(0);
+
+    for (int segment = 1; segment < segment_count; segment++) run_segment(segment);
+  endtask
+
+  task automatic test_clk_reset();
+    logic [31:0] value;
+    logic [15:0] old_tag;
+    configure(0, 1'b1);
+    expect_segment(0);
+    start_streams(0);
+    wait_pairs(150);
+    old_tag = pair_tag(first_pair);
+
+    // rst_n alone in traffic, released where aclk is about to rise
+    axi_step();
+    rst_n = 1'b0;
+    steps(10);
+    axi_step();
+    rst_n = 1'b1;
+    pairs_armed = 1'b0;
+    exports_armed = 1'b0;
+    clear_tallies();
+    enable_sent = 1'b0;
+    expect_segment(1);
+    start_streams(1);
+    stray_data = {16'h0, old_tag, 96'h0000_0002_0000_0002_0000_0002};
+    stray_now = 1'b1;
+    strays_sent++;
+
+    // first aclk cycle after the reset: the access waits for the readies and reads reset values
+    expect_register(REG_CUTOFF, 32'h0, "CUTOFF after rst_n");
+    expect_register(REG_CTRL, 32'h0, "CTRL after rst_n");
+    expect_register(REG_PLATE_REGION, 32'h0, "PLATE_REGION after rst_n");
+    expect_register(REG_GROUP_SEQ, 32'h0, "GROUP_SEQ after rst_n");
+    steps(20);
+    expect_register(REG_RETURNS, 32'h1, "RETURNS after the stray return");
+    expect_register(REG_STRAY_RETURNS, 32'h1, "STRAY_RETURNS after the stray return");
+
+    configure(1, 1'b1);
+    wait_segment(1);
+    check_counters(1);
+  endtask
+
+  task automatic test_axi_reset();
+    logic [31:0] value;
+    configure(0, 1'b1);
+    expect_segment(0);
+    start_streams(0);
+    wait_pairs(200);
+
+    // aresetn alone in traffic, with a read in progress
+    axi_step();
+    s_axi_araddr = REG_STATUS;
+    s_axi_arvalid = 1'b1;
+    axi_step();
+    axi_drop();
+    aresetn = 1'b0;
+    repeat (8) axi_step();
+    aresetn = 1'b1;
+
+    // first aclk cycle after the reset
+    expect_register(REG_CUTOFF, segment_word(0, SEG_CUTOFF), "CUTOFF after aresetn");
+    write_register(REG_CUTOFF, segment_word(0, SEG_CUTOFF));
+    expect_register(REG_TOWER_REGION, segment_word(0, SEG_TOWER_REGION), "TOWER_REGION after aresetn");
+    expect_register(REG_PLATE_REGION, segment_word(0, SEG_PLATE_REGION), "PLATE_REGION after aresetn");
+    expect_register(REG_CTRL, 32'h1, "CTRL after aresetn");
+    expect_register(REG_ID, {16'h4E54, 8'(lanes), 8'h01}, "ID after aresetn");
+
+    wait_segment(0);
+    check_counters(0);
+    for (int segment = 1; segment < segment_count; segment++) run_segment(segment);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    bit write_done;
+    bit read_done;
+    bit address_taken;
+    bit data_taken;
+    bit read_taken;
+    int waited;
+    logic [7:0] rw_address [6];
+    logic [31:0] rw_mask [6];
+    logic [7:0] unmapped [6];
+
+    rw_address = '{REG_CTRL, REG_CUTOFF, REG_TOWER_REGION, REG_PLATE_REGION, REG_GROUP_SEQ, REG_CHUNK_SEQ};
+    rw_mask = '{32'h1, 32'h1F03_FFFF, 32'hFF, 32'hFFFF, 32'hFFFF, 32'hFFFF};
+    unmapped = '{8'h24, 8'h28, 8'h3C, 8'h60, 8'h80, 8'hFC};
+    response_delay_max = 3;
+
+    // reset values
+    expect_register(REG_ID, {16'h4E54, 8'(lanes), 8'h01}, "ID");
+    expect_register(REG_STATUS, 32'h1, "STATUS at reset");
+    expect_register(REG_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR");
+    for (int i = 0; i < 6; i++) expect_register(rw_address[i], 32'h0, "reset value");
+    for (int address = 8'h40; address <= 8'h5C; address += 4) expect_register(8'(address), 32'h0, "counter at reset");
+
+    // read and write, reserved bits
+    for (int i = 0; i < 6; i++) begin
+      pattern = (rw_address[i] == REG_CUTOFF) ? 32'hF7FF_FFFF : 32'hFFFF_FFFF;
+      write_register(rw_address[i], pattern);
+      expect_register(rw_address[i], pattern & rw_mask[i], "all ones");
+      pattern = next_random(main_random);
+      if (rw_address[i] == REG_CUTOFF) pattern[28:24] = 5'd13;
+      write_register(rw_address[i], pattern);
+      expect_register(rw_address[i], pattern & rw_mask[i], "pattern");
+    end
+
+    // byte strobes
+    write_register(REG_CUTOFF, 32'h0);
+    write_register(REG_CUTOFF, 32'hF7FF_FFFF, OKAY, 4'b0001);
+    expect_register(REG_CUTOFF, 32'h0000_00FF, "CUTOFF after strobe 0001");
+    write_register(REG_CUTOFF, 32'hF7FF_FFFF, OKAY, 4'b0100);
+    expect_register(REG_CUTOFF, 32'h0003_00FF, "CUTOFF after strobe 0100");
+    write_register(REG_CUTOFF, 32'hF7FF_FFFF, OKAY, 4'b1000);
+    expect_register(REG_CUTOFF, 32'h1703_00FF, "CUTOFF after strobe 1000");
+    write_register(REG_CUTOFF, 32'h1234_5678, OKAY, 4'b0010);
+    expect_register(REG_CUTOFF, 32'h1703_56FF, "CUTOFF after strobe 0010");
+    write_register(REG_PLATE_REGION, 32'h0000_A55A);
+    write_register(REG_PLATE_REGION, 32'h0000_3C00, OKAY, 4'b0010);
+    expect_register(REG_PLATE_REGION, 32'h0000_3C5A, "PLATE_REGION after strobe 0010");
+    read_register(REG_GROUP_SEQ, value);
+    write_register(REG_GROUP_SEQ, 32'h0000_BEEF, OKAY, 4'b0000);
+    expect_register(REG_GROUP_SEQ, value, "GROUP_SEQ after a write with no strobe");
+
+    // unmapped offsets, address bits 1:0, read-only registers
+    read_register(REG_CUTOFF, value);
+    for (int i = 0; i < 6; i++) begin
+      read_register(unmapped[i], pattern, SLVERR);
+      if (pattern !== 32'h0) fail($sformatf("unmapped 0x%02h reads 0x%08h", unmapped[i], pattern));
+      write_register(unmapped[i], 32'hFFFF_FFFF, SLVERR);
+    end
+    expect_register(REG_CUTOFF, value, "CUTOFF after unmapped writes");
+    expect_register(REG_CUTOFF | 8'h3, value, "CUTOFF at offset 0x0F");
+    write_register(REG_TOWER_REGION | 8'h2, 32'h0000_00E1);
+    expect_register(REG_TOWER_REGION, 32'h0000_00E1, "TOWER_REGION written at offset 0x12");
+    write_register(REG_ID, 32'h0);
+    write_register(REG_STATUS, 32'h0);
+    for (int address = 8'h40; address <= 8'h5C; address += 4) write_register(8'(address), 32'hFFFF_FFFF);
+    expect_register(REG_ID, {16'h4E54, 8'(lanes), 8'h01}, "ID after a write");
+    expect_register(REG_STATUS, 32'h1, "STATUS after a write");
+    for (int address = 8'h40; address <= 8'h5C; address += 4) expect_register(8'(address), 32'h0, "counter after a write");
+
+    // address and data in either order
+    write_register(REG_GROUP_SEQ, 32'h0000_1111, OKAY, 4'hF, 1);
+    expect_register(REG_GROUP_SEQ, 32'h0000_1111, "GROUP_SEQ, address first");
+    write_register(REG_CHUNK_SEQ, 32'h0000_2222, OKAY, 4'hF, 2);
+    expect_register(REG_CHUNK_SEQ, 32'h0000_2222, "CHUNK_SEQ, data first");
+
+    // a write and a read of one register in the same cycle: the write goes first
+    axi_step();
+    s_axi_awaddr = REG_CUTOFF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = 32'h0501_2345;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = REG_CUTOFF;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    read_taken = 1'b0;
+    waited = 0;
+    while (!(write_done && read_done) && waited < axi_wait_limit) begin
+      if (s_axi_awvalid && s_axi_awready) address_taken = 1'b1;
+      if (s_axi_wvalid && s_axi_wready) data_taken = 1'b1;
+      if (s_axi_arvalid && s_axi_arready) read_taken = 1'b1;
+      if (s_axi_bvalid === 1'b1 && !write_done) begin
+        write_done = 1'b1;
+        response = s_axi_bresp;
+      end
+      if (s_axi_rvalid === 1'b1 && !read_done) begin
+        read_done = 1'b1;
+        read_response = s_axi_rresp;
+        read_data = s_axi_rdata;
+        if (!write_done) fail("read answered before the write that started with it");
+      end
+      axi_step();
+      if (address_taken) s_axi_awvalid = 1'b0;
+      if (data_taken) s_axi_wvalid = 1'b0;
+      if (read_taken) s_axi_arvalid = 1'b0;
+      waited++;
+    end
+    axi_drop();
+    if (!(write_done && read_done)) fail("simultaneous write and read did not complete");
+    else if (response !== OKAY || read_response !== OKAY || read_data !== 32'h0501_2345)
+      fail($sformatf("simultaneous write and read: read 0x%08h response %0d/%0d, expected the written 0x05012345",
+                     read_data, response, read_response));
+
+    // traffic with configuration writes that change no result
+    configure(0, 1'b1);
+    expect_segment(0);
+    start_streams(0);
+    value = 32'h1;
+    while (value[0] !== 1'b0) read_register(REG_STATUS, value);
+    wait_pairs(40);
+    write_register(REG_CUTOFF, segment_word(0, SEG_ALT_CUTOFF));
+    write_register(REG_TOWER_REGION, segment_word(0, SEG_ALT_TOWER_REGION));
+    write_register(REG_PLATE_REGION, segment_word(0, SEG_ALT_PLATE_REGION));
+    read_register(REG_PAIRS, value);
+    wait_pairs(400);
+
+    // ENABLE cleared in the middle of the streams
+    write_register(REG_CTRL, 32'h0);
+    steps(4);
+    imports_closed = 1'b1;
+    steps(60);
+    imports_closed = 1'b0;
+    write_register(REG_CTRL, 32'h1);
+    write_register(REG_CUTOFF, segment_word(0, SEG_CUTOFF));
+    write_register(REG_TOWER_REGION, segment_word(0, SEG_TOWER_REGION));
+    write_register(REG_PLATE_REGION, segment_word(0, SEG_PLATE_REGION));
+    wait_segment(0);
+    check_counters(0);
+
+    // counter clear needs the strobe of byte 0
+    write_register(REG_COUNTER_CLEAR, 32'h1, OKAY, 4'b1110);
+    expect_register(REG_PAIRS, tally_pairs, "PAIRS after a clear without byte 0");
+    write_register(REG_COUNTER_CLEAR, 32'h1, OKAY, 4'b0001);
+    clear_tallies();
+    for (int address = 8'h40; address <= 8'h5C; address += 4) expect_register(8'(address), 32'h0, "counter after a clear");
+    expect_register(REG_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR after a clear");
+
+    response_delay_max = 0;
+    for (int segment = 1; segment < segment_count; segment++) run_segment(segment);
+  endtask
+
+  // MAIN
+  initial begin
+    logic [31:0] value;
+    int towers;
+    int plates;
+    int pairs;
+    int exports;
+    logic [31:0] seed;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("ERROR: no +test=NAME given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      drive_random = seed | 32'h1;
+      main_random = (seed << 7) | 32'h3;
+    end
+
+    // case files
+    $readmemh({"tests/cases/", test_name, "_config.hex"}, config_words);
+    case_lanes = int'(config_words[0]);
+    segment_count = int'(config_words[1]);
+    if (segment_count < 1 || segment_count > SEGMENT_MAX || case_lanes < 12 || case_lanes > 20) begin
+      $display("ERROR: case %s is missing or unreadable", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $readmemh({"tests/cases/", test_name, "_tower.hex"}, tower_records);
+    $readmemh({"tests/cases/", test_name, "_plate.hex"}, plate_records);
+    $readmemh({"tests/cases/", test_name, "_pairs.hex"}, pair_references);
+    $readmemh({"tests/cases/", test_name, "_exports.hex"}, export_records);
+    towers = 0;
+    plates = 0;
+    pairs = 0;
+    exports = 0;
+    for (int segment = 0; segment < segment_count; segment++) begin
+      tower_base[segment] = towers;
+      plate_base[segment] = plates;
+      pair_base[segment] = pairs;
+      export_base[segment] = exports;
+      towers += segment_word(segment, SEG_TOWERS);
+      plates += segment_word(segment, SEG_PLATES);
+      pairs += segment_word(segment, SEG_PAIRS);
+      exports += segment_word(segment, SEG_EXPORTS);
+    end
+
+    // test settings
+    case (test_name)
+      "workload": begin
+        return_latency = 6;
+        exp_ready_always = 1'b1;
+      end
+      "backpressure": begin
+        pair_ready_percent = 85;
+        pair_ready_low_max = 40;
+        exp_ready_percent = 80;
+        exp_ready_low_max = 12;
+        return_latency = 3;
+      end
+      "burst": begin
+        return_mode = RETURN_BURST;
+        exp_ready_always = 1'b1;
+      end
+      "short": begin
+        pair_ready_percent = 70;
+        pair_ready_low_max = 30;
+        exp_ready_percent = 90;
+        exp_ready_low_max = 6;
+        return_mode = RETURN_RANDOM;
+        return_percent = 60;
+      end
+      "region": begin
+        exp_ready_percent = 85;
+        exp_ready_low_max = 8;
+        return_latency = 2;
+      end
+      "order": begin
+        pair_ready_percent = 90;
+        pair_ready_low_max = 8;
+        exp_ready_percent = 99;
+        exp_ready_low_max = 250;
+        return_mode = RETURN_RANDOM;
+        return_percent = 50;
+        return_garbage = 1'b1;
+        gap_percent = 20;
+      end
+      "clk_reset": begin
+        pair_ready_percent = 90;
+        pair_ready_low_max = 6;
+        return_mode = RETURN_RANDOM;
+        return_percent = 70;
+        exp_ready_always = 1'b1;
+      end
+      "axi_reset": begin
+        exp_ready_percent = 90;
+        exp_ready_low_max = 6;
+      end
+      "registers": begin
+        exp_ready_always = 1'b1;
+      end
+      "wrap": begin
+        pair_ready_percent = 90;
+        pair_ready_low_max = 10;
+        exp_ready_percent = 90;
+        exp_ready_low_max = 10;
+        return_mode = RETURN_RANDOM;
+        return_percent = 70;
+      end
+      default: begin
+        $display("ERROR: unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    $display("test %s: %0d segments, clk period %0.6f ns", test_name, segment_count, period_ns);
+
+    // both resets from the start, released where aclk is about to rise; port checks start with the next reset
+    steps(16);
+    axi_step();
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    steps(8);
+    reset_checks = 1'b1;
+
+    read_register(REG_ID, value);
+    lanes = int'(value[15:8]);
+    ring = lanes > 0 ? 64 / lanes : 0;
+    if (value[31:16] !== 16'h4E54 || lanes != case_lanes) begin
+      fail($sformatf("ID reads 0x%08h; the cases are generated for LANES = %0d (make model regenerates them)",
+                     value, case_lanes));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "burst": test_burst();
+      "order": test_order();
+      "clk_reset": test_clk_reset();
+      "axi_reset": test_axi_reset();
+      "registers": test_registers();
+      default: test_default();
+    endcase
+
+    $display("test %s finished at cycle %0d: %0d pairs, %0d returns, %0d export records, %0d stray returns",
+             test_name, cycle, tally_pairs, tally_returns, tally_exports, strays_sent);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
