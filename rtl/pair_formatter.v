@@ -34,8 +34,8 @@ module pair_formatter #(
 
   localparam LANE_W = $clog2(LANES);
   localparam RING_W = $clog2(64 / LANES);
-  localparam ROWS = 4;
-  localparam ROW_LANES = (LANES + ROWS - 1) / ROWS;
+  localparam ROW_LANES = 4;
+  localparam ROWS = (LANES + ROW_LANES - 1) / ROW_LANES;
   localparam STORED_W = 236;   // pair without its zero fill
   localparam [5:0] SLOT_STRIDE = LANES[5:0];
 
@@ -68,8 +68,8 @@ module pair_formatter #(
   assign pform_read_index = head_index;
 
   // ROW MUX STAGE
-  // Rows hold ROW_LANES lanes each, so the formatter stage stays 4:1 for any
-  // lane count and the last row may be short.
+  // Rows follow the lane array, four lanes each, and the last row is short
+  // when LANES is not a multiple of four.
   wire [110*ROWS-1:0] row_flat;
   genvar row;
 
