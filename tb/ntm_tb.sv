@@ -274,6 +274,7 @@ module ntm_tb;
   int pair_expected [logic [255:0]];
   int pairs_owed = 0;
   logic [255:0] first_pair = '0;
+  int first_pair_cycle = 0;
 
   logic [95:0] export_expected [logic [25:0]];
   logic [95:0] export_sum [logic [25:0]];
@@ -307,6 +308,10 @@ module ntm_tb;
   int pair_port_bubbles = 0;
   bit seen_pair = 1'b0;
   int return_stall_cycles = 0;
+  int same_tower_returns = 0;
+  int same_plate_returns = 0;
+  int last_return_cycle = -2;
+  logic [15:0] last_return_tag = '0;
   bit exp_ready_always = 1'b0;
   int export_idle_run = 0;
 
@@ -467,7 +472,10 @@ module ntm_tb;
           pairs_owed--;
         end
         if (pair_data[255:247] != 0 || pair_data[127:117] != 0) fail("pair has reserved bits set");
-        if (!seen_pair) first_pair = pair_data;
+        if (!seen_pair) begin
+          first_pair = pair_data;
+          first_pair_cycle = cycle;
+        end
         seen_pair = 1'b1;
         pair_port_bubbles += bubbles_pending;
         bubbles_pending = 0;
@@ -552,6 +560,10 @@ module ntm_tb;
       if (frc_valid && frc_ready) begin
         tally_returns++;
         if (frc_stray) tally_strays++;
+        if (last_return_cycle == cycle - 1 && frc_data[101:96] == last_return_tag[5:0]) same_tower_returns++;
+        if (last_return_cycle == cycle - 1 && frc_data[111:103] == last_return_tag[15:7]) same_plate_returns++;
+        last_return_cycle = cycle;
+        last_return_tag = frc_data[111:96];
       end
       if (!frc_valid || frc_ready) begin
         pick = -1;
@@ -956,6 +968,7 @@ module ntm_tb;
   endtask
 
   task automatic test_workload();
+    logic [31:0] stalls;
     logic [31:0] passes;
     logic [31:0] candidates;
     logic [31:0] window_start;
@@ -980,12 +993,14 @@ module ntm_tb;
 
     wait_segment(0);
     check_counters(0);
+    read_register(REG_STALL_CYCLES, stalls);
     read_register(REG_CANDIDATE_CYCLES, candidates);
+    $display("STALL_CYCLES %0d", stalls);
     $display("sustained window: %0d candidate cycles in %0d cycles (%0.2f%%)", window_end - window_start,
              end_cycle - start_cycle, 100.0 * real'(window_end - window_start) / real'(end_cycle - start_cycle));
     rate = 100.0 * real'(candidates) / real'(last_pair_cycle - first_import_cycle);
-    $display("first record taken at cycle %0d, last pair at cycle %0d, %0d candidate cycles", first_import_cycle,
-             last_pair_cycle, candidates);
+    $display("first record taken at cycle %0d, first pair at cycle %0d, last pair at cycle %0d, %0d candidate cycles",
+             first_import_cycle, first_pair_cycle, last_pair_cycle, candidates);
     $display("FIGURE candidate_rate_pct %0.2f", rate);
   endtask
 
@@ -998,7 +1013,8 @@ module ntm_tb;
 
   task automatic test_burst();
     for (int segment = 0; segment < segment_count; segment++) run_segment(segment);
-    $display("%0d same-atom flushes", flush_count);
+    $display("%0d returns followed one to the same tower slot in the cycle before, %0d to the same plate index",
+             same_tower_returns, same_plate_returns);
     $display("FIGURE return_stall_cycles %0d", return_stall_cycles);
   endtask
 
@@ -1029,6 +1045,8 @@ module ntm_tb;
 
   task automatic test_clk_reset();
     logic [31:0] value;
+    int waited;
+    bit answered;
     logic [15:0] old_tag;
     configure(0, 1'b1);
     expect_segment(0);
@@ -1036,11 +1054,28 @@ module ntm_tb;
     wait_pairs(150);
     old_tag = pair_tag(first_pair);
 
-    // rst_n alone in traffic, released where aclk is about to rise
+    // rst_n alone in traffic, with a read in progress that must still be answered
     axi_step();
+    s_axi_araddr = REG_PAIRS;
+    s_axi_arvalid = 1'b1;
+    waited = 0;
+    while (!s_axi_arready && waited < 100) begin
+      axi_step();
+      waited++;
+    end
+    axi_step();
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
     rst_n = 1'b0;
-    steps(10);
-    axi_step();
+    answered = 1'b0;
+    for (int i = 0; i < 40 && (i < 5 || !answered); i++) begin
+      if (s_axi_rvalid === 1'b1) answered = 1'b1;
+      axi_step();
+    end
+    s_axi_rready = 1'b0;
+    if (!answered) fail("the read in progress when rst_n fell got no response");
+
+    // release where aclk is about to rise
     rst_n = 1'b1;
     pairs_armed = 1'b0;
     exports_armed = 1'b0;

@@ -13,6 +13,8 @@ model:
 $(TB_BUILD)/obj/ntm_tb: $(TB_SOURCES)
 	mkdir -p $(TB_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+		--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 		--top-module ntm_tb -Mdir $(TB_BUILD)/obj -o ntm_tb $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \
 		|| (tail -40 $(TB_BUILD)/build.log; false)
 
