@@ -5,6 +5,7 @@ module import_stage #(
     input  wire             clk,
     input  wire             rst_n,
     input  wire             scan_en,
+    input  wire             rst_n_early,
 
     input  wire [127:0]     twr_data,
     input  wire             twr_valid,
@@ -139,7 +140,7 @@ module import_stage #(
                 tower_skid_read <= ~tower_skid_read;
             end
             tower_skid_count <= tower_skid_count_next;
-            twr_ready <= cfg_enable & (tower_skid_count_next == 2'd0);
+            twr_ready <= rst_n_early & cfg_enable & (tower_skid_count_next == 2'd0);
         end
     end
 
@@ -220,7 +221,7 @@ module import_stage #(
                 plate_skid_read <= ~plate_skid_read;
             end
             plate_skid_count <= plate_skid_count_next;
-            plt_ready <= cfg_enable & (plate_skid_count_next == 2'd0);
+            plt_ready <= rst_n_early & cfg_enable & (plate_skid_count_next == 2'd0);
         end
     end
 

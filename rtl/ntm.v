@@ -62,23 +62,30 @@ module ntm #(
 
     // RESETS
     wire reset_n;
+    wire reset_n_early;
     wire areset_n;
 
     reset_pipeline #(
         .STAGES (3)
     ) u_reset_clk (
-        .clk        (clk),
-        .reset_n_in (rst_n),
-        .reset_n    (reset_n)
+        .clk           (clk),
+        .reset_n_in    (rst_n),
+        .reset_n       (reset_n),
+        .reset_n_early (reset_n_early)
     );
 
+    // The AXI readies are low at the right edges with the plain reset, so
+    // the early tap of the aclk pipeline has no load.
+    /* verilator lint_off PINCONNECTEMPTY */
     reset_pipeline #(
         .STAGES (2)
     ) u_reset_aclk (
-        .clk        (aclk),
-        .reset_n_in (aresetn),
-        .reset_n    (areset_n)
+        .clk           (aclk),
+        .reset_n_in    (aresetn),
+        .reset_n       (areset_n),
+        .reset_n_early ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // CONFIGURATION AND EVENTS
     wire        cfg_enable;
@@ -136,6 +143,7 @@ module ntm #(
         .clk               (clk),
         .rst_n             (reset_n),
         .scan_en           (scan_en),
+        .rst_n_early       (reset_n_early),
         .twr_data          (twr_data),
         .twr_valid         (twr_valid),
         .twr_ready         (twr_ready),

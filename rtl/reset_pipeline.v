@@ -4,7 +4,8 @@ module reset_pipeline #(
 ) (
     input  wire clk,
     input  wire reset_n_in,
-    output wire reset_n
+    output wire reset_n,
+    output wire reset_n_early
 );
 
     reg [STAGES-1:0] stage;
@@ -16,5 +17,9 @@ module reset_pipeline #(
     end
 
     assign reset_n = stage[STAGES-1];
+
+    // One stage ahead of reset_n, for port ready flops. A ready that follows
+    // it is low at every edge at which the logic behind the port is in reset.
+    assign reset_n_early = stage[STAGES-2];
 
 endmodule
