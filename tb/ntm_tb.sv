@@ -1337,6 +1337,12 @@ module ntm_tb;
       plates += segment_word(segment, SEG_PLATES);
       pairs += segment_word(segment, SEG_PAIRS);
       exports += segment_word(segment, SEG_EXPORTS);
+      if (segment_word(segment, SEG_CHUNKS) > CHUNK_MAX) towers = TOWER_MAX + 1;
+    end
+    if (towers > TOWER_MAX || plates > PLATE_MAX || pairs > PAIR_MAX || exports > EXPORT_MAX) begin
+      $display("ERROR: case %s is larger than the bench's arrays", test_name);
+      $display("BENCH FAIL");
+      $finish;
     end
 
     // test settings
