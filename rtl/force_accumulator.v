@@ -32,6 +32,36 @@ module force_accumulator #(
     assign tag_and_force = return_data;
     assign ring_position = sweep_position;
 
+    // PREFIX ADDER
+    // The carry tree is written out so that the loop keeps five prefix levels whatever adder synthesis would pick.
+    function [31:0] prefix_add;
+        input [31:0] left;
+        input [31:0] right;
+        reg   [31:0] half_sum;
+        reg   [31:0] carry_generate;
+        reg   [31:0] carry_propagate;
+        reg   [31:0] next_generate;
+        reg   [31:0] next_propagate;
+        integer      span;
+        integer      position;
+        begin
+            half_sum = left ^ right;
+            carry_generate = left & right;
+            carry_propagate = half_sum;
+            for (span = 1; span < 32; span = span * 2) begin
+                next_generate = carry_generate;
+                next_propagate = carry_propagate;
+                for (position = span; position < 32; position = position + 1) begin
+                    next_generate[position] = carry_generate[position] | (carry_propagate[position] & carry_generate[position-span]);
+                    next_propagate[position] = carry_propagate[position] & carry_propagate[position-span];
+                end
+                carry_generate = next_generate;
+                carry_propagate = next_propagate;
+            end
+            prefix_add = half_sum ^ {carry_generate[30:0], 1'b0};
+        end
+    endfunction
+
     // RETURN FIELDS
     wire [ADDRESS_W-1:0] return_address;
     wire                 return_epoch;
@@ -41,9 +71,9 @@ module force_accumulator #(
         if (PLATE) begin : gen_plate_fields
             assign return_address = tag_and_force[110:103];
             assign return_epoch = tag_and_force[111];
-            assign return_force[31:0] = 32'd0 - tag_and_force[31:0];
-            assign return_force[63:32] = 32'd0 - tag_and_force[63:32];
-            assign return_force[95:64] = 32'd0 - tag_and_force[95:64];
+            assign return_force[31:0] = prefix_add(~tag_and_force[31:0], 32'd1);
+            assign return_force[63:32] = prefix_add(~tag_and_force[63:32], 32'd1);
+            assign return_force[95:64] = prefix_add(~tag_and_force[95:64], 32'd1);
         end else begin : gen_tower_fields
             assign return_address = tag_and_force[101:96];
             assign return_epoch = tag_and_force[102];
@@ -52,8 +82,8 @@ module force_accumulator #(
     endgenerate
 
     // DIRECTORY
-    reg [ENTRIES-1:0] live;
-    reg [ENTRIES-1:0] epoch;
+    wire [ENTRIES-1:0] live;
+    wire [ENTRIES-1:0] epoch;
 
     // SWEEP CANDIDATES
     reg                  s1_valid;
@@ -196,6 +226,7 @@ module force_accumulator #(
     assign read_macro = s1_valid && entry_live && take_macro;
 
     // DIRECTORY UPDATE
+    // Each entry compares its own epoch for a sweep, so the update does not wait for the read mux.
     wire directory_clk;
 
     clock_gate u_gate_directory (
@@ -205,21 +236,37 @@ module force_accumulator #(
         .gated_clk   (directory_clk)
     );
 
-    always @(posedge directory_clk) begin
-        if (!rst_n) begin
-            live <= {ENTRIES{1'b0}};
-        end else if (s1_return) begin
-            live[s1_address] <= 1'b1;
-        end else if (s1_sweep_hit) begin
-            live[s1_address] <= 1'b0;
-        end
-    end
+    genvar slot;
+    generate
+        for (slot = 0; slot < ENTRIES; slot = slot + 1) begin : gen_directory
+            localparam [ADDRESS_W-1:0] SLOT = slot;
 
-    always @(posedge directory_clk) begin
-        if (s1_return) begin
-            epoch[s1_address] <= s1_epoch;
+            reg  live_bit;
+            reg  epoch_bit;
+            wire selected;
+
+            assign selected = s1_valid && (s1_address == SLOT);
+
+            always @(posedge directory_clk) begin
+                if (!rst_n) begin
+                    live_bit <= 1'b0;
+                end else if (selected && !s1_sweep) begin
+                    live_bit <= 1'b1;
+                end else if (selected && (epoch_bit == s1_epoch)) begin
+                    live_bit <= 1'b0;
+                end
+            end
+
+            always @(posedge directory_clk) begin
+                if (selected && !s1_sweep) begin
+                    epoch_bit <= s1_epoch;
+                end
+            end
+
+            assign live[slot] = live_bit;
+            assign epoch[slot] = epoch_bit;
         end
-    end
+    endgenerate
 
     // S2 REGISTERS
     reg capture_result;
@@ -351,9 +398,9 @@ module force_accumulator #(
     wire [95:0] old_sum;
 
     assign loop_operand = ({96{loop_result}} & sum_result) | ({96{loop_written}} & sum_written) | ({96{loop_bank0}} & bank0_data) | ({96{loop_bank1}} & bank1_data);
-    assign loop_sum[31:0] = loop_operand[31:0] + s2_force[31:0];
-    assign loop_sum[63:32] = loop_operand[63:32] + s2_force[63:32];
-    assign loop_sum[95:64] = loop_operand[95:64] + s2_force[95:64];
+    assign loop_sum[31:0] = prefix_add(loop_operand[31:0], s2_force[31:0]);
+    assign loop_sum[63:32] = prefix_add(loop_operand[63:32], s2_force[63:32]);
+    assign loop_sum[95:64] = prefix_add(loop_operand[95:64], s2_force[95:64]);
 
     assign old_sum = ({96{capture_result}} & sum_result) | ({96{capture_written}} & sum_written) | ({96{capture_bank0}} & bank0_data) | ({96{capture_bank1}} & bank1_data);
 
