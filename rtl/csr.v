@@ -138,16 +138,39 @@ module csr #(
     end
 
     // WRITE MERGE
-    // A byte with its strobe low keeps the value that a read returns.
-    wire [31:0] byte_mask;
+    // A byte with its strobe low keeps the value that a read returns. Each register merges with its
+    // own value rather than the read mux, to keep the path from the aclk flops short.
+    function [31:0] merge_bytes;
+        input [31:0] current;
+        input [31:0] data;
+        input [3:0]  strobe;
+        integer      byte_index;
+        begin
+            merge_bytes = current;
+            for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1) begin
+                if (strobe[byte_index]) begin
+                    merge_bytes[8*byte_index +: 8] = data[8*byte_index +: 8];
+                end
+            end
+        end
+    endfunction
 
-    // Reserved bits are dropped from the merged word.
+    // Reserved bits are dropped from the merged words.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [31:0] merged;
+    wire [31:0] ctrl_merged;
+    wire [31:0] cutoff_merged;
+    wire [31:0] tower_region_merged;
+    wire [31:0] plate_region_merged;
+    wire [31:0] group_sequence_merged;
+    wire [31:0] chunk_sequence_merged;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign byte_mask = {{8{csr_write_strobe[3]}}, {8{csr_write_strobe[2]}}, {8{csr_write_strobe[1]}}, {8{csr_write_strobe[0]}}};
-    assign merged = (csr_write_data & byte_mask) | (read_value & ~byte_mask);
+    assign ctrl_merged = merge_bytes({31'd0, cfg_enable}, csr_write_data, csr_write_strobe);
+    assign cutoff_merged = merge_bytes({3'd0, cfg_shift, 6'd0, cfg_cutoff}, csr_write_data, csr_write_strobe);
+    assign tower_region_merged = merge_bytes({24'd0, cfg_tower_dz_max, cfg_tower_dz_min}, csr_write_data, csr_write_strobe);
+    assign plate_region_merged = merge_bytes({16'd0, cfg_plate_dy_max, cfg_plate_dy_min, cfg_plate_dx_max, cfg_plate_dx_min}, csr_write_data, csr_write_strobe);
+    assign group_sequence_merged = merge_bytes({16'd0, next_group_sequence}, csr_write_data, csr_write_strobe);
+    assign chunk_sequence_merged = merge_bytes({16'd0, next_chunk_sequence}, csr_write_data, csr_write_strobe);
 
     wire write_ctrl;
     wire write_cutoff;
@@ -179,21 +202,21 @@ module csr #(
             cfg_plate_dy_max <= 4'd0;
         end else begin
             if (write_ctrl) begin
-                cfg_enable <= merged[0];
+                cfg_enable <= ctrl_merged[0];
             end
             if (write_cutoff) begin
-                cfg_cutoff <= merged[17:0];
-                cfg_shift <= merged[28:24];
+                cfg_cutoff <= cutoff_merged[17:0];
+                cfg_shift <= cutoff_merged[28:24];
             end
             if (write_tower_region) begin
-                cfg_tower_dz_min <= merged[3:0];
-                cfg_tower_dz_max <= merged[7:4];
+                cfg_tower_dz_min <= tower_region_merged[3:0];
+                cfg_tower_dz_max <= tower_region_merged[7:4];
             end
             if (write_plate_region) begin
-                cfg_plate_dx_min <= merged[3:0];
-                cfg_plate_dx_max <= merged[7:4];
-                cfg_plate_dy_min <= merged[11:8];
-                cfg_plate_dy_max <= merged[15:12];
+                cfg_plate_dx_min <= plate_region_merged[3:0];
+                cfg_plate_dx_max <= plate_region_merged[7:4];
+                cfg_plate_dy_min <= plate_region_merged[11:8];
+                cfg_plate_dy_max <= plate_region_merged[15:12];
             end
         end
     end
@@ -209,11 +232,23 @@ module csr #(
             cfg_group_sequence_write <= write_group_sequence;
             cfg_chunk_sequence_write <= write_chunk_sequence;
             if (write_group_sequence) begin
-                cfg_group_sequence <= merged[15:0];
+                cfg_group_sequence <= group_sequence_merged[15:0];
             end
             if (write_chunk_sequence) begin
-                cfg_chunk_sequence <= merged[15:0];
+                cfg_chunk_sequence <= chunk_sequence_merged[15:0];
             end
+        end
+    end
+
+    // COUNTER CLEAR
+    // The clear is registered to keep the aclk-launched decode off the 256 counter flops.
+    reg clear_counters;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            clear_counters <= 1'b0;
+        end else begin
+            clear_counters <= counter_clear;
         end
     end
 
@@ -229,7 +264,7 @@ module csr #(
     reg       export_seen;
 
     always @(posedge clk) begin
-        if (!rst_n || counter_clear) begin
+        if (!rst_n || clear_counters) begin
             candidate_seen <= 1'b0;
             stall_seen <= 1'b0;
             pass_seen <= 1'b0;
@@ -252,7 +287,7 @@ module csr #(
 
     // COUNTER UPDATE
     always @(posedge clk) begin
-        if (!rst_n || counter_clear) begin
+        if (!rst_n || clear_counters) begin
             candidate_cycles <= 32'd0;
             stall_cycles <= 32'd0;
             pairs <= 32'd0;
