@@ -1,6 +1,6 @@
 // Cuyahoga-NTM neutral-territory import and match unit.
 module ntm #(
-    parameter LANES = 16
+    parameter LANES = 12
 ) (
     input  wire         clk,
     input  wire         rst_n,
