@@ -8,6 +8,7 @@ module export_stage #(
     input  wire              clk,
     input  wire              rst_n,
     input  wire              scan_en,
+    input  wire              rst_n_early,
     input  wire [127:0]      frc_data,
     input  wire              frc_valid,
     output reg               frc_ready,
@@ -490,12 +491,10 @@ module export_stage #(
 
     // RETURN READY
     // A FIFO keeps room for the export ops in S1 to S3 and three more returns, the last of them accepted while the fall is registered.
+    // The ready follows the early reset tap, one edge ahead of rst_n, so it is low at every edge at
+    // which the logic behind the port is in reset and high at the first edge after.
     always @(posedge clk) begin
-        if (!rst_n) begin
-            frc_ready <= 1'b0;
-        end else begin
-            frc_ready <= &fifo_room;
-        end
+        frc_ready <= rst_n_early && (&fifo_room);
     end
 
     // ARBITER

@@ -22,6 +22,7 @@ module force_accumulator #(
 
     localparam ENTRIES = PLATE ? 256 : 64;
     localparam ADDRESS_W = PLATE ? 8 : 6;
+    localparam [0:0] NEGATE = PLATE ? 1'b1 : 1'b0;
 
     // Each side reads only its own half of the tag, and the plate side has no ring position.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -37,6 +38,7 @@ module force_accumulator #(
     function [31:0] prefix_add;
         input [31:0] left;
         input [31:0] right;
+        input        carry_in;
         reg   [31:0] half_sum;
         reg   [31:0] carry_generate;
         reg   [31:0] carry_propagate;
@@ -47,6 +49,7 @@ module force_accumulator #(
         begin
             half_sum = left ^ right;
             carry_generate = left & right;
+            carry_generate[0] = carry_generate[0] | (half_sum[0] & carry_in);
             carry_propagate = half_sum;
             for (span = 1; span < 32; span = span * 2) begin
                 next_generate = carry_generate;
@@ -58,11 +61,12 @@ module force_accumulator #(
                 carry_generate = next_generate;
                 carry_propagate = next_propagate;
             end
-            prefix_add = half_sum ^ {carry_generate[30:0], 1'b0};
+            prefix_add = half_sum ^ {carry_generate[30:0], carry_in};
         end
     endfunction
 
     // RETURN FIELDS
+    // Plate sums subtract the force. The operand is stored inverted and the adder's carry-in adds the one.
     wire [ADDRESS_W-1:0] return_address;
     wire                 return_epoch;
     wire [95:0]          return_force;
@@ -71,9 +75,7 @@ module force_accumulator #(
         if (PLATE) begin : gen_plate_fields
             assign return_address = tag_and_force[110:103];
             assign return_epoch = tag_and_force[111];
-            assign return_force[31:0] = prefix_add(~tag_and_force[31:0], 32'd1);
-            assign return_force[63:32] = prefix_add(~tag_and_force[63:32], 32'd1);
-            assign return_force[95:64] = prefix_add(~tag_and_force[95:64], 32'd1);
+            assign return_force = ~tag_and_force[95:0];
         end else begin : gen_tower_fields
             assign return_address = tag_and_force[101:96];
             assign return_epoch = tag_and_force[102];
@@ -85,13 +87,14 @@ module force_accumulator #(
     wire [ENTRIES-1:0] live;
     wire [ENTRIES-1:0] epoch;
 
-    // SWEEP CANDIDATES
+    // S1 REGISTERS
     reg                  s1_valid;
     reg                  s1_sweep;
     reg [ADDRESS_W-1:0]  s1_address;
     reg                  s1_epoch;
     reg [95:0]           s1_force;
 
+    // SWEEP CANDIDATES
     wire [ENTRIES-1:0] sweep_entries;
     wire [ENTRIES-1:0] in_flight_entry;
     wire [ENTRIES-1:0] candidates;
@@ -398,9 +401,9 @@ module force_accumulator #(
     wire [95:0] old_sum;
 
     assign loop_operand = ({96{loop_result}} & sum_result) | ({96{loop_written}} & sum_written) | ({96{loop_bank0}} & bank0_data) | ({96{loop_bank1}} & bank1_data);
-    assign loop_sum[31:0] = prefix_add(loop_operand[31:0], s2_force[31:0]);
-    assign loop_sum[63:32] = prefix_add(loop_operand[63:32], s2_force[63:32]);
-    assign loop_sum[95:64] = prefix_add(loop_operand[95:64], s2_force[95:64]);
+    assign loop_sum[31:0] = prefix_add(loop_operand[31:0], s2_force[31:0], NEGATE);
+    assign loop_sum[63:32] = prefix_add(loop_operand[63:32], s2_force[63:32], NEGATE);
+    assign loop_sum[95:64] = prefix_add(loop_operand[95:64], s2_force[95:64], NEGATE);
 
     assign old_sum = ({96{capture_result}} & sum_result) | ({96{capture_written}} & sum_written) | ({96{capture_bank0}} & bank0_data) | ({96{capture_bank1}} & bank1_data);
 
