@@ -411,16 +411,17 @@ module ntm #(
     pair_merge #(
         .LANES (LANES)
     ) u_merge (
-        .clk            (clk),
-        .rst_n          (reset_n),
-        .scan_en        (scan_en),
-        .lane_hit_valid (lane_hit_valid),
-        .lane_hit_entry (lane_hit_entry),
-        .lane_hit_pop   (lane_hit_pop),
-        .queue_valid    (queue_valid),
-        .queue_entry    (queue_entry),
-        .queue_pop      (queue_pop),
-        .merge_idle     (merge_idle)
+        .clk              (clk),
+        .rst_n            (reset_n),
+        .scan_en          (scan_en),
+        .lane_hit_valid   (lane_hit_valid),
+        .lane_nearly_full (lane_nearly_full),
+        .lane_hit_entry   (lane_hit_entry),
+        .lane_hit_pop     (lane_hit_pop),
+        .queue_valid      (queue_valid),
+        .queue_entry      (queue_entry),
+        .queue_pop        (queue_pop),
+        .merge_idle       (merge_idle)
     );
 
     pair_formatter #(

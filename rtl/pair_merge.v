@@ -1,4 +1,4 @@
-// Round-robin merge of the lane hit FIFOs into the pair queue.
+// Round-robin merge of the lane hit FIFOs into the pair queue, nearly-full lanes first.
 
 module pair_merge #(
   parameter LANES = 16
@@ -8,6 +8,7 @@ module pair_merge #(
   input  wire                      scan_en,
 
   input  wire [LANES-1:0]          lane_hit_valid,
+  input  wire [LANES-1:0]          lane_nearly_full,
   input  wire [LANES*10-1:0]       lane_hit_entry,
   output wire [LANES-1:0]          lane_hit_pop,
 
@@ -22,28 +23,63 @@ module pair_merge #(
   localparam DEPTH = 64;
 
   // ARBITER
-  wire [LANES-1:0] lowest_lane;
-  wire [LANES-1:0] masked_request;
-  wire [LANES-1:0] masked_grant;
+  // A nearly-full lane holds the stall for every lane until it is popped,
+  // so nearly-full lanes are served ahead of the rest. Each of the two
+  // levels keeps its own round-robin pointer.
+  wire [LANES-1:0] urgent_request;
+  wire [LANES-1:0] urgent_grant;
   wire [LANES-1:0] plain_grant;
   wire [LANES-1:0] grant;
+  wire             urgent;
   wire             lane_push;
-  reg  [LANES-1:0] priority_mask;   // lanes after the last grant
+  reg  [LANES-1:0] urgent_mask;   // lanes after the last urgent grant
+  reg  [LANES-1:0] plain_mask;    // lanes after the last plain grant
   reg              queue_full;
 
-  assign lowest_lane = {{(LANES-1){1'b0}}, 1'b1};
-  assign masked_request = lane_hit_valid & priority_mask;
-  assign masked_grant = masked_request & (~masked_request + lowest_lane);
-  assign plain_grant = lane_hit_valid & (~lane_hit_valid + lowest_lane);
-  assign grant = (|masked_request) ? masked_grant : plain_grant;
+  // Bits above the lowest set bit, as a log-depth prefix OR
+  function [LANES-1:0] above_lowest;
+    input [LANES-1:0] request;
+    integer           span;
+    begin
+      above_lowest = request << 1;
+      for (span = 1; span < LANES; span = span * 2) begin
+        above_lowest = above_lowest | (above_lowest << span);
+      end
+    end
+  endfunction
+
+  function [LANES-1:0] round_robin;
+    input [LANES-1:0] request;
+    input [LANES-1:0] after_last;
+    reg   [LANES-1:0] masked;
+    begin
+      masked = request & after_last;
+      if (|masked) begin
+        round_robin = masked & ~above_lowest(masked);
+      end else begin
+        round_robin = request & ~above_lowest(request);
+      end
+    end
+  endfunction
+
+  assign urgent_request = lane_hit_valid & lane_nearly_full;
+  assign urgent = |urgent_request;
+  assign urgent_grant = round_robin(urgent_request, urgent_mask);
+  assign plain_grant = round_robin(lane_hit_valid, plain_mask);
+  assign grant = urgent ? urgent_grant : plain_grant;
   assign lane_hit_pop = queue_full ? {LANES{1'b0}} : grant;
   assign lane_push = !queue_full && (|lane_hit_valid);
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      priority_mask <= {LANES{1'b0}};
+      urgent_mask <= {LANES{1'b0}};
+      plain_mask <= {LANES{1'b0}};
     end else if (lane_push) begin
-      priority_mask <= ~(grant | (grant - lowest_lane));
+      if (urgent) begin
+        urgent_mask <= above_lowest(urgent_grant);
+      end else begin
+        plain_mask <= above_lowest(plain_grant);
+      end
     end
   end
 
@@ -165,6 +201,8 @@ module pair_merge #(
       queue_overflow: assert (!(staged_valid && queue_count == DEPTH));
       queue_underflow: assert (!(queue_pop && !queue_valid));
       pop_without_hit: assert ((lane_hit_pop & ~lane_hit_valid) == {LANES{1'b0}});
+      pop_one_lane: assert ((lane_hit_pop & (lane_hit_pop - {{(LANES-1){1'b0}}, 1'b1})) == {LANES{1'b0}});
+      nearly_full_first: assert (!(urgent && lane_push) || (|(lane_hit_pop & urgent_request)));
     end
   end
 
