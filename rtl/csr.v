@@ -57,7 +57,7 @@ module csr #(
     localparam [5:0] ADDRESS_REGION_MISSES = 6'h15;
     localparam [5:0] ADDRESS_EXPORTS = 6'h16;
     localparam [5:0] ADDRESS_PASSES = 6'h17;
-    localparam [7:0] LANE_COUNT = LANES;
+    localparam [7:0] LANE_COUNT = LANES[7:0];
     localparam [31:0] ID_VALUE = {16'h4E54, LANE_COUNT, 8'h01};
 
     // ACCESS DETECTION

@@ -521,6 +521,7 @@ module ntm #(
     ) u_export (
         .clk                    (clk),
         .rst_n                  (reset_n),
+        .rst_n_early            (reset_n_early),
         .scan_en                (scan_en),
         .frc_data               (frc_data),
         .frc_valid              (frc_valid),
