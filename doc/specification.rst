@@ -8,61 +8,53 @@ every plate atom of a set, sends the pairs that this node owns to the force pipe
 forces that come back into partial sums, which leave for the atoms' home nodes. The node carries
 four of these units, and each serves a quarter of the node's import region.
 
-The block is one flat hard macro on ASAP7, closed at 1.125 GHz (888.9 ps) with about 50,000 placed
-cells and ten SRAM macros. The level, the top module and the sign-off configuration are all called
-``ntm``. The block implements no coherence, memory-ordering or link-replay protocol. Its ports and
-registers are specified in the Cuyahoga-NTM interface specification, and what the chip has to
-provide is in the Cuyahoga-NTM integration notes.
+The block is one flat hard macro on ASAP7, closed at 1.125 GHz (888.9 ps), planned at about 50,000
+placed cells, with ten SRAM macros. The level, the top module and the sign-off configuration are all
+called ``ntm``. The block implements no coherence, memory-ordering or link-replay protocol. Its
+ports and registers are specified in the Cuyahoga-NTM interface specification, and what the chip has
+to provide is in the Cuyahoga-NTM integration notes.
 
 Data flow
 =========
 
-Records enter on the west edge. Plate records fill one of two plate sets while the other is
-matched, and tower records load the lanes. The sequencer then starts a pass, in which the plate
-set's broadcast copy is read at one address per cycle and every lane sees each plate atom once.
-Each lane holds one tower atom and applies a distance test and the ownership rule. Its hits wait
-in the lane's hit FIFO, and a round-robin merge moves them into the pair queue. The formatter joins
+Records enter on the west edge. Plate records fill one of two plate sets while the other is matched,
+and tower records load the lanes. The sequencer then starts a pass, in which the plate set's
+broadcast copy is read at one address per cycle and every lane sees each plate atom once. Each lane
+holds one tower atom and applies a distance test and the ownership rule. Its hits wait in the lane's
+hit FIFO, and a merge moves them into the pair queue, nearly-full FIFOs first. The formatter joins
 the lane's tower record with the plate's pair-formation copy and issues one 256-bit pair per cycle
 on the east edge. Every pair comes back as one force return, which is added into a tower sum and,
 with the opposite sign, into a plate sum. Finished sums leave as export records on the west edge.
 
 .. list-table:: Units
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 25 75
 
    * - Unit
      - Role
-     - Estimate (cells)
    * - ``import_stage``
      - tower and plate stream registers, region check, plate set fill, tower group loading
-     - 1,500
    * - ``plate_store``
      - four ``sram_sp_256x128``, a broadcast copy and a pair-formation copy for each of two sets
-     - macros
    * - ``broadcast_tree``
-     - fan-out of the 110-bit plate record to every lane over two register levels
-     - 1,000
+     - fan-out of the plate record to every lane row over two register levels
    * - ``match_lane`` x LANES
      - two tower record banks, distance test, ownership rule, 16-entry hit FIFO
-     - 1,700 each
+   * - ``sequencer``
+     - pass scheduling, broadcast read, stall, bank and set release, hit counts and pass ends
    * - ``pair_merge``
-     - round-robin merge of the hit FIFOs into the 64-entry pair queue
-     - 2,500
+     - merge of the hit FIFOs into the 64-entry pair queue, nearly-full FIFOs first
    * - ``pair_formatter``
-     - lane record mux tree, pair-formation read, skid buffer and pair output register
-     - 4,500
+     - lane record mux rows, pair-formation read, skid buffer and pair output register
    * - ``force_accumulator`` x 2
      - tower sums (two ``sram_1r1w_64x64``) and plate sums (four ``sram_1r1w_128x64``)
-     - 2,000 each
    * - ``export_stage``
-     - export FIFOs for both accumulators, arbiter, chunk-done record, export output register
-     - 2,000
-   * - ``sequencer``
-     - pass, group and chunk control, outstanding-pair counts, sweep triggers
-     - 1,500
+     - force-return port, outstanding counts, sweep triggers, export FIFOs, arbiter, chunk-done
+       record, export output register
    * - ``csr`` and ``axi_lite_slave``
      - configuration and counters on ``clk``, AXI4-Lite protocol on ``aclk``
-     - 1,500
+
+The mapped cell counts of the units are given under Sizes and margins.
 
 SRAMs, clock gates and the reset pipelines sit behind the wrappers ``sram_sp_256x128``,
 ``sram_1r1w_64x64``, ``sram_1r1w_128x64``, ``clock_gate`` and ``reset_pipeline``.
@@ -201,15 +193,17 @@ from index 0 to the set's last index, and every lane sees every plate atom of th
 bank select, the set bit and an end-of-pass marker travel down the broadcast pipeline with the
 records, so passes follow each other with no idle cycle when the next group and set are ready.
 
-A pass has ended only when its marker has left the last stage of every lane. Up to seven records of
-a pass are still in the macro read, the two broadcast levels and the four lane stages after its
-last read. Every release below (lane bank, set buffer, group closure, sweep) waits for the end of the
-pass to avoid matching those records against a new group or freeing what they still use.
+A pass has ended only when its marker has left the last stage of every lane. A record is written
+into a hit FIFO 7 cycles after the edge at which the macro takes its read address (broadcast
+levels 1 and 2, then lane stages 1 to 4), so up to seven records of a pass are still in flight
+after its last read. Every release below (lane bank, set buffer, group closure, sweep) waits for
+the end of the pass to avoid matching those records against a new group or freeing what they still
+use.
 
-Tower sums form a ring of RING = floor(64 / LANES) group positions. The tower slot of a lane is the
-ring position times LANES plus the lane. The ring position is its own counter modulo RING, with an
-epoch bit that toggles at each wrap. It is not derived from the group sequence, because RING need
-not divide 2^16.
+Tower sums form a ring of RING = floor(64 / LANES) group positions, 5 at 12 lanes. The tower slot
+of a lane is the ring position times LANES plus the lane, at most 59 at 12 lanes. The ring position
+is its own counter modulo RING, with an epoch bit that toggles at each wrap. It is not derived from
+the group sequence, because RING need not divide 2^16.
 
 Start rules
 -----------
@@ -219,7 +213,8 @@ The sequencer starts a pass only when all of these hold:
 * The group is fully loaded and the set is fully written.
 * The ring position that the group will use is free, which means that its previous group has been
   swept, so a tower slot is never reused while it is live.
-* For the first pass of chunk c, the plate sweep of chunk c-2 (the same set bit) has finished.
+* For the first pass of chunk c, chunk c-2 (the same set bit) has been swept and its chunk-done
+  record has been taken into the export output register.
 
 Two further rules hold back the import streams:
 
@@ -239,10 +234,13 @@ The lane pipeline has four stages:
 #. squares
 #. sum, compare and ownership
 
-A hit enters the lane's 16-entry hit FIFO as the set bit, the bank and the plate index. The stall
-is registered, so a FIFO raises it while its free entries are no more than the hits that can still
-arrive after it is raised. The stall freezes the broadcast read and every lane through their clock
-gates. No hit is ever dropped.
+A hit enters the lane's 16-entry hit FIFO as the set bit, the bank and the plate index. Each lane
+registers a nearly-full flag when its FIFO holds 15 entries or more, and the stall is a register
+on the OR of these flags. One more hit can therefore be written after a flag rises, and it takes
+the sixteenth entry. The stall freezes the broadcast read, both broadcast levels and every lane
+through their clock gates, and a hit held in stage 4 is written once the stall falls. While
+stalled, the broadcast macro is not enabled and holds its output, so the word read just before the
+stall is still there when the first broadcast level resumes. No hit is ever dropped.
 
 A lane reports a hit when it holds a tower record, neither record is out of region, the pair
 passes the distance test and the ownership rule keeps it.
@@ -307,26 +305,47 @@ credited to the wrong atoms, and a dropped ``last`` would leave a set or a chunk
 Pair issue
 ==========
 
-Hits merge round-robin, one per cycle, into the 64-entry pair queue, held in flops. An entry holds
-the lane, the bank, the plate index and the set bit. The merge and the pair port both move one pair
-per cycle, so bursts of spatially close hits are absorbed by the hit FIFOs, and the queue covers
-back-pressure at the port.
+The merge pops one hit per cycle from the lane FIFOs into a staging register, and from there the
+hit enters the 64-entry pair queue, held in flops. An entry holds the lane, the bank, the plate
+index and the set bit. The queue's count includes the staging register, so a lane is popped only
+when its entry is sure of a queue slot. The merge and the pair port both move one pair per cycle,
+so bursts of spatially close hits are absorbed by the hit FIFOs, and the queue covers back-pressure
+at the port.
 
-The formatter pops one entry per cycle. In its first cycle it reads the pair-formation copy at the
-plate index and selects the lane's record through a registered mux tree, with one 4:1 stage for
-each row of four lanes and a final stage over the rows at the formatter. At 16 lanes only four
-110-bit rows then converge on the east side, where 32 (16 lanes of two banks) would without the
-tree. The tower slot and epoch come from
-the ring position and epoch of the group that was loaded in the hit's bank. In its second cycle the
-pair enters a skid buffer, and from there the output register, which drives ``pair_data`` and
-``pair_valid`` directly.
+The merge serves lanes whose nearly-full flag is set first, in round-robin order among themselves.
+When no such lane has a hit, it serves every lane with a hit in round-robin order. Each of the two
+levels keeps its own pointer. A nearly-full lane holds the stall for every lane until it is popped,
+and under plain round-robin that took up to LANES cycles (design review, item R12). An assertion in
+the merge checks that a nearly-full lane with a hit is always the one served.
+
+The formatter pops one entry per cycle while its skid buffer has room:
+
+#. In the pop cycle the plate index addresses the pair-formation copy, and a mux for each row of
+   four lanes takes the lane's record from the hit's bank into a row register. The rows follow
+   the lane array, and the last row is short when LANES is not a multiple of four. At 12 lanes three
+   110-bit rows converge on the east side, where 24 records (12 lanes of two banks) would without
+   the row stage.
+#. In the next cycle a mux over the rows, the macro output and the tag form the pair, which is
+   written into the skid buffer. The tower slot and epoch come from the ring position and epoch of
+   the group that was loaded in the hit's bank.
+#. The skid buffer's head then loads the output register, which drives ``pair_data`` and
+   ``pair_valid`` directly.
+
+A pair is at ``pair_valid`` 3 cycles after its queue pop, and 5 cycles after its hit is popped from
+the lane FIFO. A pair that is written into the skid buffer retires its hit, which releases its lane
+record and plate store word.
+
+The skid buffer has 4 entries. They cover the pair in the format stage, the pair popped in the
+current cycle and the cycle of lag in the registered room flag that allows a pop. That flag is
+computed as if no pair leaves, so ``pair_ready`` stays out of it, and the queue keeps popping every
+cycle while ``pair_ready`` is high.
 
 The output register advances when ``pair_ready`` is high or when it holds no pair. ``pair_ready``
-therefore drives the register's load enable within the cycle, through its clock gates or a shallow
-buffer tree. This is one of the two paths where a port input feeds more than one flop, and its
-budget is given under Timing budgets. The skid buffer's own ready is registered. One pair leaves per cycle
-whenever the queue holds one and ``pair_ready`` is high. A pair that is handed to the skid buffer
-retires its hit, which releases its lane record and plate store word.
+therefore acts on the register's load within the cycle. It reaches only the output register's
+clock-gate enables and a few flops (the output valid, the skid read pointer and the pair event).
+This is one of the two paths where a port input feeds more than a flop, and its budget is given
+under Timing budgets. One pair leaves per cycle whenever the queue holds one and ``pair_ready`` is
+high.
 
 Every issued pair returns exactly one force record, in any order.
 
@@ -357,7 +376,12 @@ The loop runs from the S2 result register through a forwarding mux to the adder 
 result register, in one cycle. The mux chooses the S2 result, the S3 write data or the macro
 output. The S3 path is needed because the macro returns the old word when it reads an address
 that is being written. Returns to one atom on consecutive cycles therefore add without a stall.
-The loop is a full 32-bit carry chain, which cannot be split, and it sits beside its macros.
+The loop is a full 32-bit carry chain, which cannot be split, and it sits beside its macros. Its
+adder is a prefix carry tree written out in the RTL (five levels), so that synthesis keeps that
+structure in the loop.
+
+The plate pipeline subtracts without a negation in the loop. The force is inverted on its way into
+S1, and the loop adder's carry-in adds the one.
 
 A return is in its sums 4 cycles after it is accepted, where acceptance is the clock edge with
 ``frc_valid`` and ``frc_ready`` high. From that edge on, the macros hold it and every sweep or
@@ -375,9 +399,9 @@ a time.
 * A return that finds its entry not live starts from zero and makes the entry live with its epoch.
 * A return that finds its entry live with its own epoch adds to the sum.
 * A plate return that finds its entry live with the other epoch sends the old sum, with the chunk
-  sequence of the old sum's chunk, to the export FIFO and starts from zero. This eviction can split one atom's plate
-  sum for a chunk into several export records, and the receiver adds records with equal kind,
-  sequence and index.
+  sequence of the old sum's chunk, to the export FIFO and starts from zero. This eviction can split
+  one atom's plate sum for a chunk into several export records, and the receiver adds records with
+  equal kind, sequence and index.
 
 A tower entry is never found live with the other epoch, because the ring position is reused only
 after its sweep.
@@ -385,17 +409,20 @@ after its sweep.
 Outstanding counts
 ------------------
 
-The sequencer counts the hits of each pass as they are written into the lane FIFOs, for the pass's
-ring position and its set. Each accepted return subtracts one from its group's count and one from
-its chunk's count at S1. A group holds at most LANES x 256 hits, and at most RING groups are live,
-so a chunk's count never exceeds RING x LANES x 256 (16,384 at 16 lanes).
+The sequencer reports the hits of each pass as a count per cycle, 2 cycles after they are written
+into the lane FIFOs, and reports the end of the pass one cycle after the pass's last count. The
+export stage adds each count to the pass's ring position and to its set, so every hit of a pass is
+counted before its end is seen. Each accepted return subtracts one from its group's count and one
+from its chunk's count at S1. A group holds at most LANES x 256 hits, and at most RING groups are
+live, so a chunk's count never exceeds RING x LANES x 256 (15,360 at 12 lanes).
 
 A group is finished when its pass has ended and its count is zero. A chunk is finished when its last
 pass has ended and its count is zero.
 
 A return is stray when its tower slot is not below RING x LANES, when its group or its chunk has
-nothing outstanding, or when its tower epoch is not the current epoch of its ring position. A stray
-return is dropped and counted. It changes no sum and no count, so no count goes below zero.
+nothing outstanding, when its tower epoch is not the current epoch of its ring position, or when its
+set bit is not the set of its group's pass. A stray return is dropped and counted. It changes no sum
+and no count, so no count goes below zero.
 
 Sweeps and chunk done
 ---------------------
@@ -403,25 +430,39 @@ Sweeps and chunk done
 A finished group is swept. Each live entry of its ring position leaves as a tower sum, with the lane
 as index and the group sequence, and its live bit is cleared. The ring position is then free. A
 finished chunk is swept likewise over its 256 plate entries, and only entries of its own epoch
-leave. The chunk-done record for chunk c follows once its plate sweep and the tower sweeps of all
-its groups are done, and chunk-done records leave in chunk order. Only entries that received at
-least one return that was not stray are exported, so an atom with no pair exports nothing.
+leave. Only entries that received at least one return that was not stray are exported, so an atom
+with no pair exports nothing.
 
-A sweep op is injected when no return uses that bank and travels the same S1 to S3 pipeline, so
-that the forwarding also covers a return that is still in flight for the entry.
+A sweep finds its next entry with a find-first over the live bits of its range. It injects one op
+per cycle, in cycles without a return and with room in its export FIFO, and the op travels the same
+S1 to S3 pipeline as a return, so that the forwarding also covers a return still in flight for the
+entry. With no returns and room in the FIFO, a sweep of N live entries therefore takes N cycles
+for its ops and 3 more for the pipeline to drain. Returns delay a sweep but are never delayed by it.
 
-``frc_ready`` falls when either export FIFO has fewer free entries than the ops that could still
-reach it. Sweep ops wait while the export FIFOs are short of room, so that ``frc_ready`` is low only
-under export back-pressure and in reset.
+The chunk-done record for chunk c is formed in the export stage and is not queued. It may leave once
+the last pass of c has ended, its plate sweep is done, every ring position used by its groups has
+been swept, and no record of c remains in either export FIFO. Chunk-done records leave in chunk
+order. The set bit of c is free for chunk c + 2 (``plate_epoch_free``) once the chunk-done record
+has been taken into the export output register.
 
 Export
 ======
 
-The export stage holds one FIFO for each accumulator, an arbiter between them, the chunk-done
-record and the export output register. The register drives ``exp_data`` and ``exp_valid``, and
-``exp_ready`` drives its load enable within the cycle, as ``pair_ready`` does at the pair port. One
-record leaves per cycle whenever one is waiting and ``exp_ready`` is high. Apart from the chunk-done
-order above, the order of export records is free.
+The export stage holds an 8-entry FIFO for each accumulator, the chunk-done record, an arbiter and
+the export output register. The arbiter takes plate sums first, then tower sums, then the chunk-done
+record. Plate sums go first because returns can refill that FIFO every cycle, while tower sums come
+only from sweeps. The register drives ``exp_data`` and ``exp_valid``, and ``exp_ready`` acts on its
+load within the cycle, as ``pair_ready`` does at the pair port. A taken FIFO head is retired one
+cycle later, so ``exp_ready`` reaches only the output register's clock gate and a few flops (the
+output valid, the taken flag and the export event). One record leaves per cycle whenever one is
+waiting and ``exp_ready`` is high. Apart from the chunk-done order above, the order of export
+records is free.
+
+``frc_ready`` is a register that is high while each export FIFO has free entries for the ops in S1
+to S3 and three more returns, the last of them accepted at the edge that registers the fall. A sweep
+op waits for more room than that (one entry more for the plate FIFO, two more for the tower FIFO,
+which can wait behind plate sums), so sweeps never lower ``frc_ready``. It is low only under export
+back-pressure and in reset.
 
 Configuration and counters
 ==========================
@@ -440,6 +481,8 @@ which is possible because ``aclk`` is divided from the same source as ``clk``.
 
 ``request_seen`` resets to 1, so neither reset alone creates an access. ``csr_ready`` is a ``clk``
 flop that is low in reset. It tells the slave that the ``clk`` domain is out of reset.
+``csr_error`` resets to 1, so an access whose request a ``clk`` reset swallows is answered with
+SLVERR.
 
 The configuration reaches the import stage and the lanes as static signals, with no handshake.
 
@@ -454,8 +497,10 @@ window that the integration notes give. The constraints model that window as sou
 against both ends of the window.
 
 Resets are synchronous and active low. ``rst_n`` enters a three-flop ``reset_pipeline`` on ``clk``,
-whose first flop sits at the pin, and the pipeline's output resets every ``clk`` unit. ``aresetn``
-enters a two-flop ``reset_pipeline`` on ``aclk``.
+whose first flop sits at the pin, and the pipeline's output resets every ``clk`` unit. The ready
+flops of the import and return ports (``twr_ready``, ``plt_ready``, ``frc_ready``) follow the
+pipeline's second flop, one stage ahead of that output, so they are low at every edge at which the
+logic behind them is in reset. ``aresetn`` enters a two-flop ``reset_pipeline`` on ``aclk``.
 
 * A ``clk`` reset alone clears the datapath, the directories, the counts, the counters and the
   registers.
@@ -478,17 +523,19 @@ on ``clk`` (``scan_in[14:0]`` to ``scan_out[14:0]``) and one on ``aclk`` (``scan
 ``scan_out[15]``). Keeping the ``aclk`` flops in their own chain avoids a lock-up latch between
 the domains. The scan ports stand in the RTL, with the outputs tied low until stitching.
 
-Clock gates (``ICGx1_ASAP7_75t_L`` behind ``clock_gate``) gate each lane, the tower record banks,
-which load once per pass, the queue and formatter, the accumulators and the export FIFOs. Their
-test enable is ``scan_en``, so every gated flop shifts.
+Clock gates (``ICGx1_ASAP7_75t_L`` behind ``clock_gate``) gate each lane, the broadcast levels, the
+tower record banks, which load once per pass, the import skids, the queue and formatter, the
+accumulators and the export FIFOs. Their test enable is ``scan_en``, so every gated flop shifts.
 
 Floorplan
 =========
 
 The outline is a rectangle 1.4 times as wide as it is high. It is sized at RTL freeze from the cell
-and macro area at 52% utilization and then stays fixed. A first estimate of 14,800 um² of cells and
-macros gives a core of about 200 x 143 um. We set the floorplan before RTL freeze from the rules
-below and the first placement's congestion map.
+and macro area at 52% utilization and then stays fixed, and the flow computes it from the netlist
+with every flop counted at its scan size. The first 12-lane netlist holds about 11,500 um² of cells
+before scan insertion (a synthesis estimate), and the macros take 7,210 um², so the core comes to
+roughly 230 x 165 um. We set the floorplan before RTL freeze from the rules below and the first
+placement's congestion map.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -513,6 +560,12 @@ below and the first placement's congestion map.
 
 The ten macros take 7,210 um². Each has all its signal pins on one long edge, on M4.
 
+We simulate the three macros with our own behavioural models. A write is a plain write, read data
+is registered at the clock edge, a read of the address being written returns the old word, and the
+output holds its value in a cycle without a read. The kit's single-port model ORs each write into
+the old word and drives unknowns when not enabled, and its register-file models have single-port
+pins, so they are not used. The design relies on the held output while the lanes are stalled.
+
 Bands
 -----
 
@@ -520,7 +573,7 @@ Data flows from west to east, and the bands follow it:
 
 * The west band holds the import and export port registers, the import stage and the export FIFOs.
 * West of centre, the two broadcast copies abut the south edge at the root of the broadcast tree.
-* The centre holds the lanes as a 4 x 4 array (rows of four at other lane counts). The broadcast
+* The centre holds the lanes in rows of four, three rows at 12 lanes. The broadcast
   enters from the west, and hits and record rows leave to the east.
 * The east group holds the six register files in two columns that face each other, with the
   accumulators between them beside the force-return registers, then the queue and formatter, and
@@ -559,8 +612,82 @@ Lane count
 
 LANES is the sizing parameter, legal from 12 to 20, and every unit works at any value in that
 range. It is set once, after the first synthesis, to bring the placed cell count nearest 50,000
-within the throughput bound below. Until then we plan for the default, LANES = 16, which gives
-about 46,000 mapped cells before clock-tree, hold and repair buffers.
+within the throughput bound below. The plan estimated about 46,000 mapped cells at 16 lanes. The
+first synthesis at 16 lanes (the flow's Yosys run, ASAP7, hierarchical, before scan insertion)
+mapped about 101,000 cells, about twice the plan's per-unit estimates. We therefore set
+LANES = 12, the smallest legal value, which brings the count nearest 50,000. It gives RING = 5 and
+13.5 billion candidate tests per second. The workload keeps about 4% of its candidates, so 12 lanes
+issue about 0.5 pairs per cycle, well under the 0.85 bound below.
+
+.. list-table:: Mapped cells (synthesis estimates, before scan insertion, clock tree and repair)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Plan at 16 lanes
+     - Synthesis at 16 lanes
+     - Synthesis at 12 lanes
+   * - ``import_stage``
+     - 1,500
+     - 2,677
+     - 2,680
+   * - ``plate_store`` (logic)
+     - not estimated
+     - 591
+     - 591
+   * - ``broadcast_tree``
+     - 1,000
+     - 1,518
+     - 1,305
+   * - ``match_lane``, each
+     - 1,700
+     - 3,868
+     - 3,939
+   * - ``match_lane``, all
+     - 27,200
+     - 61,888
+     - 47,268
+   * - ``sequencer``
+     - 1,500
+     - 1,728
+     - 1,725
+   * - ``pair_merge``
+     - 2,500
+     - 3,581
+     - 3,606
+   * - ``pair_formatter``
+     - 4,500
+     - 9,470
+     - 7,878
+   * - ``force_accumulator``, tower
+     - 2,000
+     - 3,314
+     - 3,529
+   * - ``force_accumulator``, plate
+     - 2,000
+     - 7,267
+     - 7,802
+   * - ``export_stage``
+     - 2,000
+     - 6,271
+     - 6,457
+   * - ``csr`` and ``axi_lite_slave``
+     - 1,500
+     - 2,656
+     - 2,639
+   * - top level, reset pipelines and macros
+     -
+     - 210
+     - 196
+   * - ``ntm``
+     - about 46,000
+     - 101,171
+     - 85,676
+
+The 12-lane figures come from the first 12-lane netlist, which predates the merge priority of
+design review item R12 and the plate negation in the adder's carry-in. At about 85,700 mapped cells
+the block is still well above the 50,000 of the plan, and the lane count cannot go lower. The
+placed count is the one that the flow reports for the final netlist.
 
 .. list-table:: Sizes against LANES
    :header-rows: 1
@@ -632,9 +759,10 @@ the pair port, in percent, and the testbench reports it as ``candidate_rate_pct`
 changes cost no cycle by design, so the 6% allowance covers hit-FIFO stalls and start-up.
 
 The pair port takes one pair per cycle, so LANES times the kept fraction must stay under about
-0.85, which leaves room for bursts. At the workload's kept fraction this bounds LANES at 17.
+0.85, which leaves room for bursts. At one kept candidate in twenty this bounds LANES at 17. The
+measured candidate rate at 12 lanes is in the design review (items R4 and R12).
 
-The tower stream carries LANES records per pass, which is 6% of its cycles at 16 lanes and
+The tower stream carries LANES records per pass, which is about 5% of its cycles at 12 lanes and
 256-record sets. The plate stream carries one set per chunk, a quarter of its cycles at 4 groups
 per set.
 
@@ -645,8 +773,8 @@ In box order about 13 consecutive plates can hit all 16 lanes of a compact group
 FIFOs absorb such a burst. A one-pass queue model put the candidate rate in box order at 67 to 72%
 with 4-entry hit FIFOs and at 97 to 99% with 16 entries, so the hit FIFOs have 16 entries.
 
-The pair queue has 64 entries of LANE_W + 10 bits (14 at 16 lanes). At 0.8 pairs per cycle it
-absorbs about 80 cycles of ``pair_ready`` low before the hit FIFOs fill and the lanes stall.
+The pair queue has 64 entries of LANE_W + 10 bits (14 at 12 lanes). At the workload's 0.5 pairs
+per cycle it absorbs about 120 cycles of ``pair_ready`` low before the hit FIFOs start to fill.
 
 Timing budgets
 --------------
@@ -664,8 +792,10 @@ that a typical-only view gets, which leaves about 620 ps for the logic and setup
 output. The macro inputs need about 50 ps of hold at every corner, a few buffers per pin over
 roughly 620 pins. These SRAM figures rest on the abstract macro models and are estimates.
 
-SLVT cells are at most 28% of the cells. Synthesis maps flops and clock buffers to LVT and uses SLVT
-only where repair needs it. The accumulator loop has to close within that cap.
+SLVT cells are at most 28% of the cells. Synthesis maps with LVT first, so flops and clock gates are
+LVT, and draws on RVT and SLVT cells in the logic. The first 12-lane netlist has 24% SLVT cells
+(a synthesis estimate), which leaves little of the cap for repair. The accumulator loop has to
+close within that cap.
 
 IR budget
 ---------
