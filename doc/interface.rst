@@ -3,10 +3,12 @@ Cuyahoga-NTM interface specification
 =======================================
 
 The block has five valid/ready streams on ``clk``, an AXI4-Lite slave on ``aclk``, and the clock,
-reset and scan pins. Every input goes straight into a flop and every output comes straight from
-one. The exceptions are ``pair_ready`` and ``exp_ready``, which drive the load enables of their
-output registers within the cycle, and ``scan_out``, which is tied low until the chains are
-stitched. The record formats are given in the Cuyahoga-NTM specification, section Record formats.
+reset and scan pins. Every input goes straight into a flop and every output comes straight from one.
+The exceptions are ``pair_ready`` and ``exp_ready``, which drive the load enables of their output
+registers within the cycle, ``s_axi_bready`` and ``s_axi_rready``, which feed the response valid
+flops and the slave's state as AXI requires, and ``scan_out``, which is tied low until the chains
+are stitched. The block is built with LANES = 12. The record formats are given in the Cuyahoga-NTM
+specification, section Record formats.
 
 Ports
 =====
@@ -278,9 +280,12 @@ keeps this rule on ``pair_`` and ``exp_``, and the far side keeps it on ``twr_``
   number as ``pair_port_bubbles``, which must be 0.
 * The export port behaves the same way for export records.
 * ``frc_ready`` is low only in reset and while an export FIFO lacks room for the ops that could
-  still reach it. With ``exp_ready`` held high it stays high.
-* ``twr_ready`` and ``plt_ready`` are low while CTRL.ENABLE is 0, in reset, and while the record
-  cannot be placed (no free lane bank or set buffer).
+  still reach it (the Cuyahoga-NTM specification, section Export, gives the rule). Sweeps never
+  lower it, and with ``exp_ready`` held high it stays high.
+* ``twr_ready`` and ``plt_ready`` are low while CTRL.ENABLE is 0 and in reset. Behind each import
+  port sit its input registers and a two-entry skid, and the ready is high only while the skid is
+  empty. It therefore falls as soon as a record has to wait for a free lane bank or set buffer, and
+  the records that arrive while the fall is registered wait in the skid.
 
 Registers
 =========
@@ -384,7 +389,7 @@ unmapped. Reserved bits read as zero and ignore writes.
      - 0
      - passes ended
 
-LL in the ID is LANES in hexadecimal, so the ID reads 0x4E54_1001 at 16 lanes.
+LL in the ID is LANES in hexadecimal, so the ID reads 0x4E54_0C01 at 12 lanes.
 
 * CANDIDATE_CYCLES counts out-of-region plate records too, since they take their cycle. Each
   counted cycle is LANES candidate tests.
@@ -401,8 +406,14 @@ Access rules
   order or together, and the write is done when both have been taken.
 * A read of an unmapped offset returns 0 with SLVERR. A write to one is ignored with SLVERR.
 * A write to an RO register is ignored with OKAY. A read of COUNTER_CLEAR returns 0 with OKAY.
-* WSTRB is honoured per byte. A byte whose strobe is low keeps the value that a read would return,
-  and a COUNTER_CLEAR write acts only if the strobe of byte 0 is high.
+* WSTRB is honoured per byte. A byte whose strobe is low keeps the value that a read would return.
+  A GROUP_SEQ or CHUNK_SEQ write acts only if the strobe of byte 0 or byte 1 is high, and a
+  COUNTER_CLEAR write only if the strobe of byte 0 is high.
+* AWREADY, WREADY and ARREADY are each high for one cycle at a time, and only for a valid that the
+  slave has already registered. A ready is therefore high only in a cycle that ends in a transfer,
+  and the earliest transfer is at the second ``aclk`` edge after the valid is first sampled high.
+  When a write address or write data and a read address are all waiting as an access starts, the
+  write goes first.
 
 Where requests meet
 ===================
@@ -427,8 +438,9 @@ Force returns
      - The chunks share the entry. The older chunk's sum is evicted to the export port when the
        newer chunk's return arrives, so one atom's plate sum for a chunk can leave as several
        records. Records with equal kind, sequence and index add up to the sum of their returns.
-   * - Stray return (tower slot not below RING x LANES, group or chunk with nothing outstanding, or
-       tower epoch not the current epoch of its ring position)
+   * - Stray return (tower slot not below RING x LANES, group or chunk with nothing outstanding,
+       tower epoch not the current epoch of its ring position, or set bit not the set of its
+       group's pass)
      - Accepted, counted in RETURNS and STRAY_RETURNS, and otherwise dropped. It changes no sum and
        no count and causes no export.
 
@@ -543,6 +555,10 @@ and ``aresetn`` a two-flop pipeline before they reach the logic.
      - the AXI slave's state, and a response that it owes
      - configuration, counters and all ``clk`` traffic
 
+``twr_ready``, ``plt_ready`` and ``frc_ready`` are registered from the ``clk`` pipeline's second
+flop, one stage ahead of the reset that reaches the logic. They are therefore low at exactly the
+edges at which the logic behind them is in reset.
+
 Either reset may be low for a single cycle, and neither reset creates an access on its own.
 
 Outcomes around a ``clk`` reset:
@@ -553,9 +569,12 @@ Outcomes around a ``clk`` reset:
   is stray, so RETURNS and STRAY_RETURNS then read 1.
 * An AXI access presented in the first cycle after the reset ends waits until the readies rise and
   then completes normally, reading reset values.
-* An AXI access in progress when ``rst_n`` falls still gets its response. Its effect is free. A
-  write may land before the reset and be cleared by it, land after it or be lost, and a read
-  returns undefined data.
+* An AXI access in progress when ``rst_n`` falls still gets its response, in one of three ways,
+  and which one is free. If the register file acted on it before its reset, the response is the
+  normal one, and a write is then cleared by the reset. If the request reached the register file
+  while it was in reset, the response is SLVERR with read data 0, and a write is lost. If the slave
+  had not yet sent the request, it waits until the ``clk`` domain has left reset, and the access
+  completes normally.
 
 Outcomes around an ``aclk`` reset:
 
