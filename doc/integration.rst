@@ -7,6 +7,10 @@ serving a quarter of its import region. Each copy sits between the network inter
 side and the force pipelines on its east side, with AXI4-Lite, test, clocks and resets reaching it
 from the north. Its ports and registers are specified in the Cuyahoga-NTM interface specification.
 
+The block is built with 12 match lanes, which test 13.5 billion candidates per second. At the
+sustained workload's kept fraction it issues about 0.5 pairs per cycle to the force pipelines, and
+bursts of close atoms reach one pair per cycle.
+
 Clocks
 ======
 
@@ -31,8 +35,10 @@ In shift mode both clocks come from the tester at 100 MHz.
 Resets
 ======
 
-``rst_n`` is synchronous to ``clk`` and ``aresetn`` to ``aclk``, both active low. Either may be
-asserted alone, and the interface specification gives what each does.
+``rst_n`` is synchronous to ``clk`` and ``aresetn`` to ``aclk``, both active low. Each enters a
+reset pipeline whose first flop sits at the pin, so the chip has to meet only the port budget of the
+interface specification, and a pulse of one cycle is enough. Either reset may be asserted alone,
+and the interface specification gives what each does.
 
 The node must reset the force pipelines and the network channels with ``rst_n``. Pairs and returns
 in flight are then cleared together with the block's outstanding counts, so no return from before a
@@ -105,13 +111,13 @@ Power
 The block has one supply, VDD, and its ground, VSS. Signals route on M1 to M7, and M8 and M9 carry
 the power mesh and nothing else.
 
-The chip feeds both rails from bump pads above the block. The pads are 16 um wide and lie on a
-50 um pitch for each rail, with the VSS pads staggered by 25 um from the VDD pads. The block's
-drop analysis takes its power sources as the points on the M9 straps under each pad. The M9 straps
-are the block's supply pins and repeat every 10 um for each rail, so every pad finds straps of its
-own rail below it wherever the chip's bump grid falls. For the drop analysis each ``fakeram_256x128`` draws
-3.0 mW and each register file (``fakeregfile_64x64``, ``fakeregfile_128x64``) 1.5 mW. These macro
-figures rest on the abstract SRAM models and are estimates.
+The chip feeds both rails from bump pads above the block. The pads are 16 um wide and lie on a 50 um
+pitch for each rail, with the VSS pads staggered by 25 um from the VDD pads. The block's drop
+analysis takes its power sources as the points on the M9 straps under each pad. The M9 straps are
+the block's supply pins and repeat every 10 um for each rail, so every pad finds straps of its own
+rail below it wherever the chip's bump grid falls. For the drop analysis each ``fakeram_256x128``
+draws 3.0 mW and each register file (``fakeregfile_64x64``, ``fakeregfile_128x64``) 1.5 mW. These
+macro figures rest on the abstract SRAM models and are estimates.
 
 The static drop limit of 2% per rail is shared with the chip level. The block's analysis covers the
 drop from the points under the pads to every cell and macro pin. The chip's drop above the pads
@@ -124,6 +130,17 @@ Every flop is on one of 16 scan chains, stitched by location. Chains 0 to 14 shi
 (``scan_in[14:0]`` to ``scan_out[14:0]``) and chain 15 on ``aclk``. ``scan_en`` is the shift
 enable and the test enable of every clock gate, and it must be low in functional mode. The scan
 pins take 2000 ps of the tester's 10 ns cycle.
+
+Simulation models
+=================
+
+The netlist instantiates the kit's three macros (``fakeram_256x128``, ``fakeregfile_64x64`` and
+``fakeregfile_128x64``). A chip-level simulation needs models of them with a plain write, read data
+registered at the clock edge, the old word on a read of the address being written, and an output
+that holds its value in a cycle without a read. The block relies on that held output while its
+lanes are stalled. The kit's own Verilog models do not behave this way (the single-port model ORs
+each write into the old word and drives unknowns when not enabled, and the register-file models
+have single-port pins). Our models, which the block's testbench uses, can be taken instead.
 
 Hand-off views
 ==============
