@@ -2,10 +2,12 @@
 Cuyahoga-NTM design review
 ===========================
 
-The plan was reviewed before any design work, against the requirements alone. Each finding below
-is a concrete case that broke the plan as first written. The table gives the case, its severity,
-the fix that the specification now carries, and the testbench run or sign-off check that covers
-it. Testbench runs are named by their plusargs.
+The plan was reviewed before any design work, against the requirements alone. Findings R1 to R11
+are concrete cases that broke the plan as first written. R12 was not found by that review. The
+workload run at the chosen lane count found it, and its fix changes the plan's plain round-robin
+merge. The table gives the case, its severity, the fix that the specification now carries, and the
+testbench run or sign-off check that covers it. Testbench runs carry the testbench's own names
+(workload, backpressure, burst, short, region, order, clk_reset, axi_reset, registers, wrap).
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,7 @@ it. Testbench runs are named by their plusargs.
      - high
      - ``pair_ready`` and ``exp_ready`` drive their output register's load enable within the
        cycle, budgeted at about 250 ps, behind a skid buffer with a registered ready.
-     - ``+test=backpressure`` with random ``pair_ready`` and ``exp_ready`` (no pair lost or
+     - The ``backpressure`` run with random ``pair_ready`` and ``exp_ready`` (no pair lost or
        repeated, ``pair_port_bubbles`` = 0), and the port paths at SS in the sign-off ``slack``
        and ``sdc`` checks.
    * - R2
@@ -32,7 +34,7 @@ it. Testbench runs are named by their plusargs.
      - high
      - The stall rises while the free entries are no more than the hits that can still arrive, and
        it freezes the broadcast read and every lane through their clock gates.
-     - ``+test=backpressure`` with dense hits and long pair back-pressure, checked pair for pair
+     - The ``backpressure`` run with dense hits and long pair back-pressure, checked pair for pair
        against the model, and an assertion that no hit FIFO is written when full.
    * - R3
      - A bank, set or group released at a pass's last read is reused while up to seven of its
@@ -40,38 +42,40 @@ it. Testbench runs are named by their plusargs.
      - high
      - An end-of-pass marker travels with the records, and every release waits until it has left
        the last stage of every lane.
-     - ``+test=short`` with 1-record plate sets, 1-record groups and hits on plates 250 to 255 of
-       back-to-back passes.
+     - The ``short`` run with 1-record plate sets, 1-record groups and hits on plates 250 to 255
+       of back-to-back passes.
    * - R4
      - Plate sets in box order make about 13 consecutive plates hit all 16 lanes, and 4-entry hit
        FIFOs then hold the candidate rate at 67 to 72%.
      - high
      - 16-entry hit FIFOs, the sustained workload in box order, and LANES times the kept fraction
        under about 0.85.
-     - ``+test=workload``, ``candidate_rate_pct`` at least 94.
+     - The ``workload`` run, ``candidate_rate_pct`` at least 94.
    * - R5
      - At LANES = 12 a ring position taken from the 16-bit group sequence repeats at the wrap while
        the earlier group is live, so a new group adds into its sums.
      - medium
      - The ring position is its own counter modulo RING, with an epoch bit that toggles at each
        wrap, and the start rule checks that position.
-     - ``+test=wrap`` with the sequences preset near their wrap through GROUP_SEQ and CHUNK_SEQ,
-       checked against the model.
+     - The ``wrap`` run at LANES = 12 (RING = 5) with the sequences preset near their wrap through
+       GROUP_SEQ and CHUNK_SEQ, checked against the model, and the ``workload`` run, whose 32
+       groups take the ring round six times.
    * - R6
      - Dropping an out-of-region plate record shifts every later index, so sums go to the wrong
        atoms, and a dropped ``last`` or chunk end leaves a set or chunk open.
      - high
      - An out-of-region record is counted and kept at its index with its out-of-region bit set, and
        its framing bits still act.
-     - ``+test=region``, including a record that carries ``last`` and one that carries chunk end.
+     - The ``region`` run, including a record that carries ``last`` and one that carries chunk
+       end.
    * - R7
      - After a ``clk`` reset alone, a return from before the reset finds its entry not live, leaves
        a stale sum and drives its group's count below zero.
      - medium
      - The node resets the force pipelines and network channels with ``rst_n``, and a return with
        nothing outstanding is dropped and counted.
-     - ``+test=clk_reset`` and ``+test=axi_reset`` (each reset alone in mid-traffic, an access in
-       the first cycle after it, a stray return after the ``clk`` reset), and ``+test=order`` for
+     - The ``clk_reset`` and ``axi_reset`` runs (each reset alone in mid-traffic, an access in the
+       first cycle after it, a stray return after the ``clk`` reset), and the ``order`` run for
        stray returns in traffic and at idle.
    * - R8
      - With ``exp_ready`` low for a long time, ``frc_ready`` falls and the 6-cycle return bound has
@@ -106,3 +110,15 @@ it. Testbench runs are named by their plusargs.
        ``aclk`` (minimum and maximum), and hold is repaired against both ends.
      - The sign-off ``slack`` check in ``func`` at SS and FF, with that latency in the
        constraints.
+   * - R12
+     - At LANES = 12 with plain round-robin, a lane whose FIFO reaches 15 entries stalls every lane
+       until the pointer comes round to it, up to LANES cycles later. The ``workload`` run gave
+       ``candidate_rate_pct`` 92.64 with 467 stall cycles (94.27% over the sustained window),
+       below the target of 94.
+     - medium
+     - Lanes whose registered nearly-full flag is set (a fill of 15 or more) are served first, in
+       round-robin order among themselves, and otherwise every lane with a hit in round-robin
+       order. The ``workload`` run then gives 96.74 with 92 stall cycles (98.82% over the
+       sustained window).
+     - The ``workload`` run, and the merge's assertion that a nearly-full lane with a hit is the
+       one served, active in every run.
