@@ -2,7 +2,9 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(ROOT)/build/flow
 NUM_CORES = 8
-export FLOW_HOME NUM_CORES
+NTM_BUILD = $(BUILD)
+export FLOW_HOME NUM_CORES NTM_BUILD
+SHELL = /bin/bash
 
 .PHONY: all
 all: timing
@@ -41,7 +43,7 @@ $(BUILD)/results/1_synth.v: $(addprefix $(ROOT)/,$(RTL)) $(ROOT)/flow/config.mk 
 # OWN STAGES
 # Each stage reads the previous stage's database and writes its own, from the project's root.
 STAGES = floorplan tapcell pdn scan global_place detail_place
-OPENROAD = cd $(ROOT) && NTM_BUILD=$(BUILD) openroad -no_init -no_splash -exit
+OPENROAD = openroad -no_init -no_splash -exit
 
 .PHONY: $(STAGES)
 $(STAGES): %: $(BUILD)/%.odb
@@ -55,23 +57,42 @@ $(BUILD)/detail_place.odb: $(BUILD)/global_place.odb flow/detail_place.tcl
 
 $(BUILD)/%.odb:
 	mkdir -p $(BUILD)/logs
-	$(OPENROAD) flow/$*.tcl 2>&1 | tee $(BUILD)/logs/$*.log; test $${PIPESTATUS[0]} -eq 0
-
-SHELL = /bin/bash
+	cd $(ROOT) && start=$$SECONDS && $(OPENROAD) flow/$*.tcl 2>&1 | tee $(BUILD)/logs/$*.log; \
+		status=$${PIPESTATUS[0]}; echo "stage $* took $$((SECONDS - start)) s" | tee -a $(BUILD)/logs/$*.log; test $$status -eq 0
 
 # REPORTS AND CHECKS
 .PHONY: timing
 timing: $(BUILD)/detail_place.odb
-	$(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(BUILD)/logs/report_timing.log; test $${PIPESTATUS[0]} -eq 0
+	cd $(ROOT) && $(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(BUILD)/logs/report_timing.log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: picture
+picture: timing
+	cd $(ROOT) && $(PYTHON_EXE) flow/layout_image.py $(BUILD)/detail_place.def runs/ntm_placed.png
 
 .PHONY: check-floorplan
 check-floorplan: $(BUILD)/global_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+	cd $(ROOT) && $(OPENROAD) scripts/check_floorplan.tcl
 
-# CI runs synthesis through global placement, then the checks on what it placed.
+# The check must fail on settings that break the specification's targets: here signals allowed up
+# to M9 and the core sized for 60% utilization.
+.PHONY: check-floorplan-broken
+check-floorplan-broken: $(BUILD)/global_place.odb
+	mkdir -p $(BUILD)/broken
+	sed -e 's/^set signal_layers .*/set signal_layers M2-M9/' \
+		-e 's/^set core_utilization .*/set core_utilization 0.60/' \
+		flow/settings.tcl > $(BUILD)/broken/settings.tcl
+	cd $(ROOT) && ! NTM_SETTINGS=$(BUILD)/broken/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+# CI runs synthesis through global placement, which stops on constraints that match nothing or leave
+# endpoints open and on a supply that misses the grid, then the floorplan and scan check.
 .PHONY: flow-ci
-flow-ci: $(BUILD)/global_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+flow-ci: check-floorplan check-floorplan-broken
+
+# The sign-off command's landing checks and its early run on the placed database close CI.
+.PHONY: ci
+ci: flow-ci
+	cd $(ROOT) && signoff run signoff/ntm.toml --only lock,design,bench
+	cd $(ROOT) && signoff run signoff/ntm.toml --early $(BUILD)/global_place.odb
 
 .PHONY: clean-flow
 clean-flow:

@@ -24,9 +24,8 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
-# Heights come in steps of 2.16 um (8 rows, 45 M4 tracks) and widths in steps of 0.432 um (8 sites,
-# 9 M5 tracks), so that macros at the core edges sit on the row and track grids.
-set row_step 2.16
+# Heights come in whole rows and widths in steps of 0.432 um (8 sites, 9 M5 tracks).
+set row_step 0.27
 set column_step 0.432
 set core_height [expr {$row_step * round(sqrt($core_area / $core_aspect) / $row_step)}]
 set core_width [expr {$column_step * round($core_area / $core_height / $column_step)}]
