@@ -5,7 +5,7 @@ set_dont_use $dont_use_cells
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 25
 
 # LEGALIZATION
 detailed_placement

@@ -6,6 +6,10 @@ read_constraints
 check_constraints
 set block [ord::get_db_block]
 
+# Synthesis buffers go before the core is sized, so that repair builds the fan-out trees from the
+# placement.
+remove_buffers
+
 # SIZE
 # The core holds the synthesized cells, each flop counted at its scan twin's size since the swap
 # comes before placement, and the ten macros at 52% utilization, 1.4 times as wide as it is high.

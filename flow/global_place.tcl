@@ -3,9 +3,7 @@ load_stage scan
 set_dont_use $dont_use_cells
 
 # PORT BUFFERS
-# Synthesis buffers go, so that repair builds its fan-out trees from the placement. Every port that
-# switches gets a buffer of its own.
-remove_buffers
+# Every port that switches gets a buffer of its own.
 buffer_ports
 
 # GLOBAL PLACEMENT
