@@ -291,6 +291,13 @@ def clk_reset(lanes):
     case.segment(config, [moderate(case, lanes, 100, [lanes, lanes]), moderate(case, lanes, 100, [lanes])],
                  interrupted=True)
     case.segment(config, [moderate(case, lanes, 50, [lanes, 9]), moderate(case, lanes, 70, [lanes])], reset=True)
+
+    # every candidate kept, far more pairs than the queue and the hit FIFOs hold, then rst_n for one cycle
+    centre = [BOX // 2, BOX // 2]
+    group = [case.atom((0, 0, -1), centre + [BOX - BOX // 16], BOX // 16) for _ in range(lanes)]
+    plates = [case.atom((0, 0, 0), centre + [BOX // 16], BOX // 16) for _ in range(64)]
+    case.segment(config, [([group], plates)], interrupted=True)
+    case.segment(config, [moderate(case, lanes, 30, [lanes])], reset=True)
     return case
 
 
@@ -376,6 +383,12 @@ def build(case, out, command):
     for number, (segment, alternate) in enumerate(zip(case.segments, case.alternates)):
         state = (block.ring_position, block.epoch, block.set_bit, block.group_sequence, block.chunk_sequence)
         result = block.run(segment)
+
+        # A lane FIFO raises nearly-full at 15 entries, so a segment with fewer hits in every lane cannot stall
+        lane_hits = [0] * case.lanes
+        for _, _, tag in result.pair_sources:
+            lane_hits[bits(tag, 0, 6) % case.lanes] += 1
+        stall_free = int(max(lane_hits) < 15)
         flags = FLAG_RESET * segment.reset | FLAG_INTERRUPTED * segment.interrupted
         if alternate is None:
             alternate = segment.config
@@ -393,7 +406,7 @@ def build(case, out, command):
                  len(segment.towers), len(segment.plates), len(result.pairs), len(result.exports),
                  result.region_misses, result.passes, result.candidate_cycles, result.next_group_sequence,
                  result.next_chunk_sequence, result.chunks, alternate.cutoff_register(),
-                 alternate.tower_region_register(), alternate.plate_region_register(), 0]
+                 alternate.tower_region_register(), alternate.plate_region_register(), stall_free]
         assert len(words) == SEGMENT_WORDS
         config_words.extend(words)
         notes.append("segment %d: %d tower and %d plate records, %d passes, %d pairs (%.2f%% of %d candidates), "
@@ -409,6 +422,7 @@ def build(case, out, command):
         plate_base += len(segment.plates)
         towers.extend(segment.towers)
         plates.extend(segment.plates)
+
         exports.extend(ordinal << 128 | record for ordinal, record in result.exports)
 
     base = os.path.join(out, case.name)

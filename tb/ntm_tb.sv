@@ -55,6 +55,7 @@ module ntm_tb;
   localparam int SEG_ALT_CUTOFF = 16;
   localparam int SEG_ALT_TOWER_REGION = 17;
   localparam int SEG_ALT_PLATE_REGION = 18;
+  localparam int SEG_NO_STALL = 19;
 
   localparam int RETURN_FIFO = 0;
   localparam int RETURN_RANDOM = 1;
@@ -252,6 +253,7 @@ module ntm_tb;
   int pair_ready_percent = 100;
   int pair_ready_low_max = 1;
   int pair_ready_low = 0;
+  bit pair_ready_stop = 1'b0;
   int exp_ready_percent = 100;
   int exp_ready_low_max = 1;
   int exp_ready_low = 0;
@@ -270,6 +272,7 @@ module ntm_tb;
   int flush_count = 0;
   int last_pair_cycle = 0;
   int segment_pairs = 0;
+  int leftover_pairs = 0;
 
   int pair_expected [logic [255:0]];
   int pairs_owed = 0;
@@ -296,6 +299,7 @@ module ntm_tb;
   int tally_candidates = 0;
   int clear_cycle = 0;
   int strays_sent = 0;
+  bit stall_possible = 1'b0;
 
   bit enable_sent = 1'b0;
   bit imports_closed = 1'b0;
@@ -463,7 +467,10 @@ module ntm_tb;
       transfer = pair_valid && pair_ready;
       if (pair_valid === 1'b1 && pair_ready && !transfer) fail("pair_valid unknown");
       if (seen_pair && count_bubbles && pair_ready && !pair_valid) bubbles_pending++;
-      if (transfer) begin
+      if (transfer && clk_edge_index >= 0 && clk_edge_index <= 3) begin
+        // taken before a short rst_n reached the logic: old traffic, whose return the reset force pipeline drops
+        leftover_pairs++;
+      end else if (transfer) begin
         if (!pairs_armed || !pair_expected.exists(pair_data)) begin
           fail($sformatf("unexpected pair: %s", describe_pair(pair_data)));
         end else begin
@@ -491,7 +498,9 @@ module ntm_tb;
       pair_hold = pair_valid === 1'b1 && !pair_ready;
       pair_held = pair_data;
       ready_next = 1'b1;
-      if (pair_ready_low > 0) begin
+      if (pair_ready_stop) begin
+        ready_next = 1'b0;
+      end else if (pair_ready_low > 0) begin
         pair_ready_low--;
         ready_next = 1'b0;
       end else if (pair_ready_percent < 100 && next_random(drive_random) % 100 >= pair_ready_percent) begin
@@ -843,6 +852,7 @@ module ntm_tb;
       if (record[105:104] != 2'd2) chunk_keys[ordinal]++;
     end
     pairs_owed = segment_word(segment, SEG_PAIRS);
+    if (segment_word(segment, SEG_NO_STALL) == 0) stall_possible = 1'b1;
     chunk_total = segment_word(segment, SEG_CHUNKS);
     chunk_done_next = 0;
     segment_pairs = 0;
@@ -916,6 +926,9 @@ module ntm_tb;
     read_register(REG_STALL_CYCLES, stalls);
     if (stalls > cycle - clear_cycle) fail($sformatf("STALL_CYCLES %0d exceeds the %0d cycles counted", stalls,
                                                      cycle - clear_cycle));
+    if (!stall_possible && stalls != 0)
+      fail($sformatf("STALL_CYCLES %0d where no hit FIFO can have reached 15 entries since the counters were cleared",
+                     stalls));
   endtask
 
   task automatic clear_tallies();
@@ -927,6 +940,7 @@ module ntm_tb;
     tally_passes = 0;
     tally_candidates = 0;
     clear_cycle = cycle;
+    stall_possible = 1'b0;
   endtask
 
   task automatic run_segment(int segment);
@@ -1099,6 +1113,32 @@ module ntm_tb;
     configure(1, 1'b1);
     wait_segment(1);
     check_counters(1);
+
+    // every lane stalled behind a stopped pair port: the queue, the formatter and twelve FIFOs below their
+    // nearly-full level hold about 240 hits, far fewer than the segment's pairs, so the stall must have risen
+    configure(2, 1'b1);
+    expect_segment(2);
+    pair_ready_stop = 1'b1;
+    start_streams(2);
+    steps(600);
+    read_register(REG_STALL_CYCLES, value);
+    if (value == 0)
+      fail($sformatf("STALL_CYCLES reads 0 while %0d pairs wait behind a stopped pair port", segment_word(2, SEG_PAIRS)));
+    if (segment_pairs != 0) fail("a pair left while pair_ready was low");
+
+    // rst_n low for one cycle while stalled, so the lanes' own reset cannot wait for the stall to fall
+    rst_n = 1'b0;
+    step();
+    rst_n = 1'b1;
+    pair_ready_stop = 1'b0;
+    steps(4);
+    $display("%0d pairs taken at the pair port before the one-cycle rst_n reached the logic", leftover_pairs);
+    pairs_armed = 1'b0;
+    exports_armed = 1'b0;
+    clear_tallies();
+    enable_sent = 1'b0;
+    expect_register(REG_STALL_CYCLES, 32'h0, "STALL_CYCLES after rst_n");
+    run_segment(3);
   endtask
 
   task automatic test_axi_reset();
