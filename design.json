@@ -64,7 +64,8 @@
       "+test=clk_reset",
       "+test=axi_reset",
       "+test=registers",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=lanes"
     ]
   },
   "spec": "doc/specification.rst",

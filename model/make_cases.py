@@ -42,6 +42,7 @@ class Case:
         self.next_ident = 1
         self.segments = []
         self.alternates = []
+        self.round_robin = []
 
     def atom(self, offset, position=None, spread=None):
         if position is None:
@@ -53,7 +54,7 @@ class Case:
         self.next_ident += 1
         return atom
 
-    def segment(self, config, chunks, alternate=None, **flags):
+    def segment(self, config, chunks, alternate=None, round_robin=False, **flags):
         """chunks: list of (groups, plates); records are Atom or (Atom, options)."""
         tower_words = []
         plate_words = []
@@ -71,6 +72,7 @@ class Case:
                 plate_words.append(pack_record(atom, last, options.get("chunk_end", 0), options.get("upper", 0)))
         self.segments.append(Segment(config, tower_words, plate_words, **flags))
         self.alternates.append(alternate)
+        self.round_robin.append(round_robin)
 
 
 # WORKLOAD
@@ -345,7 +347,62 @@ def wrap(lanes):
     return case
 
 
-CASES = [workload, backpressure, burst, short, region, order, clk_reset, axi_reset, registers, wrap]
+# DISTANCE TEST EDGES AND MERGE ORDER
+
+def square_sums(total, limit):
+    return [(a, b) for a in range(limit + 1) for b in range(limit + 1) if a * a + b * b == total]
+
+
+def lanes_case(lanes):
+    case = Case("lanes", lanes, 21)
+    unit = 1 << SHIFT
+
+    # Each lane meets plates whose quantized sum is exactly CUTOFF_LP (kept) or CUTOFF_LP + 1 (rejected), z
+    # dominant, at five values of qz, so an error in a bit of a square flips a decision. CUTOFF_LP = 40,409 is
+    # the value near the standard one with the most such values of qz for qx and qy up to 40.
+    config = Config(cutoff=40409, shift=SHIFT, **STANDARD_REGION)
+    edges = []
+    for qz in (201, 200, 199, 197, 195):
+        for total in (config.cutoff, config.cutoff + 1):
+            edges.append(square_sums(total - qz * qz, 40)[0] + (qz,))
+    columns = [20, 84, 148, 212]
+    rows = [30, 128, 226]
+    group = []
+    plates = []
+    for lane in range(lanes):
+        column = columns[lane % 4]
+        row = rows[(lane // 4) % 3]
+        tower = case.atom((0, 0, -1), [column * unit + unit // 2, row * unit + unit // 2, BOX - 1000])
+        group.append(tower)
+        for qx, qy, qz in edges:
+            x = tower.x + (-qx if column >= qx else qx) * unit
+            y = tower.y + (-qy if row >= qy else qy) * unit
+            plates.append(case.atom((0, 0, 0), [x, y, tower.z + qz * unit]))
+    for lane, tower in enumerate(group):
+        sums = [sum(quantize(a - b, SHIFT) ** 2 for a, b in ((tower.x, plate.x), (tower.y, plate.y), (tower.z, plate.z)))
+                for plate in plates]
+        if config.cutoff not in sums or config.cutoff + 1 not in sums:
+            raise SystemExit("lanes: lane %d has no candidate at the cutoff" % lane)
+    case.segment(config, [([group], plates)])
+
+    # Two lanes hit by the same 20 plates in a row. Served in turn, neither holds more than about 11 hits, so
+    # the stall never rises while pair_ready stays high; a lane served only after the other empties reaches 15.
+    def near(centre, spread, z):
+        return [c + case.rng.randint(-spread, spread) for c in centre] + [z]
+
+    spot = [32 * unit, 32 * unit]
+    group = []
+    for lane in range(lanes):
+        if lane in (0, lanes - 1):
+            group.append(case.atom((0, 0, -1), near(spot, 2 * unit, BOX - 1000)))
+        else:
+            group.append(case.atom((0, 0, -1), near([224 * unit, 224 * unit], 8 * unit, BOX - 1000)))
+    plates = [case.atom((0, 0, 0), near(spot, 2 * unit, 1000)) for _ in range(20)]
+    case.segment(standard_config(), [([group], plates)], round_robin=True)
+    return case
+
+
+CASES = [workload, backpressure, burst, short, region, order, clk_reset, axi_reset, registers, wrap, lanes_case]
 
 
 # OUTPUT
@@ -388,7 +445,7 @@ def build(case, out, command):
         lane_hits = [0] * case.lanes
         for _, _, tag in result.pair_sources:
             lane_hits[bits(tag, 0, 6) % case.lanes] += 1
-        stall_free = int(max(lane_hits) < 15)
+        stall_free = int(max(lane_hits) < 15 or case.round_robin[number])
         flags = FLAG_RESET * segment.reset | FLAG_INTERRUPTED * segment.interrupted
         if alternate is None:
             alternate = segment.config

@@ -1439,6 +1439,9 @@ module ntm_tb;
       "registers": begin
         exp_ready_always = 1'b1;
       end
+      "lanes": begin
+        exp_ready_always = 1'b1;
+      end
       "wrap": begin
         pair_ready_percent = 90;
         pair_ready_low_max = 10;
