@@ -65,7 +65,8 @@
       "+test=axi_reset",
       "+test=registers",
       "+test=wrap",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=epochs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,7 @@ import re
 import sys
 
 from ntm_model import (Atom, Block, Config, Segment, bits, cutoff_for_radius, pack_pair, pack_record,
-                       quantize, SET_SIZE)
+                       quantize, split_sets, KIND_PLATE, SET_SIZE)
 
 BOX = 1 << 20
 SHIFT = 12
@@ -402,7 +402,43 @@ def lanes_case(lanes):
     return case
 
 
-CASES = [workload, backpressure, burst, short, region, order, clk_reset, axi_reset, registers, wrap, lanes_case]
+# PLATE EPOCHS AND SWEEPS
+
+def epochs(lanes):
+    case = Case("epochs", lanes, 22)
+    config = standard_config()
+    near = [BOX // 8, BOX // 8]
+    apart = [7 * BOX // 8, 7 * BOX // 8]
+
+    def group():
+        towers = [case.atom((0, 0, -1), near + [BOX - BOX // 16], BOX // 32) for _ in range(lanes - 1)]
+        return towers + [case.atom((0, 0, -1), apart + [BOX - BOX // 16], BOX // 32)]
+
+    def plate_set(size, near_indices, apart_indices):
+        plates = []
+        for index in range(size):
+            if index in near_indices:
+                plates.append(case.atom((0, 0, 0), near + [BOX // 16], BOX // 32))
+            elif index in apart_indices:
+                plates.append(case.atom((0, 0, 0), apart + [BOX // 16], BOX // 32))
+            else:
+                plates.append(case.atom((1, 1, 0), [BOX // 2, BOX // 2, BOX - 1 - BOX // 8], BOX // 16))
+        return plates
+
+    # entry 212 is the older chunk's lowest live entry and the newer chunk's last return
+    older = ([group()], plate_set(216, {213, 214}, {212}))
+    newer = ([group()], plate_set(216, set(range(8)), {212}))
+    case.segment(config, [older, newer])
+
+    # entry 181 is live in the older chunk only, and the older chunk finishes last
+    older = ([group()], plate_set(190, {10, 11, 12, 180, 181, 182}, set()))
+    newer = ([group()], plate_set(190, {20, 21, 22, 180, 182}, set()))
+    case.segment(config, [older, newer])
+    return case
+
+
+CASES = [workload, backpressure, burst, short, region, order, clk_reset, axi_reset, registers, wrap, lanes_case,
+         epochs]
 
 
 # OUTPUT
@@ -480,14 +516,25 @@ def build(case, out, command):
         towers.extend(segment.towers)
         plates.extend(segment.plates)
 
-        exports.extend(ordinal << 128 | record for ordinal, record in result.exports)
+        # A plate sum may leave in parts only when a neighbouring chunk has a pair at its index, so that one
+        # chunk's return can evict the other's sum
+        chunk_of_plate = {}
+        for ordinal, positions in enumerate(split_sets(segment.plates)):
+            chunk_of_plate.update((position, ordinal) for position in positions)
+        indices = [set() for _ in range(result.chunks)]
+        for _, plate, tag in result.pair_sources:
+            indices[chunk_of_plate[plate]].add(bits(tag, 7, 8))
+        for ordinal, record in result.exports:
+            neighbours = [indices[other] for other in (ordinal - 1, ordinal + 1) if 0 <= other < result.chunks]
+            parts = bits(record, 104, 2) == KIND_PLATE and any(bits(record, 96, 8) in used for used in neighbours)
+            exports.append(int(parts) << 144 | ordinal << 128 | record)
 
     base = os.path.join(out, case.name)
     write_hex(base + "_config.hex", 32, config_words, command, notes)
     write_hex(base + "_tower.hex", 128, towers, command)
     write_hex(base + "_plate.hex", 128, plates, command)
     write_hex(base + "_pairs.hex", 48, pairs, command)
-    write_hex(base + "_exports.hex", 144, exports, command)
+    write_hex(base + "_exports.hex", 145, exports, command)
     return notes
 
 

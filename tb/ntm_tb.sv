@@ -60,6 +60,7 @@ module ntm_tb;
   localparam int RETURN_FIFO = 0;
   localparam int RETURN_RANDOM = 1;
   localparam int RETURN_BURST = 2;
+  localparam int RETURN_HELD = 3;
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -164,7 +165,7 @@ module ntm_tb;
   logic [127:0] tower_records [TOWER_MAX];
   logic [127:0] plate_records [PLATE_MAX];
   logic [47:0] pair_references [PAIR_MAX];  // {tower record, plate record, tag}
-  logic [143:0] export_records [EXPORT_MAX];
+  logic [144:0] export_records [EXPORT_MAX];  // {parts allowed, chunk ordinal, record}
   int case_lanes = 0;
   int segment_count = 0;
   int tower_base [SEGMENT_MAX];
@@ -262,6 +263,7 @@ module ntm_tb;
   int return_latency = 4;
   int return_percent = 100;
   bit return_garbage = 1'b0;
+  int return_release = 0;
   logic [127:0] return_data [$];
   int return_due [$];
   bit return_stray [$];
@@ -284,6 +286,7 @@ module ntm_tb;
   int export_seen [logic [25:0]];
   int export_chunk [logic [25:0]];
   bit export_complete [logic [25:0]];
+  bit export_parts [logic [25:0]];
   int chunk_keys [CHUNK_MAX];
   int chunk_done_next = 0;
   int chunk_total = 0;
@@ -545,6 +548,9 @@ module ntm_tb;
           export_complete[key] = total == export_expected[key];
           if (export_seen[key] > 1 && exp_data[105:104] != 2'd1)
             fail($sformatf("tower sum exported twice: %s", describe_key(key)));
+          if (export_seen[key] > 1 && exp_data[105:104] == 2'd1 && !export_parts[key])
+            fail($sformatf("plate sum in two records, with no pair of a neighbouring chunk at its index: %s",
+                           describe_key(key)));
         end
       end
       export_hold = exp_valid === 1'b1 && !exp_ready;
@@ -591,6 +597,12 @@ module ntm_tb;
               if (next_random(drive_random) % 100 < return_percent) begin
                 pick = next_random(drive_random) % return_data.size();
                 if (return_due[pick] > cycle) pick = -1;
+              end
+            end
+            RETURN_HELD: begin
+              if (return_release > 0) begin
+                pick = 0;
+                return_release--;
               end
             end
             default: begin
@@ -833,6 +845,7 @@ module ntm_tb;
     export_seen.delete();
     export_chunk.delete();
     export_complete.delete();
+    export_parts.delete();
     for (int i = 0; i < CHUNK_MAX; i++) chunk_keys[i] = 0;
     for (int i = 0; i < segment_word(segment, SEG_PAIRS); i++) begin
       pair = expected_pair(pair_references[pair_base[segment] + i]);
@@ -849,6 +862,7 @@ module ntm_tb;
       export_seen[key] = 0;
       export_chunk[key] = ordinal;
       export_complete[key] = 1'b0;
+      export_parts[key] = export_records[export_base[segment] + i][144];
       if (record[105:104] != 2'd2) chunk_keys[ordinal]++;
     end
     pairs_owed = segment_word(segment, SEG_PAIRS);
@@ -1332,6 +1346,75 @@ module ntm_tb;
     for (int segment = 1; segment < segment_count; segment++) run_segment(segment);
   endtask
 
+  // Returns of one set go ahead of the other's, each set's in arrival order, and the entries of set last_set
+  // at plate index last_index go last.
+  task automatic order_returns(bit first_set, bit last_set, int last_index);
+    logic [127:0] data [$];
+    int due [$];
+    bit stray [$];
+    int rank;
+    for (rank = 0; rank < 3; rank++) begin
+      for (int i = 0; i < return_data.size(); i++) begin
+        int entry_rank;
+        if (return_data[i][111] == last_set && return_data[i][110:103] == last_index) entry_rank = 2;
+        else entry_rank = return_data[i][111] == first_set ? 0 : 1;
+        if (entry_rank == rank) begin
+          data.push_back(return_data[i]);
+          due.push_back(return_due[i]);
+          stray.push_back(return_stray[i]);
+        end
+      end
+    end
+    return_data = data;
+    return_due = due;
+    return_stray = stray;
+  endtask
+
+  function automatic bit segment_first_set(int segment);
+    logic [47:0] first;
+    first = pair_references[pair_base[segment]];
+    for (int i = 1; i < segment_word(segment, SEG_PAIRS); i++)
+      if (pair_references[pair_base[segment] + i][47:32] < first[47:32]) first = pair_references[pair_base[segment] + i];
+    return first[15];
+  endfunction
+
+  task automatic release_returns(int count);
+    return_release = count;
+    while (return_release > 0 || frc_valid) step();
+  endtask
+
+  task automatic test_epochs();
+    bit older;
+
+    // the older chunk's last return starts its plate sweep while the newer chunk's returns keep the
+    // accumulator busy; the newer chunk's first return to entry 212 then comes last, in the cycle in which
+    // the sweep reaches 212, the older chunk's lowest live entry
+    configure(0, 1'b1);
+    expect_segment(0);
+    start_streams(0);
+    while (pairs_owed > 0) step();
+    steps(20);
+    older = segment_first_set(0);
+    order_returns(older, !older, 212);
+    release_returns(return_data.size());
+    wait_segment(0);
+    check_counters(0);
+
+    // the newer chunk finishes first while one return of the older chunk is held back
+    configure(1, 1'b1);
+    expect_segment(1);
+    start_streams(1);
+    while (pairs_owed > 0) step();
+    steps(20);
+    older = segment_first_set(1);
+    order_returns(!older, older, 181);
+    release_returns(return_data.size() - 1);
+    steps(400);
+    release_returns(1);
+    wait_segment(1);
+    check_counters(1);
+  endtask
+
   // MAIN
   initial begin
     logic [31:0] value;
@@ -1442,6 +1525,10 @@ module ntm_tb;
       "lanes": begin
         exp_ready_always = 1'b1;
       end
+      "epochs": begin
+        return_mode = RETURN_HELD;
+        exp_ready_always = 1'b1;
+      end
       "wrap": begin
         pair_ready_percent = 90;
         pair_ready_low_max = 10;
@@ -1484,6 +1571,7 @@ module ntm_tb;
       "clk_reset": test_clk_reset();
       "axi_reset": test_axi_reset();
       "registers": test_registers();
+      "epochs": test_epochs();
       default: test_default();
     endcase
 
