@@ -67,7 +67,7 @@ timing: $(BUILD)/detail_place.odb
 
 .PHONY: picture
 picture: timing
-	cd $(ROOT) && $(PYTHON_EXE) flow/layout_image.py $(BUILD)/detail_place.def runs/ntm_placed.png
+	cd $(ROOT) && $(PYTHON_EXE) flow/layout_image.py $(BUILD)/reports/placement.txt runs/ntm_placed.png
 
 .PHONY: check-floorplan
 check-floorplan: $(BUILD)/global_place.odb

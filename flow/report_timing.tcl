@@ -12,8 +12,17 @@ proc unit_of {name} {
     if {[string first / $name] < 0} {
         return top
     }
-    regsub {^gen_lane\[\d+\]\.} $top {} top
+    regsub {^gen_lane\\?\[\d+\\?\]\.} $top {} top
     return $top
+}
+
+proc pin_side_of {inst} {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        return [expr {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax] ? "west" : "east"}]
+    }
 }
 
 set cells 0
@@ -73,4 +82,28 @@ close $report
 
 # CONGESTION
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
-write_def $build_dir/detail_place.def
+
+# PICTURE
+# Outlines of the die, the core, every macro and every cell by unit, for flow/layout_image.py.
+set picture [open $report_dir/placement.txt w]
+proc box_of {box} {
+    return [format "%.3f %.3f %.3f %.3f" [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+puts $picture "die [box_of [$block getDieArea]]"
+puts $picture "core [box_of [$block getCoreArea]]"
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        puts $picture "macro [box_of [$inst getBBox]] [pin_side_of $inst]"
+    } elseif {![string match TAPCELL* [$master getName]]} {
+        puts $picture "[unit_of [$inst getName]] [box_of [$inst getBBox]]"
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        puts $picture "pin [box_of [$bpin getBBox]]"
+    }
+}
+close $picture
