@@ -98,7 +98,7 @@ set tower_high [macros_of fakeregfile_64x64 u_tower_acc/*u_high/u_macro 1]
 set column_top $core_height
 foreach low [concat $plate_low $tower_low] high [concat $plate_high $tower_high] {
     set height [ord::dbu_to_microns [[[$block findInst $low] getMaster] getHeight]]
-    set column_top [expr {$column_top - $height}]
+    set column_top [expr {0.048 * floor(($column_top - $height) / 0.048 + 1e-6)}]
     put_macro $low $west_column_x $column_top MY
     put_macro $high $east_column_x $column_top R0
 }
