@@ -29,12 +29,36 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(addprefix $(ROOT)/,$(RTL))"
 
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
-SDC = $(wildcard $(ROOT)/constraints/*.sdc)
+FLOW_SDC = constraints/flow.sdc constraints/clocks.sdc constraints/ports.sdc
+
+# INPUT STAMPS
+# Each stage depends on a hash of its inputs' names and contents, so a checkout or a touch that
+# leaves them as they were rebuilds nothing. The stamp is rewritten only when the hash changes.
+STAMPS = $(BUILD)/stamps
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(FLOW_SDC)
+STAMP_synth = $(RTL) flow/config.mk $(FLOW_SDC)
+STAMP_SETTINGS_synth = $(DONT_USE_CELLS)
+STAMP_floorplan = flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON)
+STAMP_tapcell = flow/tapcell.tcl $(FLOW_COMMON)
+STAMP_pdn = flow/pdn.tcl $(FLOW_COMMON)
+STAMP_scan = flow/scan.tcl $(FLOW_COMMON)
+STAMP_global_place = flow/global_place.tcl flow/pins.tcl $(FLOW_COMMON)
+STAMP_detail_place = flow/detail_place.tcl $(FLOW_COMMON)
+STAMP_report = flow/report_timing.tcl $(FLOW_COMMON)
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@cd $(ROOT) && set -o pipefail && \
+		hash=$$({ echo '$(STAMP_SETTINGS_$*)'; sha256sum $(STAMP_$*); } | sha256sum | cut -c1-64) && \
+		if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ]; then echo $$hash > $@; echo "inputs of $* changed"; fi
+
+.PHONY: FORCE
+FORCE:
 
 .PHONY: synth
 synth: $(BUILD)/results/1_synth.v
 
-$(BUILD)/results/1_synth.v: $(addprefix $(ROOT)/,$(RTL)) $(ROOT)/flow/config.mk $(SDC)
+$(BUILD)/results/1_synth.v: $(STAMPS)/synth.sha256
 	mkdir -p $(BUILD)/logs
 	$(ORFS) clean_synth
 	$(ORFS) $(BUILD)/results/1_2_yosys.v
@@ -48,12 +72,12 @@ OPENROAD = openroad -no_init -no_splash -exit
 .PHONY: $(STAGES)
 $(STAGES): %: $(BUILD)/%.odb
 
-$(BUILD)/floorplan.odb: $(BUILD)/results/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/setup.tcl $(SDC)
-$(BUILD)/tapcell.odb: $(BUILD)/floorplan.odb flow/tapcell.tcl
-$(BUILD)/pdn.odb: $(BUILD)/tapcell.odb flow/pdn.tcl
-$(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan.tcl
-$(BUILD)/global_place.odb: $(BUILD)/scan.odb flow/global_place.tcl flow/pins.tcl
-$(BUILD)/detail_place.odb: $(BUILD)/global_place.odb flow/detail_place.tcl
+$(BUILD)/floorplan.odb: $(BUILD)/results/1_synth.v $(STAMPS)/floorplan.sha256
+$(BUILD)/tapcell.odb: $(BUILD)/floorplan.odb $(STAMPS)/tapcell.sha256
+$(BUILD)/pdn.odb: $(BUILD)/tapcell.odb $(STAMPS)/pdn.sha256
+$(BUILD)/scan.odb: $(BUILD)/pdn.odb $(STAMPS)/scan.sha256
+$(BUILD)/global_place.odb: $(BUILD)/scan.odb $(STAMPS)/global_place.sha256
+$(BUILD)/detail_place.odb: $(BUILD)/global_place.odb $(STAMPS)/detail_place.sha256
 
 $(BUILD)/%.odb:
 	mkdir -p $(BUILD)/logs
@@ -61,38 +85,51 @@ $(BUILD)/%.odb:
 		status=$${PIPESTATUS[0]}; echo "stage $* took $$((SECONDS - start)) s" | tee -a $(BUILD)/logs/$*.log; test $$status -eq 0
 
 # REPORTS AND CHECKS
+# The slow-corner report writes the placement outline last, so that file stands for all of it.
 .PHONY: timing
-timing: $(BUILD)/detail_place.odb
+timing: $(BUILD)/reports/placement.txt
+
+$(BUILD)/reports/placement.txt: $(BUILD)/detail_place.odb $(STAMPS)/report.sha256
+	rm -f $@
 	cd $(ROOT) && $(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(BUILD)/logs/report_timing.log; test $${PIPESTATUS[0]} -eq 0
 
 .PHONY: picture
-picture: timing
-	cd $(ROOT) && $(PYTHON_EXE) flow/layout_image.py $(BUILD)/reports/placement.txt runs/ntm_placed.png
+picture: $(BUILD)/reports/placement.txt
+	cd $(ROOT) && $(PYTHON_EXE) flow/layout_image.py $< runs/ntm_placed.png
 
 .PHONY: check-floorplan
 check-floorplan: $(BUILD)/global_place.odb
 	cd $(ROOT) && $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on settings that break the specification's targets: here signals allowed up
-# to M9 and the core sized for 60% utilization.
+# to M9 and the core sized for 60% utilization. It passes only when both are named, so a crash of
+# the check does not count as the expected failure.
 .PHONY: check-floorplan-broken
 check-floorplan-broken: $(BUILD)/global_place.odb
 	mkdir -p $(BUILD)/broken
 	sed -e 's/^set signal_layers .*/set signal_layers M2-M9/' \
 		-e 's/^set core_utilization .*/set core_utilization 0.60/' \
 		flow/settings.tcl > $(BUILD)/broken/settings.tcl
-	cd $(ROOT) && ! NTM_SETTINGS=$(BUILD)/broken/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+	cd $(ROOT) && NTM_SETTINGS=$(BUILD)/broken/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(BUILD)/broken/check.log 2>&1; status=$$?; cat $(BUILD)/broken/check.log; \
+		test $$status -eq 1 && grep -q '^FAIL settings_signal_layers' $(BUILD)/broken/check.log && \
+		grep -q '^FAIL settings_utilization' $(BUILD)/broken/check.log
 
-# CI runs synthesis through global placement, which stops on constraints that match nothing or leave
-# endpoints open and on a supply that misses the grid, then the floorplan and scan check.
-.PHONY: flow-ci
-flow-ci: check-floorplan check-floorplan-broken
-
-# The sign-off command's landing checks and its early run on the placed database close CI.
-.PHONY: ci
-ci: flow-ci
-	cd $(ROOT) && signoff run signoff/ntm.toml --only lock,design,bench
+# CONTINUOUS INTEGRATION
+# The sign-off command's function checks run beside the flow through global placement, which stops
+# on constraints that match nothing or leave endpoints open and on a supply that misses the grid.
+# The floorplan and scan check and the early sign-off run on the placed database follow. The two
+# sign-off runs write to their own folders (build/signoff/ntm and build/signoff/ntm.early).
+.PHONY: ci ci-function ci-flow
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-broken
 	cd $(ROOT) && signoff run signoff/ntm.toml --early $(BUILD)/global_place.odb
+
+ci-function:
+	cd $(ROOT) && signoff run signoff/ntm.toml --only lock,design,bench,mutants -j 4
+
+ci-flow: $(BUILD)/global_place.odb
 
 .PHONY: clean-flow
 clean-flow:
