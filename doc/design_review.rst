@@ -7,7 +7,8 @@ are concrete cases that broke the plan as first written. R12 was not found by th
 workload run at the chosen lane count found it, and its fix changes the plan's plain round-robin
 merge. The table gives the case, its severity, the fix that the specification now carries, and the
 testbench run or sign-off check that covers it. Testbench runs carry the testbench's own names
-(workload, backpressure, burst, short, region, order, clk_reset, axi_reset, registers, wrap).
+(workload, backpressure, burst, short, region, order, clk_reset, axi_reset, registers, wrap,
+lanes, epochs).
 
 .. list-table::
    :header-rows: 1
