@@ -42,8 +42,19 @@ foreach inst [$block getInsts] {
     }
     dict incr units [unit_of [$inst getName]]
 }
+# Utilization counts cells, taps and macros over the core, as the floorplan check does.
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set core [$block getCoreArea]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
 set report [open $report_dir/cells.rpt w]
 puts $report [format "placed cells %d, scan flops %d, SLVT %.1f%%" $cells $flops [expr {100.0 * $slvt / $cells}]]
+puts $report [format "core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
+    [expr {100.0 * $used / ($core_width * $core_height)}]]
 dict for {unit count} [lsort -stride 2 -index 1 -integer -decreasing $units] {
     puts $report [format "%-20s %7d" $unit $count]
 }
@@ -59,7 +70,8 @@ report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew ca
 report_checks -path_delay min -corner slow -group_path_count 5 > $report_dir/hold_slow.rpt
 
 # Failing endpoints by the units at either end of their worst path.
-set paths [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 20000 -endpoint_path_count 1 -slack_max 0]
+puts "slow corner: [llength $paths] failing setup endpoints"
 set by_unit {}
 foreach path $paths {
     set slack [get_property $path slack]
@@ -79,6 +91,17 @@ foreach {key figures} [lsort -stride 2 -index {1 1} -real $by_unit] {
     puts $report [format "%-44s %9d %10.1f %12.1f" $key $count $worst_slack $total_slack]
 }
 close $report
+
+# HOLD AT BOTH CORNERS
+# No hold repair has run yet, and the clocks are still ideal.
+foreach corner {slow fast} {
+    set worst [sta::worst_slack -min -corner $corner]
+    set total [sta::total_negative_slack -min -corner $corner]
+    set failing [llength [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]]
+    puts [format "%s corner hold: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $corner $worst $total $failing]
+}
+report_checks -path_delay min -corner fast -group_path_count 5 > $report_dir/hold_fast.rpt
 
 # CONGESTION
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
