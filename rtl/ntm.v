@@ -405,6 +405,7 @@ module ntm #(
     // PAIR ISSUE
     wire                queue_valid;
     wire [LANE_W+9:0]   queue_entry;
+    wire [2*LANES-1:0]  queue_record;
     wire                queue_pop;
     wire                merge_idle;
 
@@ -420,6 +421,7 @@ module ntm #(
         .lane_hit_pop     (lane_hit_pop),
         .queue_valid      (queue_valid),
         .queue_entry      (queue_entry),
+        .queue_record     (queue_record),
         .queue_pop        (queue_pop),
         .merge_idle       (merge_idle)
     );
@@ -432,6 +434,7 @@ module ntm #(
         .scan_en            (scan_en),
         .queue_valid        (queue_valid),
         .queue_entry        (queue_entry),
+        .queue_record       (queue_record),
         .queue_pop          (queue_pop),
         .merge_idle         (merge_idle),
         .lane_bank_record   (lane_bank_record),

@@ -8,7 +8,8 @@ module pair_formatter #(
   input  wire                          scan_en,
 
   input  wire                          queue_valid,
-  input  wire [$clog2(LANES)+9:0]      queue_entry,   // {lane, set, bank, plate index}
+  input  wire [$clog2(LANES)+9:0]      queue_entry,    // {lane, set, bank, plate index}
+  input  wire [2*LANES-1:0]            queue_record,   // one-hot of the head's lane and bank
   output wire                          queue_pop,
   input  wire                          merge_idle,
 
@@ -44,7 +45,6 @@ module pair_formatter #(
   wire              head_bank;
   wire [7:0]        head_index;
   wire [LANE_W-1:0] head_lane;
-  wire [LANES-1:0]  head_lane_select;
   wire [RING_W-1:0] head_ring;
   wire              head_epoch;
   wire [5:0]        head_slot;
@@ -55,11 +55,11 @@ module pair_formatter #(
   assign head_bank = queue_entry[8];
   assign head_set = queue_entry[9];
   assign head_lane = queue_entry[LANE_W+9:10];
-  assign head_lane_select = {{(LANES-1){1'b0}}, 1'b1} << head_lane;
   assign head_ring = bank_ring_position[RING_W*head_bank +: RING_W];
   assign head_epoch = bank_epoch[head_bank];
   assign head_slot = {{(6-RING_W){1'b0}}, head_ring} * SLOT_STRIDE + {{(6-LANE_W){1'b0}}, head_lane};
 
+  // Pop decision from flops only
   assign queue_pop = queue_valid && format_room;
 
   // PLATE WORD READ
@@ -69,7 +69,8 @@ module pair_formatter #(
 
   // ROW MUX STAGE
   // Rows follow the lane array, four lanes each, and the last row is short
-  // when LANES is not a multiple of four.
+  // when LANES is not a multiple of four. Each lane and bank has its own
+  // one-hot select flop from the queue head.
   wire [110*ROWS-1:0] row_flat;
   genvar row;
 
@@ -79,18 +80,18 @@ module pair_formatter #(
       localparam LAST = (FIRST + ROW_LANES < LANES) ? FIRST + ROW_LANES : LANES;
 
       reg     [109:0] row_pick;
-      reg             row_hit;
       reg     [109:0] row_record;
+      wire            row_hit;
       wire            row_clk;
-      integer         lane;
+      integer         source;
+
+      assign row_hit = |queue_record[2*LAST-1:2*FIRST];
 
       always @(*) begin
         row_pick = 110'd0;
-        row_hit = 1'b0;
-        for (lane = FIRST; lane < LAST; lane = lane + 1) begin
-          if (head_lane_select[lane]) begin
-            row_hit = 1'b1;
-            row_pick = row_pick | lane_bank_record[220*lane+110*head_bank +: 110];
+        for (source = 2 * FIRST; source < 2 * LAST; source = source + 1) begin
+          if (queue_record[source]) begin
+            row_pick = row_pick | lane_bank_record[110*source +: 110];
           end
         end
       end
@@ -284,6 +285,8 @@ module pair_formatter #(
     if (rst_n) begin
       skid_overflow: assert (!(stage_valid && skid_count == 3'd4));
       pop_without_entry: assert (!(queue_pop && !queue_valid));
+      head_record_one_hot: assert (!queue_valid || ((|queue_record) && (queue_record & (queue_record - 1'b1)) == {(2*LANES){1'b0}}));
+      head_record_match: assert (!queue_valid || queue_record[2*head_lane+head_bank]);
     end
   end
 

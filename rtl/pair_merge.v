@@ -13,7 +13,8 @@ module pair_merge #(
   output wire [LANES-1:0]          lane_hit_pop,
 
   output wire                      queue_valid,
-  output wire [$clog2(LANES)+9:0]  queue_entry,   // {lane, set, bank, plate index}
+  output wire [$clog2(LANES)+9:0]  queue_entry,    // {lane, set, bank, plate index}
+  output wire [2*LANES-1:0]        queue_record,   // one-hot of the head's lane and bank, bit 2*lane+bank
   input  wire                      queue_pop,
   output wire                      merge_idle
 );
@@ -118,8 +119,8 @@ module pair_merge #(
   end
 
   // OCCUPANCY
-  // The count covers the staging register as well as the queue, so a lane is
-  // popped only when its entry is sure of a queue slot one cycle later.
+  // The count covers the staging register, the queue and its head, so a lane
+  // is popped only when its entry is sure of a place one cycle later.
   reg [6:0] held_count;
   reg [6:0] held_count_next;
 
@@ -138,39 +139,76 @@ module pair_merge #(
       queue_full <= 1'b1;
     end else begin
       held_count <= held_count_next;
-      queue_full <= (held_count_next == DEPTH);
+      queue_full <= (held_count_next == DEPTH + 1);
     end
   end
 
-  // QUEUE POINTERS
-  reg  [6:0]       write_pointer;
-  reg  [6:0]       read_pointer;
-  wire [6:0]       queue_count;
+  // QUEUE CONTROL
+  // The head register is loaded from the queue, or straight from the staging
+  // register when the queue is empty, so a hit still reaches the head one cycle
+  // after staging. Every decision here comes from flops.
+  reg              head_valid;
+  reg  [6:0]       queue_count;
+  reg              queue_empty;
+  reg  [6:0]       queue_count_next;
+  reg  [5:0]       write_pointer;
+  reg  [DEPTH-1:0] read_select;   // one-hot read pointer
+  wire             head_free;
+  wire             head_load;
+  wire             queue_write;
+  wire             queue_read;
   wire [DEPTH-1:0] write_select;
 
-  assign queue_count = write_pointer - read_pointer;
-  assign queue_valid = (write_pointer != read_pointer);
-  assign write_select = {{(DEPTH-1){1'b0}}, 1'b1} << write_pointer[5:0];
-  assign merge_idle = !staged_valid && !queue_valid;
+  assign head_free = !head_valid || queue_pop;
+  assign head_load = head_free && (staged_valid || !queue_empty);
+  assign queue_read = head_free && !queue_empty;
+  assign queue_write = staged_valid && !(head_free && queue_empty);
+  assign write_select = {{(DEPTH-1){1'b0}}, 1'b1} << write_pointer;
+
+  always @(*) begin
+    case ({queue_write, queue_read})
+      2'b10:   queue_count_next = queue_count + 7'd1;
+      2'b01:   queue_count_next = queue_count - 7'd1;
+      default: queue_count_next = queue_count;
+    endcase
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 7'd0;
-    end else if (staged_valid) begin
-      write_pointer <= write_pointer + 7'd1;
+      queue_count <= 7'd0;
+      queue_empty <= 1'b1;
+    end else begin
+      queue_count <= queue_count_next;
+      queue_empty <= (queue_count_next == 7'd0);
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= 7'd0;
-    end else if (queue_pop) begin
-      read_pointer <= read_pointer + 7'd1;
+      write_pointer <= 6'd0;
+    end else if (queue_write) begin
+      write_pointer <= write_pointer + 6'd1;
+    end
+  end
+
+  // The read pointer is kept one-hot, so no select fan-out tree sits in front
+  // of the 64:1 read mux.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= {{(DEPTH-1){1'b0}}, 1'b1};
+    end else if (queue_read) begin
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
     end
   end
 
   // QUEUE STORAGE
+  // The staged entry is written at the write pointer even when it bypasses the
+  // queue into the head, which keeps the entry gates off the head decision. The
+  // slot is always free, because staging, queue and head together hold at most
+  // DEPTH + 1 hits.
   wire [DEPTH*ENTRY_W-1:0] queue_flat;
+  reg  [ENTRY_W-1:0]       queue_read_entry;
+  integer                  slot;
   genvar i;
 
   generate
@@ -193,13 +231,54 @@ module pair_merge #(
     end
   endgenerate
 
-  assign queue_entry = queue_flat[ENTRY_W*read_pointer[5:0] +: ENTRY_W];
+  always @(*) begin
+    queue_read_entry = {ENTRY_W{1'b0}};
+    for (slot = 0; slot < DEPTH; slot = slot + 1) begin
+      if (read_select[slot]) begin
+        queue_read_entry = queue_read_entry | queue_flat[ENTRY_W*slot +: ENTRY_W];
+      end
+    end
+  end
+
+  // HEAD REGISTER
+  // The lane and bank are kept one-hot as well, so each record select in the
+  // formatter rows is a flop of its own.
+  reg  [ENTRY_W-1:0] head_entry;
+  reg  [2*LANES-1:0] head_record;
+  wire [ENTRY_W-1:0] head_next;
+  wire [LANE_W-1:0]  head_next_lane;
+  wire               head_next_bank;
+
+  assign head_next = queue_empty ? staged_entry : queue_read_entry;
+  assign head_next_lane = head_next[ENTRY_W-1:10];
+  assign head_next_bank = head_next[8];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= staged_valid || !queue_empty;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (head_load) begin
+      head_entry <= head_next;
+      head_record <= {{(2*LANES-1){1'b0}}, 1'b1} << {head_next_lane, head_next_bank};
+    end
+  end
+
+  assign queue_valid = head_valid;
+  assign queue_entry = head_entry;
+  assign queue_record = head_record;
+  assign merge_idle = !staged_valid && queue_empty && !head_valid;
 
   // CHECKS
   always @(posedge clk) begin
     if (rst_n) begin
-      queue_overflow: assert (!(staged_valid && queue_count == DEPTH));
+      queue_overflow: assert (!(queue_write && queue_count == DEPTH));
       queue_underflow: assert (!(queue_pop && !queue_valid));
+      head_behind_queue: assert (head_valid || queue_empty);
       pop_without_hit: assert ((lane_hit_pop & ~lane_hit_valid) == {LANES{1'b0}});
       pop_one_lane: assert ((lane_hit_pop & (lane_hit_pop - {{(LANES-1){1'b0}}, 1'b1})) == {LANES{1'b0}});
       nearly_full_first: assert (!(urgent && lane_push) || (|(lane_hit_pop & urgent_request)));
