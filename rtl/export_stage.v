@@ -33,11 +33,12 @@ module export_stage #(
     output wire [1:0]        plate_epoch_free,
     output reg               return_idle,
     output wire              return_valid,
+    output wire              return_accepted,
     output wire [111:0]      return_data,
     output reg               tower_sweep_request,
     output reg  [2:0]        tower_sweep_position,
     output reg               tower_sweep_epoch,
-    output wire              tower_sweep_allow,
+    output reg               tower_sweep_allow,
     input  wire              tower_sweep_done,
     input  wire              tower_export_valid,
     input  wire [7:0]        tower_export_address,
@@ -46,7 +47,7 @@ module export_stage #(
     input  wire [1:0]        tower_export_pending,
     output reg               plate_sweep_request,
     output reg               plate_sweep_epoch,
-    output wire              plate_sweep_allow,
+    output reg               plate_sweep_allow,
     input  wire              plate_sweep_done,
     input  wire              plate_export_valid,
     input  wire [7:0]        plate_export_address,
@@ -120,6 +121,7 @@ module export_stage #(
     assign export_slot = tower_slot_and_epoch[5:0];
     assign return_ok = (|position_owns_return) && set_outstanding;
     assign return_valid = accepted && return_ok;
+    assign return_accepted = accepted;
     assign return_data = frc_data_q[111:0];
 
     genvar position;
@@ -382,6 +384,7 @@ module export_stage #(
     // A taken head is retired one cycle later, so exp_ready reaches only the output register.
     // Its entry already counts as free. A sweep op needs room for itself on top of the return margin,
     // and the tower FIFO, which can wait behind plate records, keeps one entry more for returns.
+    // The sweep room is registered, and one more entry covers the op that can enter S1 meanwhile.
     reg         taken;
     reg  [1:0]  taken_source;
     wire [1:0]  fifo_available;
@@ -396,7 +399,7 @@ module export_stage #(
     generate
         for (fifo = 0; fifo < 2; fifo = fifo + 1) begin : gen_fifo
             localparam [1:0] SOURCE = fifo;
-            localparam [3:0] SWEEP_MARGIN = fifo ? 4'd4 : 4'd5;
+            localparam [3:0] SWEEP_MARGIN = fifo ? 4'd5 : 4'd6;
 
             reg  [2:0]          write_pointer;
             reg  [2:0]          read_pointer;
@@ -486,8 +489,16 @@ module export_stage #(
 
     assign records_queued[0] = fifo_holds_set[0] || fifo_holds_set[2];
     assign records_queued[1] = fifo_holds_set[1] || fifo_holds_set[3];
-    assign tower_sweep_allow = fifo_sweep_room[0];
-    assign plate_sweep_allow = fifo_sweep_room[1];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tower_sweep_allow <= 1'b0;
+            plate_sweep_allow <= 1'b0;
+        end else begin
+            tower_sweep_allow <= fifo_sweep_room[0];
+            plate_sweep_allow <= fifo_sweep_room[1];
+        end
+    end
 
     // RETURN READY
     // A FIFO keeps room for the export ops in S1 to S3 and three more returns, the last of them accepted while the fall is registered.

@@ -7,6 +7,7 @@ module force_accumulator #(
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         return_valid,
+    input  wire         return_accepted,
     input  wire [111:0] return_data,
     input  wire         sweep_request,
     input  wire [2:0]   sweep_position,
@@ -94,73 +95,142 @@ module force_accumulator #(
     reg                  s1_epoch;
     reg [95:0]           s1_force;
 
-    // SWEEP CANDIDATES
-    wire [ENTRIES-1:0] sweep_entries;
-    wire [ENTRIES-1:0] in_flight_entry;
-    wire [ENTRIES-1:0] candidates;
+    // SWEEP RANGE
+    // The range is copied beside the directory. The request is armed once it has been high for
+    // two cycles, so that the summary below was taken with the copied range.
+    reg       request_seen;
+    reg       sweep_armed;
+    reg       range_epoch;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [2:0] range_position;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk) begin
+        range_epoch <= sweep_epoch;
+        range_position <= ring_position;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            request_seen <= 1'b0;
+            sweep_armed <= 1'b0;
+        end else begin
+            request_seen <= sweep_request;
+            sweep_armed <= sweep_request && request_seen;
+        end
+    end
+
+    // SWEEP SUMMARY
+    // The sweep looks at a registered summary of the directory, one cycle old: per group of 16
+    // entries, whether an entry of the sweep's range and epoch is live, and the first such entry.
+    // The entry of a sweep op in S1 is still live until the end of the cycle, so it is left out.
+    localparam GROUPS = ENTRIES / 16;
+
+    wire [ENTRIES-1:0]   sweep_range_live;
+    wire [ENTRIES-1:0]   in_flight_entry;
+    wire [ENTRIES-1:0]   candidates;
+    wire                 summary_clk;
+    reg  [GROUPS-1:0]    group_any;
+    reg  [GROUPS*4-1:0]  group_first;
+
+    assign in_flight_entry = (s1_valid && s1_sweep) ? ({{(ENTRIES-1){1'b0}}, 1'b1} << s1_address) : {ENTRIES{1'b0}};
+    assign candidates = sweep_range_live & ~in_flight_entry;
 
     genvar entry;
     generate
         for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : gen_entry
             if (PLATE) begin : gen_plate_range
-                assign sweep_entries[entry] = live[entry] && (epoch[entry] == sweep_epoch);
+                assign sweep_range_live[entry] = live[entry] && (epoch[entry] == range_epoch);
             end else begin : gen_tower_range
                 localparam integer POSITION = entry / LANES;
-                assign sweep_entries[entry] = live[entry] && (epoch[entry] == sweep_epoch) && (ring_position == POSITION[2:0]);
+                assign sweep_range_live[entry] = live[entry] && (epoch[entry] == range_epoch) && (range_position == POSITION[2:0]);
             end
         end
     endgenerate
 
-    // The entry of a sweep op still in S1 is live until the end of the cycle.
-    assign in_flight_entry = (s1_valid && s1_sweep) ? ({{(ENTRIES-1){1'b0}}, 1'b1} << s1_address) : {ENTRIES{1'b0}};
-    assign candidates = sweep_entries & ~in_flight_entry;
-
-    // FIND FIRST
-    genvar level;
-    genvar node;
-    generate
-        for (level = 1; level <= ADDRESS_W; level = level + 1) begin : gen_level
-            wire [(ENTRIES>>level)-1:0]       any;
-            wire [(ENTRIES>>level)*level-1:0] index;
-            for (node = 0; node < (ENTRIES >> level); node = node + 1) begin : gen_node
-                if (level == 1) begin : gen_leaf
-                    assign any[node] = candidates[2*node] | candidates[2*node+1];
-                    assign index[node] = !candidates[2*node];
-                end else begin : gen_inner
-                    wire             left_any;
-                    wire             right_any;
-                    wire [level-2:0] left_index;
-                    wire [level-2:0] right_index;
-                    assign left_any = gen_level[level-1].any[2*node];
-                    assign right_any = gen_level[level-1].any[2*node+1];
-                    assign left_index = gen_level[level-1].index[(2*node)*(level-1) +: (level-1)];
-                    assign right_index = gen_level[level-1].index[(2*node+1)*(level-1) +: (level-1)];
-                    assign any[node] = left_any | right_any;
-                    assign index[node*level +: level] = left_any ? {1'b0, left_index} : {1'b1, right_index};
+    // First valid position of 16 and the 4-bit field that it carries.
+    function [8:0] first_valid;
+        input [15:0] valid;
+        input [63:0] field;
+        reg   [15:0] any;
+        reg   [127:0] found;
+        integer       span;
+        integer       node;
+        begin
+            any = valid;
+            for (node = 0; node < 16; node = node + 1) begin
+                found[8*node +: 8] = {node[3:0], field[4*node +: 4]};
+            end
+            for (span = 1; span < 16; span = span * 2) begin
+                for (node = 0; node < 16; node = node + 2 * span) begin
+                    found[8*node +: 8] = any[node] ? found[8*node +: 8] : found[8*(node+span) +: 8];
+                    any[node] = any[node] || any[node+span];
                 end
             end
+            first_valid = {any[0], found[7:0]};
+        end
+    endfunction
+
+    clock_gate u_gate_summary (
+        .clk         (clk),
+        .enable      (sweep_request),
+        .test_enable (scan_en),
+        .gated_clk   (summary_clk)
+    );
+
+    genvar group;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : gen_group
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [8:0] summary;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign summary = first_valid(candidates[16*group +: 16], 64'd0);
+
+            always @(posedge summary_clk) begin
+                group_any[group] <= summary[8];
+                group_first[4*group +: 4] <= summary[7:4];
+            end
         end
     endgenerate
 
+    // NEXT SWEEP ENTRY
+    // The summary may still hold the entry of the op now in S1, so that op's group sits out for a
+    // cycle. Groups then take turns, and a sweep confined to one group issues every other cycle.
+    reg  [GROUPS-1:0]    sweep_group;           // group of the sweep op in S1
+    wire [GROUPS-1:0]    offered;
+    wire [GROUPS-1:0]    lowest_offered;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [8:0]           offer;                 // the tower reads two group bits of four
+    /* verilator lint_on UNUSEDSIGNAL */
     wire                 candidate_found;
     wire [ADDRESS_W-1:0] candidate_address;
 
-    assign candidate_found = gen_level[ADDRESS_W].any[0];
-    assign candidate_address = gen_level[ADDRESS_W].index[ADDRESS_W-1:0];
+    assign offered = group_any & ~sweep_group;
+    assign lowest_offered = offered & (~offered + 1'b1);
+    assign offer = first_valid({{(16-GROUPS){1'b0}}, offered}, {{(64-4*GROUPS){1'b0}}, group_first});
+    assign candidate_found = sweep_armed && offer[8];
+    assign candidate_address = offer[ADDRESS_W-1:0];
 
     // S1 ENTRY
-    // A sweep op takes a slot only when no return enters, so returns never stall.
-    wire sweep_inject;
-    wire op_valid;
+    // A sweep op takes a slot only when no return is presented, so returns never stall. The S1
+    // registers and the macro read follow every presented return, and only s1_valid tells a stray
+    // one apart.
+    wire                 sweep_inject;
+    wire                 op_valid;
+    wire                 op_load;
+    wire [ADDRESS_W-1:0] op_address;
 
-    assign sweep_inject = sweep_request && sweep_allow && candidate_found && !return_valid;
+    assign sweep_inject = sweep_request && sweep_allow && candidate_found && !return_accepted;
     assign op_valid = return_valid || sweep_inject;
+    assign op_load = return_accepted || sweep_inject;
+    assign op_address = return_accepted ? return_address : candidate_address;
 
     wire s1_clk;
 
     clock_gate u_gate_s1 (
         .clk         (clk),
-        .enable      (op_valid),
+        .enable      (op_load),
         .test_enable (scan_en),
         .gated_clk   (s1_clk)
     );
@@ -169,21 +239,18 @@ module force_accumulator #(
         if (!rst_n) begin
             s1_valid <= 1'b0;
             s1_sweep <= 1'b0;
+            sweep_group <= {GROUPS{1'b0}};
         end else begin
             s1_valid <= op_valid;
             s1_sweep <= sweep_inject;
+            sweep_group <= sweep_inject ? lowest_offered : {GROUPS{1'b0}};
         end
     end
 
     always @(posedge s1_clk) begin
-        if (return_valid) begin
-            s1_address <= return_address;
-            s1_epoch <= return_epoch;
-            s1_force <= return_force;
-        end else begin
-            s1_address <= candidate_address;
-            s1_epoch <= sweep_epoch;
-        end
+        s1_address <= op_address;
+        s1_epoch <= return_accepted ? return_epoch : range_epoch;
+        s1_force <= return_force;
     end
 
     // S1 DIRECTORY LOOKUP
@@ -198,6 +265,9 @@ module force_accumulator #(
     reg [ADDRESS_W-1:0]  s3_address;
     reg                  s3_export_epoch;
 
+    reg                  s4_write;
+    reg [ADDRESS_W-1:0]  s4_address;
+
     wire entry_live;
     wire entry_epoch;
     wire epoch_match;
@@ -207,10 +277,7 @@ module force_accumulator #(
     wire s1_start_zero;
     wire match_result;
     wire match_written;
-    wire take_result;
-    wire take_written;
-    wire take_macro;
-    wire read_macro;
+    wire match_held;
 
     assign entry_live = live[s1_address];
     assign entry_epoch = epoch[s1_address];
@@ -220,13 +287,11 @@ module force_accumulator #(
     assign s1_evict = s1_return && entry_live && !epoch_match;
     assign s1_start_zero = !entry_live || !epoch_match;
 
-    // Forwarding selects: the op now in S2 will be in the result register, the op now in S3 in the written register.
+    // The macro was read at the S1 edge, so it misses the ops now in S2, S3 and S4. The op in S2
+    // is forwarded in the loop, the ops in S3 and S4 into the operand register.
     assign match_result = s2_write && (s2_address == s1_address);
     assign match_written = s3_write && (s3_address == s1_address);
-    assign take_result = match_result;
-    assign take_written = !match_result && match_written;
-    assign take_macro = !match_result && !match_written;
-    assign read_macro = s1_valid && entry_live && take_macro;
+    assign match_held = s4_write && (s4_address == s1_address);
 
     // DIRECTORY UPDATE
     // Each entry compares its own epoch for a sweep, so the update does not wait for the read mux.
@@ -271,20 +336,94 @@ module force_accumulator #(
         end
     endgenerate
 
-    // S2 REGISTERS
-    reg capture_result;
-    reg capture_written;
-    reg capture_bank0;
-    reg capture_bank1;
-    reg loop_result;
-    reg loop_written;
-    reg loop_bank0;
-    reg loop_bank1;
-
-    wire s1_bank;
-    wire s2_clk;
+    // SUM MACROS
+    // Sums use 96 of the 128 bits across the two macros of a bank, and the upper 32 are written as zero.
+    reg  [95:0] sum_result;
+    reg  [95:0] sum_written;
+    wire [95:0] bank0_data;
+    wire [95:0] bank1_data;
+    wire        s1_bank;
 
     assign s1_bank = PLATE ? s1_address[ADDRESS_W-1] : 1'b0;
+
+    generate
+        if (PLATE) begin : gen_plate_macros
+            genvar bank;
+            for (bank = 0; bank < 2; bank = bank + 1) begin : gen_bank
+                localparam [0:0] BANK = bank;
+                wire [63:0] low_data;
+                /* verilator lint_off UNUSEDSIGNAL */
+                wire [63:0] high_data;
+                /* verilator lint_on UNUSEDSIGNAL */
+                wire        read_bank;
+                wire        write_bank;
+
+                assign read_bank = op_load && (op_address[ADDRESS_W-1] == BANK);
+                assign write_bank = s3_write && (s3_address[ADDRESS_W-1] == BANK);
+
+                sram_1r1w_128x64 u_low (
+                    .clk           (clk),
+                    .read_enable   (read_bank),
+                    .read_address  (op_address[6:0]),
+                    .read_data     (low_data),
+                    .write_enable  (write_bank),
+                    .write_address (s3_address[6:0]),
+                    .write_data    (sum_result[63:0])
+                );
+
+                sram_1r1w_128x64 u_high (
+                    .clk           (clk),
+                    .read_enable   (read_bank),
+                    .read_address  (op_address[6:0]),
+                    .read_data     (high_data),
+                    .write_enable  (write_bank),
+                    .write_address (s3_address[6:0]),
+                    .write_data    ({32'd0, sum_result[95:64]})
+                );
+            end
+            assign bank0_data = {gen_bank[0].high_data[31:0], gen_bank[0].low_data};
+            assign bank1_data = {gen_bank[1].high_data[31:0], gen_bank[1].low_data};
+        end else begin : gen_tower_macros
+            wire [63:0] low_data;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [63:0] high_data;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            sram_1r1w_64x64 u_low (
+                .clk           (clk),
+                .read_enable   (op_load),
+                .read_address  (op_address),
+                .read_data     (low_data),
+                .write_enable  (s3_write),
+                .write_address (s3_address),
+                .write_data    (sum_result[63:0])
+            );
+
+            sram_1r1w_64x64 u_high (
+                .clk           (clk),
+                .read_enable   (op_load),
+                .read_address  (op_address),
+                .read_data     (high_data),
+                .write_enable  (s3_write),
+                .write_address (s3_address),
+                .write_data    ({32'd0, sum_result[95:64]})
+            );
+
+            assign bank0_data = {high_data[31:0], low_data};
+            assign bank1_data = 96'd0;
+        end
+    endgenerate
+
+    // S2 REGISTERS
+    // The old sum is registered at the end of S1, so the macro output sees only a mux before a flop.
+    reg  [95:0] stored_sum;
+    reg         capture_result;
+    reg         loop_result;
+    reg         loop_stored;
+    wire [95:0] s1_old_sum;
+    wire        s2_clk;
+
+    assign s1_old_sum = match_written ? sum_result : (match_held ? sum_written : (s1_bank ? bank1_data : bank0_data));
 
     clock_gate u_gate_s2 (
         .clk         (clk),
@@ -309,90 +448,11 @@ module force_accumulator #(
         s2_address <= s1_address;
         s2_export_epoch <= entry_epoch;
         s2_force <= s1_force;
-        capture_result <= take_result;
-        capture_written <= take_written;
-        capture_bank0 <= take_macro && !s1_bank;
-        capture_bank1 <= take_macro && s1_bank;
-        loop_result <= take_result && !s1_start_zero;
-        loop_written <= take_written && !s1_start_zero;
-        loop_bank0 <= take_macro && !s1_bank && !s1_start_zero;
-        loop_bank1 <= take_macro && s1_bank && !s1_start_zero;
+        stored_sum <= s1_old_sum;
+        capture_result <= match_result;
+        loop_result <= match_result && !s1_start_zero;
+        loop_stored <= !match_result && !s1_start_zero;
     end
-
-    // SUM MACROS
-    // Sums use 96 of the 128 bits across the two macros of a bank, and the upper 32 are written as zero.
-    reg  [95:0] sum_result;
-    reg  [95:0] sum_written;
-    wire [95:0] bank0_data;
-    wire [95:0] bank1_data;
-
-    generate
-        if (PLATE) begin : gen_plate_macros
-            genvar bank;
-            for (bank = 0; bank < 2; bank = bank + 1) begin : gen_bank
-                localparam [0:0] BANK = bank;
-                wire [63:0] low_data;
-                /* verilator lint_off UNUSEDSIGNAL */
-                wire [63:0] high_data;
-                /* verilator lint_on UNUSEDSIGNAL */
-                wire        read_bank;
-                wire        write_bank;
-
-                assign read_bank = read_macro && (s1_bank == BANK);
-                assign write_bank = s3_write && (s3_address[ADDRESS_W-1] == BANK);
-
-                sram_1r1w_128x64 u_low (
-                    .clk           (clk),
-                    .read_enable   (read_bank),
-                    .read_address  (s1_address[6:0]),
-                    .read_data     (low_data),
-                    .write_enable  (write_bank),
-                    .write_address (s3_address[6:0]),
-                    .write_data    (sum_result[63:0])
-                );
-
-                sram_1r1w_128x64 u_high (
-                    .clk           (clk),
-                    .read_enable   (read_bank),
-                    .read_address  (s1_address[6:0]),
-                    .read_data     (high_data),
-                    .write_enable  (write_bank),
-                    .write_address (s3_address[6:0]),
-                    .write_data    ({32'd0, sum_result[95:64]})
-                );
-            end
-            assign bank0_data = {gen_bank[0].high_data[31:0], gen_bank[0].low_data};
-            assign bank1_data = {gen_bank[1].high_data[31:0], gen_bank[1].low_data};
-        end else begin : gen_tower_macros
-            wire [63:0] low_data;
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [63:0] high_data;
-            /* verilator lint_on UNUSEDSIGNAL */
-
-            sram_1r1w_64x64 u_low (
-                .clk           (clk),
-                .read_enable   (read_macro),
-                .read_address  (s1_address),
-                .read_data     (low_data),
-                .write_enable  (s3_write),
-                .write_address (s3_address),
-                .write_data    (sum_result[63:0])
-            );
-
-            sram_1r1w_64x64 u_high (
-                .clk           (clk),
-                .read_enable   (read_macro),
-                .read_address  (s1_address),
-                .read_data     (high_data),
-                .write_enable  (s3_write),
-                .write_address (s3_address),
-                .write_data    ({32'd0, sum_result[95:64]})
-            );
-
-            assign bank0_data = {high_data[31:0], low_data};
-            assign bank1_data = 96'd0;
-        end
-    endgenerate
 
     // S2 FORWARDING LOOP
     // Only the one-hot select and the adders lie between the result register and itself.
@@ -400,12 +460,12 @@ module force_accumulator #(
     wire [95:0] loop_sum;
     wire [95:0] old_sum;
 
-    assign loop_operand = ({96{loop_result}} & sum_result) | ({96{loop_written}} & sum_written) | ({96{loop_bank0}} & bank0_data) | ({96{loop_bank1}} & bank1_data);
+    assign loop_operand = ({96{loop_result}} & sum_result) | ({96{loop_stored}} & stored_sum);
     assign loop_sum[31:0] = prefix_add(loop_operand[31:0], s2_force[31:0], NEGATE);
     assign loop_sum[63:32] = prefix_add(loop_operand[63:32], s2_force[63:32], NEGATE);
     assign loop_sum[95:64] = prefix_add(loop_operand[95:64], s2_force[95:64], NEGATE);
 
-    assign old_sum = ({96{capture_result}} & sum_result) | ({96{capture_written}} & sum_written) | ({96{capture_bank0}} & bank0_data) | ({96{capture_bank1}} & bank1_data);
+    assign old_sum = capture_result ? sum_result : stored_sum;
 
     wire result_clk;
     wire written_clk;
@@ -443,9 +503,11 @@ module force_accumulator #(
         if (!rst_n) begin
             s3_write <= 1'b0;
             s3_export <= 1'b0;
+            s4_write <= 1'b0;
         end else begin
             s3_write <= s2_write;
             s3_export <= s2_export;
+            s4_write <= s3_write;
         end
     end
 
@@ -469,6 +531,7 @@ module force_accumulator #(
 
     always @(posedge written_clk) begin
         sum_written <= sum_result;
+        s4_address <= s3_address;
     end
 
     assign export_valid = s3_export;
@@ -478,7 +541,20 @@ module force_accumulator #(
     assign export_pending = {1'b0, s1_valid} + {1'b0, s2_export} + {1'b0, s3_export};
 
     // SWEEP DONE
-    assign sweep_done = sweep_request && !candidate_found && !(s1_valid && s1_sweep) && !s2_export && !s3_export;
+    // Done is registered and needs an empty summary taken while the request was armed.
+    // From then on the range only loses entries, because every return of a finished epoch is
+    // stray, so an empty summary one cycle old is final once the ops in S1 to S3 have left.
+    reg sweep_finished;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sweep_finished <= 1'b0;
+        end else begin
+            sweep_finished <= sweep_request && sweep_armed && !(|group_any) && !(s1_valid && s1_sweep) && !s2_export && !s3_export;
+        end
+    end
+
+    assign sweep_done = sweep_finished;
 
     // CHECKS
     reg [2:0]             check_valid;
@@ -502,7 +578,10 @@ module force_accumulator #(
                 assert (s3_write && (s3_address == check_address[3*ADDRESS_W-1:2*ADDRESS_W]));
             end
             if (s2_write && s3_write && (s2_address == s3_address)) begin
-                assert (capture_result && !loop_written && !loop_bank0 && !loop_bank1);
+                assert (capture_result && !loop_stored);
+            end
+            if (sweep_request && sweep_done) begin
+                assert (!(|sweep_range_live) && !s2_export && !s3_export);
             end
         end
     end

@@ -456,6 +456,7 @@ module ntm #(
 
     // FORCE RETURN AND EXPORT
     wire         return_valid;
+    wire         return_accepted;
     wire [111:0] return_data;
     wire         tower_sweep_request;
     wire [2:0]   tower_sweep_position;
@@ -485,6 +486,7 @@ module ntm #(
         .rst_n          (reset_n),
         .scan_en        (scan_en),
         .return_valid   (return_valid),
+        .return_accepted (return_accepted),
         .return_data    (return_data),
         .sweep_request  (tower_sweep_request),
         .sweep_position (tower_sweep_position),
@@ -506,6 +508,7 @@ module ntm #(
         .rst_n          (reset_n),
         .scan_en        (scan_en),
         .return_valid   (return_valid),
+        .return_accepted (return_accepted),
         .return_data    (return_data),
         .sweep_request  (plate_sweep_request),
         .sweep_position (3'd0),
@@ -550,6 +553,7 @@ module ntm #(
         .plate_epoch_free       (plate_epoch_free),
         .return_idle            (return_idle),
         .return_valid           (return_valid),
+        .return_accepted        (return_accepted),
         .return_data            (return_data),
         .tower_sweep_request    (tower_sweep_request),
         .tower_sweep_position   (tower_sweep_position),
