@@ -1,4 +1,4 @@
-// Registered fan-out of the broadcast plate record to the lane rows.
+// Registered fan-out of the broadcast plate record and the configuration to the lanes.
 module broadcast_tree #(
     parameter LANES = 16,
     parameter ROWS = (LANES + 3) / 4    // derived, never overridden
@@ -21,31 +21,31 @@ module broadcast_tree #(
     input  wire [4:0]           cfg_shift,
     input  wire [17:0]          cfg_cutoff,
 
-    output wire [ROWS-1:0]      row_eligible,
-    output wire [ROWS-1:0]      row_key_positive,
-    output wire [ROWS-1:0]      row_key_zero,
-    output wire [ROWS*72-1:0]   row_position,
-    output wire [ROWS*20-1:0]   row_id,
-    output wire [ROWS*10-1:0]   row_entry,
-    output wire [ROWS-1:0]      row_bank_early,
+    output wire [LANES-1:0]     plate_eligible,
+    output wire [LANES-1:0]     plate_key_positive,
+    output wire [LANES-1:0]     plate_key_zero,
+    output wire [LANES*72-1:0]  plate_position,
+    output wire [LANES*20-1:0]  plate_id,
+    output wire [LANES*10-1:0]  plate_entry,
+    output wire                 plate_bank_early,
 
     output reg                  marker_valid,
     output reg                  marker_end,
     output reg                  marker_bank,
 
     output reg  [4:0]           lane_shift,
-    output reg  [23:0]          lane_saturate_mask,
     output reg  [23:0]          lane_round_mask,
     output reg  [17:0]          lane_cutoff
 );
 
     localparam FIRST = (ROWS + 1) / 2;
     localparam RAW = 2 + 12 + 72 + 20 + 10;
-    localparam WIDTH = 3 + 72 + 20 + 10;
 
     // FIRST LEVEL
-    // It registers the broadcast macro output directly. Every copy has its
-    // own clock gate, so synthesis cannot merge the copies.
+    // It registers the broadcast macro output directly, one copy for every
+    // two lane rows. Every copy has its own clock gate, so synthesis cannot
+    // merge the copies. The second level is the operand register inside each
+    // lane.
     wire [RAW-1:0] root_word = {
         broadcast_valid,
         broadcast_record[110],
@@ -57,7 +57,12 @@ module broadcast_tree #(
         broadcast_index
     };
 
-    wire [RAW-1:0] first_word [0:FIRST-1];
+    wire [FIRST-1:0]    copy_eligible;
+    wire [FIRST-1:0]    copy_key_positive;
+    wire [FIRST-1:0]    copy_key_zero;
+    wire [FIRST*72-1:0] copy_position;
+    wire [FIRST*20-1:0] copy_id;
+    wire [FIRST*10-1:0] copy_entry;
 
     genvar copy;
     generate
@@ -85,64 +90,47 @@ module broadcast_tree #(
                 word_rest <= root_word[RAW-2:0];
             end
 
-            assign first_word[copy] = {word_valid, word_rest};
-        end
-    endgenerate
-
-    // SECOND LEVEL
-    // Ownership needs the plate atom in its home slab (dz = 0). Against a
-    // tower key (dz, 0, 0) only the sign of the plate's (dy, dx) matters.
-    genvar row;
-    generate
-        for (row = 0; row < ROWS; row = row + 1) begin : gen_row
-            wire            gated_clk;
-            reg             word_eligible;
-            reg [WIDTH-2:0] word_rest;
-            wire [RAW-1:0]  source = first_word[row / 2];
-
-            wire       source_valid = source[RAW-1];
-            wire       source_oor = source[RAW-2];
-            wire [3:0] plate_dz = source[RAW-3:RAW-6];
-            wire [3:0] plate_dy = source[RAW-7:RAW-10];
-            wire [3:0] plate_dx = source[RAW-11:RAW-14];
+            // Ownership needs the plate atom in its home slab (dz = 0).
+            // Against a tower key (dz, 0, 0) only the sign of the plate's
+            // (dy, dx) matters.
+            wire       word_oor = word_rest[RAW-2];
+            wire [3:0] plate_dz = word_rest[RAW-3:RAW-6];
+            wire [3:0] plate_dy = word_rest[RAW-7:RAW-10];
+            wire [3:0] plate_dx = word_rest[RAW-11:RAW-14];
 
             wire dx_zero = (plate_dx == 4'd0);
             wire dy_zero = (plate_dy == 4'd0);
             wire dx_positive = ~plate_dx[3] & ~dx_zero;
             wire dy_positive = ~plate_dy[3] & ~dy_zero;
 
-            wire eligible = source_valid & ~source_oor & (plate_dz == 4'd0);
-            wire key_positive = dy_positive | (dy_zero & dx_positive);
-            wire key_zero = dy_zero & dx_zero;
-
-            clock_gate u_gate (
-                .clk         (clk),
-                .enable      (~stall | ~rst_n),
-                .test_enable (scan_en),
-                .gated_clk   (gated_clk)
-            );
-
-            always @(posedge gated_clk) begin
-                if (!rst_n) begin
-                    word_eligible <= 1'b0;
-                end else begin
-                    word_eligible <= eligible;
-                end
-            end
-
-            always @(posedge gated_clk) begin
-                word_rest <= {key_positive, key_zero, source[RAW-15:0]};
-            end
-
-            assign row_eligible[row] = word_eligible;
-            assign row_key_positive[row] = word_rest[WIDTH-2];
-            assign row_key_zero[row] = word_rest[WIDTH-3];
-            assign row_position[row*72 +: 72] = word_rest[101:30];
-            assign row_id[row*20 +: 20] = word_rest[29:10];
-            assign row_entry[row*10 +: 10] = word_rest[9:0];
-            assign row_bank_early[row] = source[8];
+            assign copy_eligible[copy] = word_valid & ~word_oor & (plate_dz == 4'd0);
+            assign copy_key_positive[copy] = dy_positive | (dy_zero & dx_positive);
+            assign copy_key_zero[copy] = dy_zero & dx_zero;
+            assign copy_position[copy*72 +: 72] = word_rest[101:30];
+            assign copy_id[copy*20 +: 20] = word_rest[29:10];
+            assign copy_entry[copy*10 +: 10] = word_rest[9:0];
         end
     endgenerate
+
+    // LANE OPERANDS
+    // Lane i sits in row i / 4 and takes the copy of its pair of rows.
+    genvar lane;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_lane
+            localparam COPY = lane / 8;
+
+            assign plate_eligible[lane] = copy_eligible[COPY];
+            assign plate_key_positive[lane] = copy_key_positive[COPY];
+            assign plate_key_zero[lane] = copy_key_zero[COPY];
+            assign plate_position[lane*72 +: 72] = copy_position[COPY*72 +: 72];
+            assign plate_id[lane*20 +: 20] = copy_id[COPY*20 +: 20];
+            assign plate_entry[lane*10 +: 10] = copy_entry[COPY*10 +: 10];
+        end
+    endgenerate
+
+    // The lanes register the bank bit one level ahead of the operands, so
+    // it leaves the read side register directly.
+    assign plate_bank_early = broadcast_bank;
 
     // PASS MARKER
     // Valid, end-of-pass and bank travel beside the records for the sequencer.
@@ -177,25 +165,20 @@ module broadcast_tree #(
     end
 
     // LANE CONFIGURATION
-    // The lanes quantize with two masks decoded once here. A difference bit
-    // at or above SHIFT + 8 saturates the result, and the bits below SHIFT
-    // are the ones shifted out.
-    wire [5:0]  saturate_from = {1'b0, cfg_shift} + 6'd8;
-    wire [23:0] saturate_mask;
+    // Bit k of the round mask is set for k < SHIFT, so it marks the bits
+    // that the shift drops. The lanes keep their own registered copies.
     wire [23:0] round_mask;
 
     genvar position;
     generate
         for (position = 0; position < 24; position = position + 1) begin : gen_mask
-            localparam [5:0] POSITION = position;
-            assign saturate_mask[position] = (POSITION >= saturate_from);
-            assign round_mask[position] = (POSITION < {1'b0, cfg_shift});
+            localparam [4:0] POSITION = position;
+            assign round_mask[position] = (POSITION < cfg_shift);
         end
     endgenerate
 
     always @(posedge clk) begin
         lane_shift <= cfg_shift;
-        lane_saturate_mask <= saturate_mask;
         lane_round_mask <= round_mask;
         lane_cutoff <= cfg_cutoff;
     end

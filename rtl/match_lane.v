@@ -20,10 +20,9 @@ module match_lane (
     input  wire [9:0]   plate_entry,
     input  wire         plate_bank_early,
 
-    input  wire [4:0]   shift,
-    input  wire [23:0]  saturate_mask,
-    input  wire [23:0]  round_mask,
-    input  wire [17:0]  cutoff,
+    input  wire [4:0]   cfg_shift,
+    input  wire [23:0]  cfg_round_mask,
+    input  wire [17:0]  cfg_cutoff,
 
     output reg          hit_valid,
     output wire [9:0]   hit_entry,
@@ -88,38 +87,126 @@ module match_lane (
         .gated_clk   (lane_clk)
     );
 
+    // CONFIGURATION
+    // Every lane keeps its own copy of the quantizer and cutoff settings, so
+    // no configuration net crosses the array ahead of logic. Each axis has
+    // its own kept copy of SHIFT for the fan-out of its shifter. Bit k of
+    // round_mask is set for k < SHIFT, and saturation starts at SHIFT + 8.
+    reg  [4:0]  shift_x;
+    reg  [4:0]  shift_y;
+    reg  [4:0]  shift_z;
+    reg  [23:0] round_mask;
+    reg  [17:0] cutoff;
+    wire [23:0] saturate_mask = {~round_mask[15:0], 8'h00};
+
+    (* keep *)
+    always @(posedge lane_clk) begin
+        shift_x <= cfg_shift;
+    end
+
+    (* keep *)
+    always @(posedge lane_clk) begin
+        shift_y <= cfg_shift;
+    end
+
+    (* keep *)
+    always @(posedge lane_clk) begin
+        shift_z <= cfg_shift;
+    end
+
+    always @(posedge lane_clk) begin
+        round_mask <= cfg_round_mask;
+        cutoff <= cfg_cutoff;
+    end
+
     // BANK SELECT
-    // The lane keeps its own copy of the record's bank bit, taken from the
-    // first broadcast level at the edge that loads the row register, so the
-    // select of about a hundred bank muxes starts at a local flop.
-    reg bank_select;
+    // The bank bit comes from the broadcast read side at the edge that loads
+    // the first broadcast level, one cycle ahead of the operands below. Four
+    // copies each drive a quarter of the active record mux, and the keep
+    // attribute stops synthesis from merging them.
+    reg select_x;
+    reg select_y;
+    reg select_z;
+    reg select_key;
+
+    (* keep *)
+    always @(posedge lane_clk) begin
+        select_x <= plate_bank_early;
+    end
+
+    (* keep *)
+    always @(posedge lane_clk) begin
+        select_y <= plate_bank_early;
+    end
+
+    (* keep *)
+    always @(posedge lane_clk) begin
+        select_z <= plate_bank_early;
+    end
+
+    (* keep *)
+    always @(posedge lane_clk) begin
+        select_key <= plate_bank_early;
+    end
+
+    // OPERANDS
+    // The lane's own copy of the plate record, and the active tower record
+    // taken from the bank of that plate record's pass. A bank is reloaded
+    // only after its pass has ended, which is long after its last record
+    // left this stage. Only operand_eligible is reset, and that is enough to
+    // keep the unreset bank select and active record from matching.
+    reg         operand_eligible;
+    reg         operand_key_positive;
+    reg         operand_key_zero;
+    reg  [71:0] operand_position;
+    reg  [19:0] operand_id;
+    reg  [9:0]  operand_entry;
 
     always @(posedge lane_clk) begin
         if (!rst_n) begin
-            bank_select <= 1'b0;
+            operand_eligible <= 1'b0;
         end else begin
-            bank_select <= plate_bank_early;
+            operand_eligible <= plate_eligible;
         end
     end
 
-    // STAGE 1: DIFFERENCES AND OWNERSHIP
-    wire [71:0]  tower_position = bank_select ? bank_1[71:0] : bank_0[71:0];
-    wire [3:0]   tower_dz = bank_select ? bank_1[83:80] : bank_0[83:80];
-    wire [19:0]  tower_id = bank_select ? bank_1[103:84] : bank_0[103:84];
-    wire         tower_eligible = bank_eligible[bank_select];
+    always @(posedge lane_clk) begin
+        operand_key_positive <= plate_key_positive;
+        operand_key_zero <= plate_key_zero;
+        operand_position <= plate_position;
+        operand_id <= plate_id;
+        operand_entry <= plate_entry;
+    end
 
-    wire [24:0] difference_x = {tower_position[23], tower_position[23:0]} - {plate_position[23], plate_position[23:0]};
-    wire [24:0] difference_y = {tower_position[47], tower_position[47:24]} - {plate_position[47], plate_position[47:24]};
-    wire [24:0] difference_z = {tower_position[71], tower_position[71:48]} - {plate_position[71], plate_position[71:48]};
+    wire [3:0] select_dz = select_key ? bank_1[83:80] : bank_0[83:80];
+
+    reg         active_eligible;
+    reg  [71:0] active_position;
+    reg  [19:0] active_id;
+    reg         active_dz_negative;
+    reg         active_dz_zero;
+
+    always @(posedge lane_clk) begin
+        active_eligible <= bank_eligible[select_key];
+        active_position[23:0] <= select_x ? bank_1[23:0] : bank_0[23:0];
+        active_position[47:24] <= select_y ? bank_1[47:24] : bank_0[47:24];
+        active_position[71:48] <= select_z ? bank_1[71:48] : bank_0[71:48];
+        active_id <= select_key ? bank_1[103:84] : bank_0[103:84];
+        active_dz_negative <= select_dz[3];
+        active_dz_zero <= (select_dz == 4'd0);
+    end
+
+    // STAGE 1: DIFFERENCES AND OWNERSHIP
+    wire [24:0] difference_x = {active_position[23], active_position[23:0]} - {operand_position[23], operand_position[23:0]};
+    wire [24:0] difference_y = {active_position[47], active_position[47:24]} - {operand_position[47], operand_position[47:24]};
+    wire [24:0] difference_z = {active_position[71], active_position[71:48]} - {operand_position[71], operand_position[71:48]};
 
     // The tower key is (dz, 0, 0) and the plate key (0, dy, dx), so only the
     // sign of the tower dz and the plate flags decide before the ID.
-    wire tower_dz_negative = tower_dz[3];
-    wire tower_dz_zero = (tower_dz == 4'd0);
-    wire id_less = (tower_id < plate_id);
-    wire key_less = tower_dz_negative | (tower_dz_zero & plate_key_positive);
-    wire key_equal = tower_dz_zero & plate_key_zero;
-    wire owned = plate_eligible & tower_eligible & (key_less | (key_equal & id_less));
+    wire id_less = (active_id < operand_id);
+    wire key_less = active_dz_negative | (active_dz_zero & operand_key_positive);
+    wire key_equal = active_dz_zero & operand_key_zero;
+    wire owned = operand_eligible & active_eligible & (key_less | (key_equal & id_less));
 
     reg [24:0] stage_1_x;
     reg [24:0] stage_1_y;
@@ -139,15 +226,16 @@ module match_lane (
         stage_1_x <= difference_x;
         stage_1_y <= difference_y;
         stage_1_z <= difference_z;
-        stage_1_entry <= plate_entry;
+        stage_1_entry <= operand_entry;
     end
 
     // STAGE 2: MAGNITUDES AND QUANTIZATION
     // A negative difference is shifted in one's complement, which is its
     // magnitude minus one, and the lost one is added back after the shift
     // when the bits shifted out of the difference are all zero. This avoids
-    // a 24-bit negation ahead of the shifter. Bit k of saturate_mask is set
-    // for k >= SHIFT + 8 and bit k of round_mask for k < SHIFT.
+    // a 24-bit negation ahead of the shifter. The shift is arithmetic and the
+    // complement follows it, so the sign bit's fan-out stays off the shifter
+    // path.
     /* verilator lint_off UNUSEDSIGNAL */
     function [7:0] quantize;
         input [24:0] difference;
@@ -155,17 +243,21 @@ module match_lane (
         input [23:0] over_mask;
         input [23:0] under_mask;
         reg          negative;
-        reg   [23:0] folded;
-        reg   [23:0] shifted;
+        reg   signed [31:0] extended;
+        reg   signed [31:0] shifted;
+        reg   [7:0]  folded;
+        reg          over;
         reg          round_up;
         reg   [8:0]  raised;
         begin
             negative = difference[24];
-            folded = difference[23:0] ^ {24{negative}};
-            shifted = folded >> amount;
+            extended = {{8{negative}}, difference[23:0]};
+            shifted = extended >>> amount;
+            folded = shifted[7:0] ^ {8{negative}};
+            over = negative ? |(~difference[23:0] & over_mask) : |(difference[23:0] & over_mask);
             round_up = negative & ~|(difference[23:0] & under_mask);
-            raised = {1'b0, shifted[7:0]} + {8'd0, round_up};
-            quantize = (|(folded & over_mask) | raised[8]) ? 8'hff : raised[7:0];
+            raised = {1'b0, folded} + {8'd0, round_up};
+            quantize = raised[7:0] | {8{over | raised[8]}};
         end
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
@@ -185,9 +277,9 @@ module match_lane (
     end
 
     always @(posedge lane_clk) begin
-        stage_2_x <= quantize(stage_1_x, shift, saturate_mask, round_mask);
-        stage_2_y <= quantize(stage_1_y, shift, saturate_mask, round_mask);
-        stage_2_z <= quantize(stage_1_z, shift, saturate_mask, round_mask);
+        stage_2_x <= quantize(stage_1_x, shift_x, saturate_mask, round_mask);
+        stage_2_y <= quantize(stage_1_y, shift_y, saturate_mask, round_mask);
+        stage_2_z <= quantize(stage_1_z, shift_z, saturate_mask, round_mask);
         stage_2_entry <= stage_1_entry;
     end
 
@@ -313,7 +405,7 @@ module match_lane (
             assert (hit_valid);
         end
         if (rst_n && plate_eligible) begin
-            assert (bank_select == plate_entry[8]);
+            assert (select_key == plate_entry[8]);
         end
     end
 

@@ -56,7 +56,6 @@ module ntm #(
     localparam RING = 64 / LANES;
     localparam RING_W = (RING > 1) ? $clog2(RING) : 1;
     localparam LANE_W = $clog2(LANES);
-    localparam ROWS = (LANES + 3) / 4;
 
     assign scan_out = 16'd0;
 
@@ -224,20 +223,19 @@ module ntm #(
     );
 
     // BROADCAST TREE
-    wire [ROWS-1:0]    row_eligible;
-    wire [ROWS-1:0]    row_key_positive;
-    wire [ROWS-1:0]    row_key_zero;
-    wire [ROWS*72-1:0] row_position;
-    wire [ROWS*20-1:0] row_id;
-    wire [ROWS*10-1:0] row_entry;
-    wire [ROWS-1:0]    row_bank_early;
-    wire               marker_valid;
-    wire               marker_end;
-    wire               marker_bank;
-    wire [4:0]         lane_shift;
-    wire [23:0]        lane_saturate_mask;
-    wire [23:0]        lane_round_mask;
-    wire [17:0]        lane_cutoff;
+    wire [LANES-1:0]    plate_eligible;
+    wire [LANES-1:0]    plate_key_positive;
+    wire [LANES-1:0]    plate_key_zero;
+    wire [LANES*72-1:0] plate_position;
+    wire [LANES*20-1:0] plate_id;
+    wire [LANES*10-1:0] plate_entry;
+    wire                plate_bank_early;
+    wire                marker_valid;
+    wire                marker_end;
+    wire                marker_bank;
+    wire [4:0]          lane_shift;
+    wire [23:0]         lane_round_mask;
+    wire [17:0]         lane_cutoff;
 
     broadcast_tree #(
         .LANES (LANES)
@@ -254,18 +252,17 @@ module ntm #(
         .broadcast_end      (broadcast_end),
         .cfg_shift          (cfg_shift),
         .cfg_cutoff         (cfg_cutoff),
-        .row_eligible       (row_eligible),
-        .row_key_positive   (row_key_positive),
-        .row_key_zero       (row_key_zero),
-        .row_position       (row_position),
-        .row_id             (row_id),
-        .row_entry          (row_entry),
-        .row_bank_early     (row_bank_early),
+        .plate_eligible     (plate_eligible),
+        .plate_key_positive (plate_key_positive),
+        .plate_key_zero     (plate_key_zero),
+        .plate_position     (plate_position),
+        .plate_id           (plate_id),
+        .plate_entry        (plate_entry),
+        .plate_bank_early   (plate_bank_early),
         .marker_valid       (marker_valid),
         .marker_end         (marker_end),
         .marker_bank        (marker_bank),
         .lane_shift         (lane_shift),
-        .lane_saturate_mask (lane_saturate_mask),
         .lane_round_mask    (lane_round_mask),
         .lane_cutoff        (lane_cutoff)
     );
@@ -281,8 +278,6 @@ module ntm #(
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_lane
-            localparam ROW = lane / 4;
-
             match_lane u_lane (
                 .clk                (clk),
                 .rst_n              (reset_n),
@@ -294,17 +289,16 @@ module ntm #(
                 .load_bank          (load_bank),
                 .load_record        (load_record),
                 .load_eligible      (load_eligible),
-                .plate_eligible     (row_eligible[ROW]),
-                .plate_key_positive (row_key_positive[ROW]),
-                .plate_key_zero     (row_key_zero[ROW]),
-                .plate_position     (row_position[ROW*72 +: 72]),
-                .plate_id           (row_id[ROW*20 +: 20]),
-                .plate_entry        (row_entry[ROW*10 +: 10]),
-                .plate_bank_early   (row_bank_early[ROW]),
-                .shift              (lane_shift),
-                .saturate_mask      (lane_saturate_mask),
-                .round_mask         (lane_round_mask),
-                .cutoff             (lane_cutoff),
+                .plate_eligible     (plate_eligible[lane]),
+                .plate_key_positive (plate_key_positive[lane]),
+                .plate_key_zero     (plate_key_zero[lane]),
+                .plate_position     (plate_position[lane*72 +: 72]),
+                .plate_id           (plate_id[lane*20 +: 20]),
+                .plate_entry        (plate_entry[lane*10 +: 10]),
+                .plate_bank_early   (plate_bank_early),
+                .cfg_shift          (lane_shift),
+                .cfg_round_mask     (lane_round_mask),
+                .cfg_cutoff         (lane_cutoff),
                 .hit_valid          (lane_hit_valid[lane]),
                 .hit_entry          (lane_hit_entry[lane*10 +: 10]),
                 .hit_pop            (lane_hit_pop[lane]),
