@@ -1,0 +1,40 @@
+Runs
+====
+
+Each flow run that decided something has a record of its own in this folder. The table gives the
+figures of every run, newest last. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+27 ps of setup uncertainty, on parasitics estimated from the placement and with ideal clocks until a
+run builds its clock tree. Hold is reported before any hold repair, at SS and at FF. Cells are the
+placed standard cells without taps, and utilization counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Placed cells
+     - Core (um)
+     - Utilization
+   * - `run1 <run1.rst>`_
+     - 58a6d3d
+     - 94e19e8
+     - detailed placement
+     - -107.2
+     - -36,742
+     - -61.1 / -69.1 [#retimed]_
+     - 0
+     - n/a
+     - 84,762
+     - 228.528 x 163.350
+     - 54.9%
+
+.. [#retimed] Timed again on the same database with the constraints of c03aad5. The run's own hold
+   report still held scan_en to the tester cycle for hold into aclk, which put a false -8,896 ps
+   on the AXI registers.
