@@ -37,13 +37,16 @@ with the opposite sign, into a plate sum. Finished sums leave as export records 
    * - ``plate_store``
      - four ``sram_sp_256x128``, a broadcast copy and a pair-formation copy for each of two sets
    * - ``broadcast_tree``
-     - fan-out of the plate record to every lane row over two register levels
+     - first broadcast level (one copy of the plate record for every two lane rows) and the lane
+       configuration registers
    * - ``match_lane`` x LANES
-     - two tower record banks, distance test, ownership rule, 16-entry hit FIFO
+     - plate operand register, own configuration copies, two tower record banks and the active
+       record, distance test, ownership rule, 16-entry hit FIFO
    * - ``sequencer``
      - pass scheduling, broadcast read, stall, bank and set release, hit counts and pass ends
    * - ``pair_merge``
-     - merge of the hit FIFOs into the 64-entry pair queue, nearly-full FIFOs first
+     - merge of the hit FIFOs into the 64-entry pair queue and its head register, nearly-full
+       FIFOs first
    * - ``pair_formatter``
      - lane record mux rows, pair-formation read, skid buffer and pair output register
    * - ``force_accumulator`` x 2
@@ -194,11 +197,11 @@ bank select, the set bit and an end-of-pass marker travel down the broadcast pip
 records, so passes follow each other with no idle cycle when the next group and set are ready.
 
 A pass has ended only when its marker has left the last stage of every lane. A record is written
-into a hit FIFO 7 cycles after the edge at which the macro takes its read address (broadcast
-levels 1 and 2, then lane stages 1 to 4), so up to seven records of a pass are still in flight
-after its last read. Every release below (lane bank, set buffer, group closure, sweep) waits for
-the end of the pass to avoid matching those records against a new group or freeing what they still
-use.
+into a hit FIFO 7 cycles after the edge at which the macro takes its read address. It passes the
+first broadcast level, the lane's operand register and lane stages 1 to 4, and the seventh edge
+writes the FIFO. Up to seven records of a pass are therefore still in flight after its last read.
+Every release below (lane bank, set buffer, group closure, sweep) waits for the end of the pass to
+avoid matching those records against a new group or freeing what they still use.
 
 Tower sums form a ring of RING = floor(64 / LANES) group positions, 5 at 12 lanes. The tower slot
 of a lane is the ring position times LANES plus the lane, at most 59 at 12 lanes. The ring position
@@ -227,20 +230,34 @@ Match lane
 ==========
 
 Each lane holds two tower record banks. One is matched while the next group loads into the other.
-The lane pipeline has four stages:
+Ahead of its four stages the lane registers its own operands:
 
-#. 25-bit coordinate differences
+* The plate record, with the ownership flags that the broadcast tree derives from it, taken from
+  the first broadcast level. One first-level copy serves two rows of lanes, and this register is
+  the second broadcast level.
+* The active tower record, taken from the bank of that plate record's pass. Its bank select is
+  registered one cycle earlier from the broadcast read side, in four copies that each drive a part
+  of the bank mux (x, y, z, and the ID, dz and eligible bit).
+* SHIFT (one copy per axis), the round mask decoded from SHIFT, and CUTOFF_LP, registered from the
+  single copies in the broadcast tree.
+
+Stage 1 therefore subtracts one flop from another, and no configuration net crosses the lane array
+ahead of logic. A bank is reloaded only after its pass has ended, long after its last record has
+left the active record. The lane pipeline has four stages:
+
+#. 25-bit coordinate differences and the ownership rule
 #. magnitudes and quantization
 #. squares
-#. sum, compare and ownership
+#. sum, compare and hit
 
 A hit enters the lane's 16-entry hit FIFO as the set bit, the bank and the plate index. Each lane
 registers a nearly-full flag when its FIFO holds 15 entries or more, and the stall is a register
 on the OR of these flags. One more hit can therefore be written after a flag rises, and it takes
-the sixteenth entry. The stall freezes the broadcast read, both broadcast levels and every lane
-through their clock gates, and a hit held in stage 4 is written once the stall falls. While
-stalled, the broadcast macro is not enabled and holds its output, so the word read just before the
-stall is still there when the first broadcast level resumes. No hit is ever dropped.
+the sixteenth entry. The stall freezes the broadcast read, the first broadcast level and every
+lane, its operand registers included, through their clock gates, and a hit held in stage 4 is
+written once the stall falls. While stalled, the broadcast macro is not enabled and holds its
+output, so the word read just before the stall is still there when the first broadcast level
+resumes. No hit is ever dropped.
 
 A lane reports a hit when it holds a tower record, neither record is out of region, the pair
 passes the distance test and the ownership rule keeps it.
@@ -305,12 +322,20 @@ credited to the wrong atoms, and a dropped ``last`` would leave a set or a chunk
 Pair issue
 ==========
 
-The merge pops one hit per cycle from the lane FIFOs into a staging register, and from there the
-hit enters the 64-entry pair queue, held in flops. An entry holds the lane, the bank, the plate
-index and the set bit. The queue's count includes the staging register, so a lane is popped only
-when its entry is sure of a queue slot. The merge and the pair port both move one pair per cycle,
-so bursts of spatially close hits are absorbed by the hit FIFOs, and the queue covers back-pressure
-at the port.
+The merge pops one hit per cycle from the lane FIFOs into a staging register. From there the hit
+enters the 64-entry pair queue, held in flops, or goes straight into the queue's head register when
+the queue is empty. The head is a registered show-ahead stage in front of the formatter. It is
+loaded whenever it is empty or popped, from the queue or, with the queue empty, from the staging
+register, so a hit still reaches the head one cycle after staging. An entry holds the lane, the
+bank, the plate index and the set bit. The head also holds the lane and bank one-hot, as 2 x LANES
+select bits.
+
+The merge counts the hits held in the staging register, the queue and the head, and stops popping
+lanes while that count is 65, so a lane is popped only when its entry is sure of a place. The read
+pointer is kept one-hot. The head load, the queue read and write, and the formatter's pop (head
+valid and the formatter's registered room flag) all come from flops. The merge and the pair port
+both move one pair per cycle, so bursts of spatially close hits are absorbed by the hit FIFOs, and
+the queue covers back-pressure at the port.
 
 The merge serves lanes whose nearly-full flag is set first, in round-robin order among themselves.
 When no such lane has a hit, it serves every lane with a hit in round-robin order. Each of the two
@@ -318,27 +343,29 @@ levels keeps its own pointer. A nearly-full lane holds the stall for every lane 
 and under plain round-robin that took up to LANES cycles (design review, item R12). An assertion in
 the merge checks that a nearly-full lane with a hit is always the one served.
 
-The formatter pops one entry per cycle while its skid buffer has room:
+The formatter pops the head once per cycle while its skid buffer has room:
 
 #. In the pop cycle the plate index addresses the pair-formation copy, and a mux for each row of
-   four lanes takes the lane's record from the hit's bank into a row register. The rows follow
-   the lane array, and the last row is short when LANES is not a multiple of four. At 12 lanes three
-   110-bit rows converge on the east side, where 24 records (12 lanes of two banks) would without
-   the row stage.
+   four lanes takes the record of the hit's lane and bank into a row register. Each of the
+   2 x LANES records has its own select bit in the head, so no decode sits ahead of the row muxes.
+   The rows follow the lane array, and the last row is short when LANES is not a multiple of four.
+   At 12 lanes three 110-bit rows converge on the east side, where 24 records (12 lanes of two
+   banks) would without the row stage.
 #. In the next cycle a mux over the rows, the macro output and the tag form the pair, which is
    written into the skid buffer. The tower slot and epoch come from the ring position and epoch of
    the group that was loaded in the hit's bank.
 #. The skid buffer's head then loads the output register, which drives ``pair_data`` and
    ``pair_valid`` directly.
 
-A pair is at ``pair_valid`` 3 cycles after its queue pop, and 5 cycles after its hit is popped from
-the lane FIFO. A pair that is written into the skid buffer retires its hit, which releases its lane
-record and plate store word.
+A pair is at ``pair_valid`` 3 cycles after the formatter pops it from the head. A hit that finds
+the queue empty, the head free or popped and room in the formatter reaches ``pair_valid`` 5 cycles
+after it is popped from the lane FIFO. A pair that is written into the skid buffer retires its
+hit, which releases its lane record and plate store word.
 
 The skid buffer has 4 entries. They cover the pair in the format stage, the pair popped in the
 current cycle and the cycle of lag in the registered room flag that allows a pop. That flag is
-computed as if no pair leaves, so ``pair_ready`` stays out of it, and the queue keeps popping every
-cycle while ``pair_ready`` is high.
+computed as if no pair leaves, so ``pair_ready`` stays out of it, and the formatter keeps popping
+the head every cycle while ``pair_ready`` is high.
 
 The output register advances when ``pair_ready`` is high or when it holds no pair. ``pair_ready``
 therefore acts on the register's load within the cycle. It reaches only the output register's
@@ -364,21 +391,33 @@ index bit 7, each bank two 128x64 macros side by side). Each entry uses 96 of it
    * - Stage
      - Work
    * - S0
-     - ``frc_data`` and ``frc_valid`` registered at the port
+     - ``frc_data`` and ``frc_valid`` registered at the port, stray check, outstanding counts,
+       macro read address (the return's entry, or a sweep op's entry in a cycle without a return)
    * - S1
-     - directory read and update (live, epoch), outstanding counts, macro read address
+     - directory read and update (live, epoch), macro data into the 96-bit operand register
    * - S2
-     - macro data or forwarded sum, add, result register
+     - result register or operand register, add, result register (the loop)
    * - S3
-     - macro write, with the result kept one more cycle for forwarding
+     - macro write from the result register, export register to the export FIFO
+   * - S4
+     - copy of the written sum, kept for one more cycle
 
-The loop runs from the S2 result register through a forwarding mux to the adder and back into the
-result register, in one cycle. The mux chooses the S2 result, the S3 write data or the macro
-output. The S3 path is needed because the macro returns the old word when it reads an address
-that is being written. Returns to one atom on consecutive cycles therefore add without a stall.
-The loop is a full 32-bit carry chain, which cannot be split, and it sits beside its macros. Its
-adder is a prefix carry tree written out in the RTL (five levels), so that synthesis keeps that
-structure in the loop.
+The macro is read at the edge that loads S1, one stage ahead of the add, and it returns the old
+word when it reads an address that is being written. Its read therefore misses the ops then in S2,
+S3 and S4, and the pipeline forwards their sums:
+
+* The op in S2 is forwarded in the loop itself. When it wrote the same entry, the next op takes the
+  result register in S2 in place of the operand register.
+* The op in S3, whose sum is in the result register, and the op in S4, whose sum is in its copy,
+  are merged into the operand register at the end of S1, the newer one first.
+
+In S2 an AND-OR select (AO22) takes the result register, the operand register or neither (an entry
+that starts from zero) into the adder, whose output loads the result register. The loop is
+therefore flop, AO22, adder, flop in one cycle, and the macro output sees only a mux before the
+operand register. Returns to one atom on consecutive cycles add without a stall. The loop is a
+full 32-bit carry chain, which cannot be split, and it sits beside its macros. Its adder is a
+prefix carry tree written out in the RTL (five levels), so that synthesis keeps that structure in
+the loop.
 
 The plate pipeline subtracts without a negation in the loop. The force is inverted on its way into
 S1, and the loop adder's carry-in adds the one.
@@ -412,9 +451,10 @@ Outstanding counts
 The sequencer reports the hits of each pass as a count per cycle, 2 cycles after they are written
 into the lane FIFOs, and reports the end of the pass one cycle after the pass's last count. The
 export stage adds each count to the pass's ring position and to its set, so every hit of a pass is
-counted before its end is seen. Each accepted return subtracts one from its group's count and one
-from its chunk's count at S1. A group holds at most LANES x 256 hits, and at most RING groups are
-live, so a chunk's count never exceeds RING x LANES x 256 (15,360 at 12 lanes).
+counted before its end is seen. Each accepted return that is not stray subtracts one from its
+group's count and one from its chunk's count at the edge that loads S1. A group holds at most
+LANES x 256 hits, and at most RING groups are live, so a chunk's count never exceeds
+RING x LANES x 256 (15,360 at 12 lanes).
 
 A group is finished when its pass has ended and its count is zero. A chunk is finished when its last
 pass has ended and its count is zero.
@@ -433,11 +473,49 @@ finished chunk is swept likewise over its 256 plate entries, and only entries of
 leave. Only entries that received at least one return that was not stray are exported, so an atom
 with no pair exports nothing.
 
-A sweep finds its next entry with a find-first over the live bits of its range. It injects one op
-per cycle, in cycles without a return and with room in its export FIFO, and the op travels the same
-S1 to S3 pipeline as a return, so that the forwarding also covers a return still in flight for the
-entry. With no returns and room in the FIFO, a sweep of N live entries therefore takes N cycles
-for its ops and 3 more for the pipeline to drain. Returns delay a sweep but are never delayed by it.
+The export stage raises a sweep request for a finished group or chunk and holds it, with the ring
+position or set bit, until the accumulator reports done. The accumulator copies that range beside
+its directory and arms the request once it has been high for two cycles, so that the summary
+below was taken with the copied range.
+
+The sweep finds its entries in a registered summary of the directory. For every group of 16
+entries the summary holds whether an entry of the range is live with the range's epoch, and the
+first such entry. It is taken every cycle while the request is high and leaves out the entry of a
+sweep op in S1, which stays live until the end of that cycle. Because the summary is one cycle old,
+it can still hold the entry of the op injected in the cycle before, so that op's group sits out
+for one cycle. Ops of different groups can follow each other in consecutive cycles, while ops of
+one group are at least a cycle apart.
+
+A sweep op is injected in the S0 slot, in a cycle in which no return is accepted and the registered
+sweep room of its export FIFO allows it (see Export). A stray return takes the slot as well. The op
+travels the same S1 to S3 pipeline as a return, so that the forwarding also covers a return still in
+flight for the entry. Returns delay a sweep but are never delayed by it.
+
+Done is a register. It is set when a summary taken while the request was armed is empty and no
+sweep op is left in S1 to S3. Once a group or chunk is finished every further return for it is
+stray, so its range only loses entries and an empty summary is final. An assertion checks that no
+live entry of the range remains when done is seen. The export stage takes done in the cycle in
+which it is high, and the ring position is free, or the plate sweep counted as done, from the next
+edge.
+
+.. list-table:: Sweep timing with no returns and room in the export FIFO
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Cycles after the request rises
+   * - first op injected
+     - 2
+   * - done, N live entries whose ops alternate between groups
+     - N + 6
+   * - done, N live entries all in one group of 16
+     - 2N + 5
+   * - done, empty range
+     - 3
+
+Done always follows the last op by 5 cycles. At 12 lanes a ring position spans 12 tower entries in
+one or two groups, so a tower sweep is done within 29 cycles. A plate sweep of all 256 entries is
+done after 262.
 
 The chunk-done record for chunk c is formed in the export stage and is not queued. It may leave once
 the last pass of c has ended, its plate sweep is done, every ring position used by its groups has
@@ -459,10 +537,13 @@ waiting and ``exp_ready`` is high. Apart from the chunk-done order above, the or
 records is free.
 
 ``frc_ready`` is a register that is high while each export FIFO has free entries for the ops in S1
-to S3 and three more returns, the last of them accepted at the edge that registers the fall. A sweep
-op waits for more room than that (one entry more for the plate FIFO, two more for the tower FIFO,
-which can wait behind plate sums), so sweeps never lower ``frc_ready``. It is low only under export
-back-pressure and in reset.
+to S3 and three more returns, the last of them accepted at the edge that registers the fall. It is
+low only under export back-pressure and in reset.
+
+A sweep op needs more room than a return. Its room flag is registered, so the flag must cover the
+op itself and one more op that can enter S1 while the flag is registered. A plate sweep op therefore
+needs free entries for the ops in S1 to S3 and five more. The tower FIFO, which can wait behind
+plate sums, keeps one entry more and needs six. Sweeps never lower ``frc_ready``.
 
 Configuration and counters
 ==========================
@@ -485,6 +566,9 @@ flop that is low in reset. It tells the slave that the ``clk`` domain is out of 
 SLVERR.
 
 The configuration reaches the import stage and the lanes as static signals, with no handshake.
+The broadcast tree registers SHIFT, the round mask decoded from it and CUTOFF_LP once, and every
+lane registers its own copy of these, so a new value reaches the lanes two cycles after the CSR
+register changes, later while the lanes are stalled.
 
 Clocks and resets
 =================
@@ -523,9 +607,10 @@ on ``clk`` (``scan_in[14:0]`` to ``scan_out[14:0]``) and one on ``aclk`` (``scan
 ``scan_out[15]``). Keeping the ``aclk`` flops in their own chain avoids a lock-up latch between
 the domains. The scan ports stand in the RTL, with the outputs tied low until stitching.
 
-Clock gates (``ICGx1_ASAP7_75t_L`` behind ``clock_gate``) gate each lane, the broadcast levels, the
-tower record banks, which load once per pass, the import skids, the queue and formatter, the
-accumulators and the export FIFOs. Their test enable is ``scan_en``, so every gated flop shifts.
+Clock gates (``ICGx1_ASAP7_75t_L`` behind ``clock_gate``) gate each lane, the first broadcast
+level, the tower record banks, which load once per pass, the import skids, the queue and formatter,
+the accumulators and the export FIFOs. Their test enable is ``scan_en``, so every gated flop
+shifts.
 
 Floorplan
 =========
@@ -685,7 +770,9 @@ issue about 0.5 pairs per cycle, well under the 0.85 bound below.
      - 85,676
 
 The 12-lane figures come from the first 12-lane netlist, which predates the merge priority of
-design review item R12 and the plate negation in the adder's carry-in. At about 85,700 mapped cells
+design review item R12, the plate negation in the adder's carry-in, and the changes that followed
+the first placement (the queue head, the lanes' own operand and configuration registers, and the
+accumulators' operand register and sweep summary). At about 85,700 mapped cells
 the block is still well above the 50,000 of the plan, and the lane count cannot go lower. The
 placed count is the one that the flow reports for the final netlist.
 
@@ -773,8 +860,9 @@ In box order about 13 consecutive plates can hit all 16 lanes of a compact group
 FIFOs absorb such a burst. A one-pass queue model put the candidate rate in box order at 67 to 72%
 with 4-entry hit FIFOs and at 97 to 99% with 16 entries, so the hit FIFOs have 16 entries.
 
-The pair queue has 64 entries of LANE_W + 10 bits (14 at 12 lanes). At the workload's 0.5 pairs
-per cycle it absorbs about 120 cycles of ``pair_ready`` low before the hit FIFOs start to fill.
+The pair queue has 64 entries of LANE_W + 10 bits (14 at 12 lanes), and the head register is a
+65th place. At the workload's 0.5 pairs per cycle they absorb about 130 cycles of ``pair_ready``
+low before the hit FIFOs start to fill.
 
 Timing budgets
 --------------
