@@ -79,3 +79,18 @@ these cycles:
   stage registers its sweep room.
 
 The floorplan was left as it was for the second run, so that the RTL's effect could be seen alone.
+
+Result
+------
+
+Run 2 placed the fixed RTL (3ed6b0a) with the same floorplan scripts:
+
+=========================  ========  ========
+Figure                     Run 1     Run 2
+=========================  ========  ========
+WNS at SS (ps)             -107.2    -0.5
+TNS at SS (ps)             -36,742   -1.0
+Failing setup endpoints    850       3
+=========================  ========  ========
+
+The unit pairs of this run no longer fail. Run 2's record has the rest.

@@ -34,6 +34,18 @@ placed standard cells without taps, and utilization counts cells, taps and macro
      - 84,762
      - 228.528 x 163.350
      - 54.9%
+   * - `run2 <run2.rst>`_
+     - 3ed6b0a
+     - 88d99c8
+     - detailed placement
+     - -0.5
+     - -1.0
+     - -61.0 / -69.0
+     - 0
+     - n/a
+     - 84,157
+     - 232.848 x 166.590
+     - 54.6%
 
 .. [#retimed] Timed again on the same database with the constraints of c03aad5. The run's own hold
    report still held scan_en to the tester cycle for hold into aclk, which put a false -8,896 ps
