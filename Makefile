@@ -6,6 +6,9 @@ NTM_BUILD = $(BUILD)
 export FLOW_HOME NUM_CORES NTM_BUILD
 SHELL = /bin/bash
 
+# A stage that fails leaves no database behind that a later make could take as built.
+.DELETE_ON_ERROR:
+
 .PHONY: all
 all: timing
 
