@@ -399,6 +399,40 @@ def lanes_case(lanes):
             group.append(case.atom((0, 0, -1), near([224 * unit, 224 * unit], 8 * unit, BOX - 1000)))
     plates = [case.atom((0, 0, 0), near(spot, 2 * unit, 1000)) for _ in range(20)]
     case.segment(standard_config(), [([group], plates)], round_robin=True)
+
+    # SHIFT 3, 5 and 6 bring the low bits of |d| into the rounding and saturation of the quantizer. Each lane
+    # meets plates at CUTOFF_LP and CUTOFF_LP + 1 once with every d negative and a whole number of steps,
+    # which needs the round-up and sets bit 5 of some |d|, and once with mixed signs and remainders that
+    # leave one low bit set in a negative d. The last plate saturates x for SHIFT 5 and below.
+    for shift, steps in ((3, 41), (5, 40), (6, 38)):
+        unit = 1 << shift
+        config = Config(cutoff=cutoff_for_radius(steps * unit + unit // 3, shift), shift=shift, **STANDARD_REGION)
+        edges = []
+        for total in (config.cutoff, config.cutoff + 1):
+            triples = [(qx, qy, qz) for qz in range(1, 60) for qy in range(qz + 1) for qx in range(qy + 1)
+                       if qx * qx + qy * qy + qz * qz == total]
+            triples.sort(key=lambda triple: -any((q << shift) & 32 for q in triple))
+            edges.extend(triples[:4])
+        group = []
+        plates = []
+        for lane in range(lanes):
+            x = BOX // 8 + (lane % 4) * BOX // 4 + case.rng.randrange(unit)
+            y = BOX // 16 + (lane // 4) * BOX // 8 + case.rng.randrange(unit)
+            tower = case.atom((0, 0, -1), [x, y, BOX - 1 - case.rng.randrange(unit)])
+            group.append(tower)
+            for number, (qx, qy, qz) in enumerate(edges):
+                plates.append(case.atom((0, 0, 0), [tower.x + qx * unit, tower.y + qy * unit, tower.z + qz * unit]))
+                low_y = unit - (1 << (number + lane) % shift)
+                low_z = unit - (1 << (number + lane + 1) % shift)
+                plates.append(case.atom((0, 0, 0), [tower.x - qy * unit - (unit - 1), tower.y + qx * unit + low_y,
+                                                    tower.z + qz * unit + low_z]))
+            plates.append(case.atom((0, 0, 0), [tower.x - (1 << 13) - 3 * unit, tower.y, tower.z + 2 * unit]))
+        for lane, tower in enumerate(group):
+            sums = [sum(quantize(a - b, shift) ** 2 for a, b in ((tower.x, plate.x), (tower.y, plate.y),
+                                                                  (tower.z, plate.z))) for plate in plates]
+            if config.cutoff not in sums or config.cutoff + 1 not in sums:
+                raise SystemExit("lanes: lane %d has no candidate at the cutoff for SHIFT %d" % (lane, shift))
+        case.segment(config, [([group], plates)])
     return case
 
 
