@@ -37,9 +37,10 @@ Closed:
 - Specification, interface and integration notes, and the design review table (doc/).
 - Reference model with a property test of exactly-once pair ownership, and the generated test cases.
 - Full RTL at LANES = 12, with the self-checking testbench (12 runs, about 2 s together).
-- `signoff run signoff/ntm.toml --only lock,design,bench,mutants` passes on a770eda (bench 16 of 16
-  items; mutants pass with two survivors, listed below), and `--only coverage` passes on f422f84
-  (the same RTL).
+- `signoff run signoff/ntm.toml --only lock,design,bench,mutants` passes on a770eda through CI's
+  own entry (bench 16 of 16 items), and `--only design,bench,mutants` again on d68a8d0, after the
+  lanes run gained small-SHIFT cases; one mutant survives (below). `--only coverage` passes on
+  f422f84 (the same RTL).
 - Constraints for the `func` and `shift` modes; `signoff run --early` on the placed database passes
   lock, placement (taps), sdc, constrained and exceptions.
 - The flow through detailed placement, with our own floorplan, taps, power grid, scan flop swap and
@@ -53,10 +54,9 @@ Open:
   constraints are to be checked before hold repair.
 - The placed size: 12 lanes is the smallest legal value, and the block places about 85,000 cells
   against the planned 50,000. The planned size is corrected in the specification; function was not cut.
-- Two mutants survive the bench on a770eda. One sticks a low bit of a lane's quantizer mask, which
-  only a small SHIFT exposes, and the cases use large ones. The other sticks the select of one plate
-  directory entry during reset, which changes only an epoch bit that is rewritten before it is read;
-  no port shows it in functional mode.
+- One mutant survives the bench on d68a8d0. It sticks the select of one plate directory entry during
+  reset, which changes only an epoch bit that is rewritten before it is read, so no port shows it in
+  functional mode.
 - The flow's own SDC gives scan_en paths the tester's cycle (a multicycle path inside clk). Sign-off
   times those paths in the shift mode at 100 MHz without an exception.
 - Scan stitching, clock trees, hold repair, routing, GDS and the full sign-off run have not been run.
