@@ -7,6 +7,11 @@ set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 # A run that overflows stops here, since detailed routing would not converge on it.
+# Most of the detailed router's markers in run 4 lay on M2 and M3, under the dense cell pins, while
+# the global route used 23% of the tracks. Less of M2 and M3 is offered here, so that long
+# connections climb to M4 and above and the lower layers keep room for pin access.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
 file mkdir $build_dir/reports
 pin_access
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
