@@ -103,6 +103,55 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL holds the ports with outputs tied low"
 
+# FIXED AND IGNORED BITS
+# Outputs that the specification fixes at zero, and input bits that it ignores.
+[[allow]]
+what = "constant_output"
+names = ["exp_data[106]", "exp_data[107]", "exp_data[108]", "exp_data[109]", "exp_data[110]", "exp_data[111]"]
+reason = "export record bits 111:106 are zero (specification, Record formats, Export record)"
+
+[[allow]]
+what = "constant_output"
+names = ["pair_data[117]", "pair_data[118]", "pair_data[119]", "pair_data[120]", "pair_data[121]",
+         "pair_data[122]", "pair_data[123]", "pair_data[124]", "pair_data[125]", "pair_data[126]",
+         "pair_data[127]", "pair_data[247]", "pair_data[248]", "pair_data[249]", "pair_data[250]",
+         "pair_data[251]", "pair_data[252]", "pair_data[253]", "pair_data[254]", "pair_data[255]"]
+reason = "pair bits 127:117 and 255:247 are zero (specification, Record formats, Pair)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the responses are OKAY (0) or SLVERR (2) only, so bit 0 is always zero (interface specification, Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["twr_data[112]", "twr_data[113]", "twr_data[114]", "twr_data[115]", "twr_data[116]",
+         "twr_data[117]", "twr_data[118]", "twr_data[119]", "twr_data[120]", "twr_data[121]",
+         "twr_data[122]", "twr_data[123]", "twr_data[124]", "twr_data[125]", "twr_data[126]",
+         "twr_data[127]"]
+reason = "import record bit 112 is set by the import stage and ignored on arrival; bits 127:113 are reserved and ignored (specification, Record formats, Import record)"
+
+[[allow]]
+what = "unread_input"
+names = ["plt_data[111]", "plt_data[112]", "plt_data[113]", "plt_data[114]", "plt_data[115]",
+         "plt_data[116]", "plt_data[117]", "plt_data[118]", "plt_data[119]", "plt_data[120]",
+         "plt_data[121]", "plt_data[122]", "plt_data[123]", "plt_data[124]", "plt_data[125]",
+         "plt_data[126]", "plt_data[127]"]
+reason = "chunk end is ignored on the plate stream, bit 112 on arrival, and bits 127:113 are reserved (specification, Record formats, Import record)"
+
+[[allow]]
+what = "unread_input"
+names = ["frc_data[112]", "frc_data[113]", "frc_data[114]", "frc_data[115]", "frc_data[116]",
+         "frc_data[117]", "frc_data[118]", "frc_data[119]", "frc_data[120]", "frc_data[121]",
+         "frc_data[122]", "frc_data[123]", "frc_data[124]", "frc_data[125]", "frc_data[126]",
+         "frc_data[127]"]
+reason = "force return bits 127:112 are ignored (specification, Record formats, Force return)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "address bits 1:0 are ignored (interface specification, Ports)"
+
 # REVIEW CASES
 # The design file lists at most twelve runs, so the runs for the second review's cases stand here.
 [[extra_bench]]
