@@ -2,6 +2,9 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(ROOT)/build/flow
 NUM_CORES = 8
+# The detailed router runs alone, and its memory (36 GB at 104,000 cells) leaves room for no other
+# run beside it, so it takes all but one of the machine's 15 cores, also at a fixed count.
+ROUTE_CORES = 14
 NTM_BUILD = $(BUILD)
 export FLOW_HOME NUM_CORES NTM_BUILD
 SHELL = /bin/bash
@@ -91,6 +94,7 @@ $(BUILD)/scan_stitch.odb: $(BUILD)/detail_place.odb $(STAMPS)/scan_stitch.sha256
 $(BUILD)/cts.odb: $(BUILD)/scan_stitch.odb $(STAMPS)/cts.sha256
 $(BUILD)/global_route.odb: $(BUILD)/cts.odb $(STAMPS)/global_route.sha256
 $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(STAMPS)/detail_route.sha256
+$(BUILD)/detail_route.odb: private NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/final.odb: $(BUILD)/detail_route.odb $(STAMPS)/final.sha256
 
 $(BUILD)/%.odb:

@@ -100,6 +100,189 @@ foreach iterm $macro_clock_pins {
     utl::info FLW 23 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
 }
 
+# SCAN ORDER BY CLOCK LEAF
+# Stitched by place alone, neighbouring flops of a chain hang on different leaves of the tree, and
+# the skew between them makes many shift paths (QN straight to SI) miss hold. Each chain keeps its
+# flops, regrouped by the leaf net that clocks them. A reset pipeline moves as one unit, in stage
+# order, and never ends a chain.
+set synchronizer_pattern {u_reset_*/stage*}
+
+proc chain_flops_from_port {chain} {
+    global block
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set buffer ""
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq ""} {
+        utl::error FLW 26 "scan_in\[$chain\] has no input buffer"
+    }
+    set net [[$buffer findITerm Y] getNet]
+    set order {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                if {$next ne ""} {
+                    utl::error FLW 27 "[$net getName] feeds two scan inputs"
+                }
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} break
+        lappend order $next
+        set net [[$next findITerm QN] getNet]
+        if {[llength $order] > 100000} {
+            utl::error FLW 28 "chain $chain does not end"
+        }
+    }
+    return [list $order $net]
+}
+
+proc hop_length {order} {
+    set total 0
+    set previous ""
+    foreach inst $order {
+        set location [$inst getLocation]
+        if {$previous ne ""} {
+            incr total [expr {abs([lindex $location 0] - [lindex $previous 0]) + abs([lindex $location 1] - [lindex $previous 1])}]
+        }
+        set previous $location
+    }
+    return $total
+}
+
+set hops_before 0
+set hops_after 0
+set leaf_changes_before 0
+set leaf_changes_after 0
+set chain_report {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lassign [chain_flops_from_port $chain] order last_net
+    set out_buffer ""
+    foreach iterm [$last_net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            set out_buffer [$iterm getInst]
+        }
+    }
+    if {$out_buffer eq ""} {
+        utl::error FLW 29 "chain $chain does not end on its output buffer"
+    }
+
+    # Units: a reset pipeline's stages in a row, or a single flop.
+    set units {}
+    set unit {}
+    set unit_group ""
+    foreach inst $order {
+        set name [$inst getName]
+        set group ""
+        if {[string match $synchronizer_pattern $name]} {
+            regexp {^(.*)/stage} $name -> group
+        }
+        if {$group ne "" && $group eq $unit_group} {
+            lappend unit $inst
+            continue
+        }
+        if {[llength $unit] > 0} {
+            lappend units [list $unit_group $unit]
+        }
+        set unit [list $inst]
+        set unit_group $group
+    }
+    lappend units [list $unit_group $unit]
+
+    # Groups by the leaf net of each unit's first flop. The chain runs down the half of its region
+    # nearer its scan_in pin and up the other half, through the groups in the order of their
+    # centroids, and through each group's flops in the same direction.
+    set members [dict create]
+    set sum_x [dict create]
+    set sum_y [dict create]
+    foreach item $units {
+        set inst [lindex $item 1 0]
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        lassign [$inst getLocation] x y
+        dict lappend members $leaf [list $item $y]
+        dict incr sum_x $leaf $x
+        dict incr sum_y $leaf $y
+    }
+    set centroids {}
+    dict for {leaf items} $members {
+        set count [llength $items]
+        lappend centroids [list $leaf [expr {double([dict get $sum_x $leaf]) / $count}] \
+            [expr {double([dict get $sum_y $leaf]) / $count}]]
+    }
+    set centroids [lsort -real -index 1 $centroids]
+    set half [expr {[llength $centroids] / 2}]
+    set west [lrange $centroids 0 [expr {$half - 1}]]
+    set east [lrange $centroids $half end]
+    set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    set west_x [lindex $centroids 0 1]
+    set east_x [lindex $centroids end 1]
+    if {abs($pin_x - $west_x) <= abs($pin_x - $east_x)} {
+        set legs [list [list $west -decreasing] [list $east -increasing]]
+    } else {
+        set legs [list [list $east -decreasing] [list $west -increasing]]
+    }
+    set new_units {}
+    foreach leg $legs {
+        lassign $leg groups direction
+        foreach group [lsort -real $direction -index 2 $groups] {
+            foreach entry [lsort -real $direction -index 1 [dict get $members [lindex $group 0]]] {
+                lappend new_units [lindex $entry 0]
+            }
+        }
+    }
+    if {[lindex $new_units end 0] ne ""} {
+        set new_units [linsert [lrange $new_units 0 end-1] 0 [lindex $new_units end]]
+    }
+    set new_order {}
+    foreach item $new_units {
+        lappend new_order {*}[lindex $item 1]
+    }
+    if {[llength $new_order] != [llength $order]} {
+        utl::error FLW 30 "chain $chain lost flops in the reorder"
+    }
+
+    foreach list [list $order $new_order] counter {leaf_changes_before leaf_changes_after} {
+        set previous ""
+        foreach inst $list {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {$previous ne "" && $leaf ne $previous} {
+                incr $counter
+            }
+            set previous $leaf
+        }
+    }
+    incr hops_before [hop_length $order]
+    incr hops_after [hop_length $new_order]
+
+    # Stitching again: each flop's SI takes the previous flop's QN net.
+    set shift_net [[[lindex $order 0] findITerm SI] getNet]
+    foreach inst $new_order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $shift_net
+        set shift_net [[$inst findITerm QN] getNet]
+    }
+    [$out_buffer findITerm A] disconnect
+    [$out_buffer findITerm A] connect $shift_net
+    lappend chain_report [list $chain [llength $new_order] [[lindex $new_order 0] getName] [[lindex $new_order end] getName]]
+}
+set dbu [$block getDefUnits]
+utl::info FLW 31 [format "scan hops between clock leaves: %d before the reorder, %d after; neighbour distance %.0f um before, %.0f um after" \
+    $leaf_changes_before $leaf_changes_after [expr {double($hops_before) / $dbu}] [expr {double($hops_after) / $dbu}]]
+
+set report [open $build_dir/reports/scan_chains.txt w]
+puts $report [format "%-5s %-5s %6s  %-50s %s" chain clock length first last]
+foreach item $chain_report {
+    lassign $item chain length first last
+    puts $report [format "%-5d %-5s %6d  %-50s %s" $chain [expr {$chain == 15 ? "aclk" : "clk"}] $length $first $last]
+}
+close $report
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the mean arrival at the registers, so the constraints are read again.
 set ::clock_tree_built 1

@@ -26,6 +26,12 @@ unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_dont_use [get_lib_cells */HB*xp67*]
 
+# Delay cells sit beside their drivers, and in run 5 two of them drove 40 um wires at over 400 ps of
+# slew on the worst setup path. Slews are repaired again after the hold repair, then setup, without
+# removing buffers, so that the delay cells stay.
+repair_design
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt

@@ -79,7 +79,8 @@ and after the second iteration::
 
 Most of the first iteration's markers are on M2 and M3 (end-of-line keep-out, spacing and shorts),
 where the cell pins are dense: 104,024 cells after repair, 23% more than placed in run 2, with 2,582
-hold buffers. The router's time follows the markers, so the next run should reach it with fewer
+hold buffers by the repair's messages (run 5's record shows that those messages count far fewer
+delay cells than the repair places). The router's time follows the markers, so the next run should reach it with fewer
 cells (less hold repair, see below) and judge the M2 and M3 load at global route.
 
 Diagnosis

@@ -71,12 +71,27 @@ placed standard cells without taps, and utilization counts cells, taps and macro
      - 104,024 [#routed]_
      - 233.280 x 166.860
      - n/a
+   * - `run5 <run5.rst>`_
+     - 641f0e8
+     - 156e0a4
+     - detailed route, stopped in its second iteration
+     - -328.1 [#routed]_
+     - -27,046 [#routed]_
+     - -33.7 (worst of both) [#routed]_
+     - 0
+     - 31,285 after the router's first iteration
+     - 104,101 [#routed]_
+     - 233.280 x 166.860
+     - n/a
 
 .. [#tree] After the tree and its setup and hold repair, with propagated clocks, on placement
    parasitics. The run's build area was not kept; the figures are those read from its log at the
    time (runs/run3.rst).
 .. [#routed] After global route and the repair on global-route parasitics, with propagated clocks
-   and hold repaired at both corners; cells include the clock tree and 2,582 hold buffers.
+   and hold repaired at both corners; cells include the clock tree and the delay cells of hold
+   repair. Run 4's record gave 2,582 hold buffers from the repair's messages; in run 5 those
+   messages gave 468 while the database held 11,324 delay cells after the tree stage alone, so run
+   4's count is too low as well.
 
 .. [#retimed] Timed again on the same database with the constraints of c03aad5. The run's own hold
    report still held scan_en to the tester cycle for hold into aclk, which put a false -8,896 ps

@@ -11,8 +11,8 @@ export records. It is one flat hard macro on ASAP7 at 1.125 GHz, with ten SRAM m
 ![Placed layout, cells coloured by unit](runs/ntm_placed.png)
 
 The picture is the placed database of run 2 (see runs/runs.rst). Dark blocks are the SRAM macros,
-with their pin edges in yellow. No run has reached a routed database yet (run 4 was stopped in
-detailed routing), so there is no routed picture.
+with their pin edges in yellow. No run has reached a routed database yet (runs 4 and 5 were
+stopped in detailed routing), so there is no routed picture.
 
 ## RTL freeze
 
@@ -32,15 +32,20 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 | Pair port bubbles | 0 | 0 | backpressure run | 326b644 (RTL 641f0e8) |
 | Return stall cycles, same-atom burst | 0 | 0 | burst run | 326b644 (RTL 641f0e8) |
 | Line and branch coverage | at least 90% each | 100.0% lines, 99.8% branches | `--only coverage` | 326b644 (RTL 641f0e8) |
-| Setup at SS, 5% OCV, after the tree and global route | met at sign-off | WNS -168.5 ps, TNS -30,673 ps on global-route parasitics | run 4 | 326b644 (RTL 641f0e8) |
-| Hold at SS and FF | met at sign-off | -18.5 ps after repair at global route (2,582 hold buffers) | run 4 | 326b644 (RTL 641f0e8) |
+| Setup at SS, 5% OCV, after the tree and global route | met at sign-off | WNS -328.1 ps, TNS -27,046 ps on global-route parasitics (run 4: -168.5 ps, -30,673 ps) | run 5 | 156e0a4 (RTL 641f0e8) |
+| Hold at SS and FF | met at sign-off | -33.7 ps after repair at global route, with 11,324 delay cells placed by the tree stage's repair (run 4: -18.5 ps) | run 5 | 156e0a4 (RTL 641f0e8) |
 | Setup and hold, routed and extracted, both modes | met | not run: no routed database yet | | |
 | SLVT share | at most 28% of cells | 13.20% (13,726 of 104,024 cells) after global route | run 4, slvt_share check | 326b644 (RTL 641f0e8) |
 | Static IR drop | at most 2% per rail | not run yet (needs the routed database) | | |
 | Starting utilization | 52% | 52.05% (cells at scan size and macros over the 38,925.1 um² core) | run 4, start_utilization check | 326b644 (RTL 641f0e8) |
 | Placed cells | about 50,000 (planned) | 80,477 at the start of placement, 104,024 after the tree and repair, at LANES = 12 | run 4 | 326b644 (RTL 641f0e8) |
+| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 80,438 logic cells (sign-off size check, on the stitched netlist) | run 5, partial sign-off run | 156e0a4 (RTL 641f0e8) |
 
 ## Status
+
+The figures below name their runs; runs 4 and 5 were made with the flow of 326b644 and 156e0a4 on
+the RTL of 641f0e8, and the function checks on 326b644. The tree stage's scan regrouping and the
+global route stage's repair after hold came later and have not yet run in a full flow.
 
 Closed:
 - Specification, interface and integration notes, and the design review table (doc/), with the
@@ -51,11 +56,14 @@ Closed:
 - `signoff run signoff/ntm.toml --only lock,design,bench,mutants,coverage` passes on 326b644 (bench
   16 of 16 items, coverage 100.0% of lines and 99.8% of branches, mutants 2 of 2 items). Coverage
   runs in CI. One mutant survives (below).
-- The flow through global route with no overflow (run 4): synthesis, floorplan, taps, power grid to
+- The flow through global route with no overflow (runs 4 and 5): synthesis, floorplan, taps, power grid to
   M9, scan flop swap, placement, scan stitching into 16 chains (15 on clk, 1 on aclk, none ending on
   a synchronizer), clock trees for clk and aclk balanced to each other, and repair of setup and hold
   on the tree and on global-route parasitics. The stages for detailed routing, fill and the GDS are
   written (flow/detail_route.tcl, final.tcl, gds.sh); detailed routing has run but not finished.
+- Sign-off's logic checks on run 5's stitched database, standing in for the final netlist (a
+  partial run, runs/run5.rst): size, structure (with the fixed and ignored bits of the record
+  formats listed), crossings, equiv, rtl and gatesim pass.
 - Project checks written and seen to fail on a bad input: the four-state simulation, the SLVT
   share, the starting utilization, the forwarding-loop report and the scan-shift simulation
   (`make project-checks`, `make checks-broken`). On run 4: start_utilization passes (52.05%),
@@ -70,8 +78,18 @@ Open:
 - Not signed off. No run has a routed database, so neither the full `signoff run` in the func and
   shift modes, nor the GDS, the IR drop map, the DRC and LVS counts, nor the routed timing exist
   yet. Run 4 was stopped in detailed routing (36,362 markers after the router's first iteration,
-  4,258 after its second); signoff/pending is therefore not written yet.
-- Setup misses by 168.5 ps at global route (run 4). The pair formatter's output slices (pair_ready,
+  4,258 after its second), and run 5 too (31,285 after the first; its second iteration had run 40
+  minutes and was a third done); signoff/pending is therefore not written yet. The detailed router
+  takes over two hours on 104,000 cells with most markers on M2, which leaves no room in one
+  working day for the GDS and the sign-off run after it.
+- Hold repair placed 11,324 delay cells in run 5's tree stage, mostly on scan hops between flops on
+  different clock leaves. The tree stage now regroups each chain by clock leaf: run again from run
+  5's stitched database, it left 5,783 hold endpoints instead of 13,104 and placed 5,412 delay cells
+  instead of 11,324 (runs/run5.rst, a build at four threads). No full run has used it yet.
+- Setup after global route fell from -122.4 ps (after setup repair) to -328.1 ps in run 5, because
+  delay cells from hold repair drive long wires at over 400 ps of slew. The global route stage now
+  repairs slew and setup again after hold; not yet judged by a run.
+- Setup misses by 168.5 ps at global route in run 4. The pair formatter's output slices (pair_ready,
   311 ps inside the block) and the export output register (exp_ready) lead; runs/run4.rst gives the
   path, its causes (split load mux, a trunk of 77 ps from a corner clk pin, 100 ps of delay chain in
   the tree) and the fixes planned for the next run.
@@ -118,8 +136,8 @@ The whole sign-off, from a clean checkout:
 
     make signoff
 
-It builds the flow to the GDS (over four hours at eight threads: run 4 took two hours to global
-route and had spent another two in detailed routing, unfinished, when it was stopped), runs
+It builds the flow to the GDS (over four hours at eight threads: runs 4 and 5 took about two hours
+to global route and had spent another two in detailed routing, unfinished, when they were stopped), runs
 `signoff run signoff/ntm.toml` in full, then the project's own checks and their broken-input runs.
 
 Other targets:
@@ -140,8 +158,9 @@ Other targets:
 | `make drop-map` | the static drop maps of VDD and VSS from the last sign-off run |
 
 build/ is a work area and is not part of the repository. Each stage reruns when the content of its
-inputs changes. The flow runs at a fixed eight threads (NUM_CORES in the Makefile), since the router
-and the placer repeat exactly only at a fixed thread count.
+inputs changes. The flow runs at a fixed eight threads (NUM_CORES in the Makefile) and the detailed
+router, which runs alone, at a fixed fourteen (ROUTE_CORES), since the router and the placer repeat
+exactly only at a fixed thread count. Runs 1 to 5 routed at eight.
 
 ## Layout of the repository
 
