@@ -20,17 +20,31 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+# Setup repair sized delay cells of hold repair into fast buffers: after the run 5 experiment, the
+# worst hold path at FF (-59.7 ps) ran through hold7539, placed as HB4xp67 and left as a BUFx4 of
+# SLVT. The delay cells are therefore held against setup repair, and freed again after it.
+proc hold_delay_cells {hold} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match HB* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch $hold
+        }
+    }
+}
 repair_design
+hold_delay_cells 1
 repair_timing -setup -repair_tns 100
+hold_delay_cells 0
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_dont_use [get_lib_cells */HB*xp67*]
 
 # Delay cells sit beside their drivers, and in run 5 two of them drove 40 um wires at over 400 ps of
-# slew on the worst setup path. Slews are repaired again after the hold repair, then setup, without
-# removing buffers, so that the delay cells stay.
+# slew on the worst setup path. Slews are repaired again after the hold repair, then setup, with the
+# delay cells held and no buffer removed.
 repair_design
+hold_delay_cells 1
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
+hold_delay_cells 0
 
 global_route -start_incremental
 detailed_placement

@@ -119,12 +119,59 @@ delay cells at under a third of the first order's scan wire. The scan-shift simu
 its tree database (`make scan-sim SCAN_ODB=...`, 16 chains of 19,226 flops, 491 s), and its
 broken-input run failed on chain 7 alone, as it must.
 
+Side experiment: global route after the regrouped tree
+------------------------------------------------------
+
+The same separate build then ran the global route stage at eight threads on the centroid-walk tree
+database, with the repair of slew and setup after hold (flow of b6919bd). From its log::
+
+   Total          4540898       1259045           27.73%             0 /  0 /  0
+   worst slack max -170.32        (before repair)
+   worst slack min -61.33         (before repair)
+   final |      63 |     487 |       78 |      8 |   145 |    +0.0% | -124.350 | ...   (setup repair)
+   [INFO RSZ-0046] Found 1266 endpoints with hold violations.
+   [INFO RSZ-0034] Found 1 slew violations.                             (slew repair after hold)
+   final |      63 |     114 |       14 |      1 |    43 |    +0.0% | -120.297 | ...   (setup after hold)
+   worst slack max -140.56
+   worst slack min -59.68
+   tns max -16798.93
+   stage global_route took 4653 s
+
+Against run 5 the stage ended 187.5 ps better in setup (-140.6 against -328.1 ps) and 10,248 ps
+better in TNS, with 6,690 delay cells against 13,457 in run 5's global-route database (counted in
+both), and 102,817 instances; but hold
+ended at -59.7 ps against -33.7. The worst hold path, read on its database in an STA session of our
+own (fast corner, global-route parasitics)::
+
+   Startpoint: gen_lane[10].u_lane/active_position[23]$_DFF_P_
+   Endpoint: gen_lane[10].u_lane/stage_1_x[24]$_DFF_P_
+                         233.0  233.0   clock network delay (propagated)
+      3    2.9   23.4   35.3  268.2 ^ gen_lane[10].u_lane/active_position[23]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      1    1.2   11.7    9.5  277.8 v gen_lane[10].u_lane/_4429_/Y (INVx1_ASAP7_75t_R)
+      1    4.1   14.2   16.9  294.7 v gen_lane[10].u_lane/_4522_/Y (MAJx2_ASAP7_75t_SL)
+      1   12.6   20.7   20.3  315.0 v hold7539/Y (BUFx4_ASAP7_75t_SL)
+                                321.1   data arrival time
+                         392.2  392.2   clock network delay (propagated)
+                           8.0  400.2   clock uncertainty
+                         -24.4  375.8   clock reconvergence pessimism
+                           5.0  380.8   library hold time
+                                -59.7   slack (VIOLATED)
+
+Two causes show. hold7539 was placed by hold repair as an HB4xp67 and is now a BUFx4 of SLVT: a
+setup repair sized it up, which undoes the hold fix. And the capture flop is clocked 159 ps after
+the launch flop in the same lane, a skew between the lane's gated tree and its free registers that
+the tree builder leaves.
+
 Fixes for the next run
 ----------------------
 
+- The global route stage holds the delay cells (HB*) against both of its setup repairs and frees
+  them after each (flow/global_route.tcl, hold_delay_cells). Not yet run.
+- The skew between the lanes' gated trees and their free registers (159 ps at FF on the path
+  above) is open.
 - Chains regrouped by clock leaf in the clock tree stage (the side experiment's centroid walk).
-- After hold repair in the global route stage, a slew repair and a setup pass again, so that no
-  delay cell reaches the router with a slew over the limit.
+- After hold repair in the global route stage, a slew repair and a setup pass again (in b6919bd,
+  and judged by the experiment above).
 - The export and pair ready paths, the clock pin at the north-east corner and the late force-return
   input registers of run 4's record are still open.
 

@@ -87,8 +87,11 @@ Open:
   5's stitched database, it left 5,783 hold endpoints instead of 13,104 and placed 5,412 delay cells
   instead of 11,324 (runs/run5.rst, a build at four threads). No full run has used it yet.
 - Setup after global route fell from -122.4 ps (after setup repair) to -328.1 ps in run 5, because
-  delay cells from hold repair drive long wires at over 400 ps of slew. The global route stage now
-  repairs slew and setup again after hold; not yet judged by a run.
+  delay cells from hold repair drive long wires at over 400 ps of slew. With the regrouped chains
+  and a slew and setup repair after hold, a global route run from the regrouped tree ended at
+  -140.6 ps setup but -59.7 ps hold (runs/run5.rst): setup repair had sized a delay cell into a fast
+  buffer, and the lanes' gated trees are clocked up to 159 ps after their free registers at FF. The
+  stage now holds the delay cells against setup repair; not yet run. The lane skew is open.
 - Setup misses by 168.5 ps at global route in run 4. The pair formatter's output slices (pair_ready,
   311 ps inside the block) and the export output register (exp_ready) lead; runs/run4.rst gives the
   path, its causes (split load mux, a trunk of 77 ps from a corner clk pin, 100 ps of delay chain in
