@@ -26,8 +26,8 @@ GDS_ALLOW_EMPTY='fake.*' klayout -zz \
     -rd in_def=final.def \
     -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds" \
     -rd seal_file="" \
-    -rd out_file=final.gds.tmp \
+    -rd out_file=final.partial.gds \
     -rd tech_file=objects/klayout.lyt \
     -rd layer_map="" \
     -r $FLOW_HOME/util/def2stream.py
-mv final.gds.tmp final.gds
+mv final.partial.gds final.gds
