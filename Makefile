@@ -153,8 +153,8 @@ CHECKS = $(ROOT)/build/checks
 CHECK_ODB ?= $(BUILD)/final.odb
 START_ODB ?= $(BUILD)/scan.odb
 SIGNOFF_OUT ?= $(ROOT)/build/signoff/ntm
-SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow.spef
-SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast.spef
+SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 
 .PHONY: four-state slvt-share start-utilization forwarding-loop scan-sim scan-sim-broken project-checks checks-broken
 four-state:

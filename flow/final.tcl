@@ -2,9 +2,11 @@ source flow/setup.tcl
 load_stage detail_route
 
 # FILL
-# Decaps go in first, then plain fillers close the rows.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers of each threshold voltage close the rows (each row takes fillers of its own cells'
+# implant). No decap cells: placed after routing, their first-metal shapes can break spacing to the
+# routed wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

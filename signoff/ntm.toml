@@ -1,5 +1,7 @@
 include = ["signoff/ntm.limits.toml", "signoff/ntm.sources.toml"]
 design = "design.json"
+# About 100,000 instances and ten macros: every tool gets three times its usual time-out.
+patience = 3
 
 [vars]
 build = "build/flow"
