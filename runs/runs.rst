@@ -83,6 +83,18 @@ placed standard cells without taps, and utilization counts cells, taps and macro
      - 104,101 [#routed]_
      - 233.280 x 166.860
      - n/a
+   * - `run6 <run6.rst>`_
+     - 641f0e8
+     - d174f22
+     - GDS and full sign-off run
+     - -190.2 [#signoff]_
+     - n/a [#signoff]_
+     - -3.0 / -45.9 [#signoff]_
+     - 0
+     - 3,416 after the router's second iteration
+     - 97,393 [#signoff]_
+     - 233.280 x 166.860
+     - n/a
 
 .. [#tree] After the tree and its setup and hold repair, with propagated clocks, on placement
    parasitics. The run's build area was not kept; the figures are those read from its log at the
@@ -92,6 +104,11 @@ placed standard cells without taps, and utilization counts cells, taps and macro
    repair. Run 4's record gave 2,582 hold buffers from the repair's messages; in run 5 those
    messages gave 468 while the database held 11,324 delay cells after the tree stage alone, so run
    4's count is too low as well.
+
+.. [#signoff] From the sign-off run on the routed and extracted database (func mode; SS for setup,
+   SS / FF for hold, after repair). Sign-off gives the number of missing endpoints (402 at SS) and
+   their sum (-23.2 ns), not the TNS of the other rows. Cells are the standard cells without taps
+   and fillers, as counted by the SLVT share check.
 
 .. [#retimed] Timed again on the same database with the constraints of c03aad5. The run's own hold
    report still held scan_en to the tester cycle for hold into aclk, which put a false -8,896 ps

@@ -8,11 +8,12 @@ export records. It is one flat hard macro on ASAP7 at 1.125 GHz, with ten SRAM m
 `fakeram_256x128`, two `fakeregfile_64x64`, four `fakeregfile_128x64`), an AXI4-Lite register port on a
 562.5 MHz `aclk`, and full scan.
 
-![Placed layout, cells coloured by unit](runs/ntm_placed.png)
+![Routed layout, metals M2 to M9](runs/ntm_routed.png)
 
-The picture is the placed database of run 2 (see runs/runs.rst). Dark blocks are the SRAM macros,
-with their pin edges in yellow. No run has reached a routed database yet (runs 4 and 5 were
-stopped in detailed routing), so there is no routed picture.
+The picture is the GDS of run 6 (see runs/runs.rst), drawn by flow/routed_image.py: the routing
+metals M2 to M7 in colour under the M8 and M9 power mesh (grey frames); the dark blocks are the SRAM
+macros, which have no layout in the kit and stay empty cells. runs/ntm_placed.png is the placed
+database of run 2, cells coloured by unit.
 
 ## RTL freeze
 
@@ -27,25 +28,43 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs and the 4 extra review-case runs pass | `--only lock,design,bench,mutants,coverage` | 326b644 (RTL 641f0e8) |
-| Candidate rate over the sustained workload | at least 94% | 96.74% | workload run | 326b644 (RTL 641f0e8) |
-| Pair port bubbles | 0 | 0 | backpressure run | 326b644 (RTL 641f0e8) |
-| Return stall cycles, same-atom burst | 0 | 0 | burst run | 326b644 (RTL 641f0e8) |
-| Line and branch coverage | at least 90% each | 100.0% lines, 99.8% branches | `--only coverage` | 326b644 (RTL 641f0e8) |
-| Setup at SS, 5% OCV, after the tree and global route | met at sign-off | WNS -328.1 ps, TNS -27,046 ps on global-route parasitics (run 4: -168.5 ps, -30,673 ps) | run 5 | 156e0a4 (RTL 641f0e8) |
-| Hold at SS and FF | met at sign-off | -33.7 ps after repair at global route, with 11,324 delay cells placed by the tree stage's repair (run 4: -18.5 ps) | run 5 | 156e0a4 (RTL 641f0e8) |
-| Setup and hold, routed and extracted, both modes | met | not run: no routed database yet | | |
-| SLVT share | at most 28% of cells | 13.20% (13,726 of 104,024 cells) after global route | run 4, slvt_share check | 326b644 (RTL 641f0e8) |
-| Static IR drop | at most 2% per rail | not run yet (needs the routed database) | | |
-| Starting utilization | 52% | 52.05% (cells at scan size and macros over the 38,925.1 um² core) | run 4, start_utilization check | 326b644 (RTL 641f0e8) |
-| Placed cells | about 50,000 (planned) | 80,477 at the start of placement, 104,024 after the tree and repair, at LANES = 12 | run 4 | 326b644 (RTL 641f0e8) |
-| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 80,438 logic cells (sign-off size check, on the stitched netlist) | run 5, partial sign-off run | 156e0a4 (RTL 641f0e8) |
+| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs and the 4 extra review-case runs pass (bench 16 of 16); the final netlist passes gatesim (24 of 24) | run 6 sign-off run | d174f22 (RTL 641f0e8) |
+| Candidate rate over the sustained workload | at least 94% | 96.74% | run 6 sign-off run, goals | d174f22 (RTL 641f0e8) |
+| Pair port bubbles | 0 | 0 | run 6 sign-off run, goals | d174f22 (RTL 641f0e8) |
+| Return stall cycles, same-atom burst | 0 | 0 | run 6 sign-off run, goals | d174f22 (RTL 641f0e8) |
+| Line and branch coverage | at least 90% each | 100.0% lines, 99.8% branches | run 6 sign-off run, coverage | d174f22 (RTL 641f0e8) |
+| Setup, routed and extracted, func mode | met at every corner | SS: -190.2 ps, 402 of 39,439 endpoints miss (-23.2 ns in all); TT: -16.1 ps, 1 endpoint; FF: met (+47.6 ps) | run 6 sign-off run, slack | d174f22 (RTL 641f0e8) |
+| Setup, shift mode (10 ns) | met at every corner | met (+7.62 ns at SS) | run 6 sign-off run, slack | d174f22 (RTL 641f0e8) |
+| Hold, routed and extracted, both modes | met at every corner | FF: -45.9 ps, 35 endpoints; TT: -18.2 ps, 6; SS: -3.0 ps, 2 (the same paths in both modes) | run 6 sign-off run, slack | d174f22 (RTL 641f0e8) |
+| Clock slew at the registers | at most 60 ps (sign-off's bar) | 391.5 ps at TT, 1,422 of 19,226 clock pins over | run 6 sign-off run, clocks | d174f22 (RTL 641f0e8) |
+| Slew and capacitance | within Liberty's and the SDC's limits | 514 pins over the 320 ps slew limit at SS, 3 over the capacitance limit | run 6 sign-off run, electrical | d174f22 (RTL 641f0e8) |
+| SLVT share | at most 28% of cells | 14.19% (13,817 of 97,393 standard cells) | run 6, slvt_share check on the final database | d174f22 (RTL 641f0e8) |
+| Power on the workload | reported | 123.5 mW at TT on the workload run, of which 70.9 mW is the SRAM macros' power that power.macro_mw gives, 21.1 mW clock and 1.5 mW leakage (estimate: the SRAM macros' power is the specification's estimate) | run 6 sign-off run, power | d174f22 (RTL 641f0e8) |
+| Static IR drop | at most 2% per rail | VDD 2.34% (16.4 mV), VSS 2.12% (14.8 mV), at the plate accumulator's register files in the north-east corner (estimate; maps in runs/) | run 6 sign-off run, ir | d174f22 (RTL 641f0e8) |
+| DRC (the kit's deck) | none | 58 markers in 6 rules of M4, M6, V4 and V5, on the 87 of 432 windows that the deck ran on | run 6 sign-off run, drc | d174f22 (RTL 641f0e8) |
+| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | 112 shorts, no open | run 6 sign-off run, lvs | d174f22 (RTL 641f0e8) |
+| Router's markers after detailed route | none | 3,416 after the router's second iteration | run 6, detail_route log | d174f22 (RTL 641f0e8) |
+| Congestion after global route | no overflow | overflow 0, 27.7% usage (M2 47.6%, M3 40.2%) | run 6, global_route log | d174f22 (RTL 641f0e8) |
+| Forwarding loops, register to register in one cycle | met at SS and FF | +315.8 ps at SS, +552.4 ps at FF (plate accumulator; sign-off parasitics) | run 6, forwarding_loop check | d174f22 (RTL 641f0e8) |
+| Scan shift through every chain | every chain shifts | 16 chains of 19,226 flops shift on the final netlist | run 6, scan_shift check | d174f22 (RTL 641f0e8) |
+| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist | run 6, four_state check | d174f22 (RTL 641f0e8) |
+| Starting utilization | 52% | 52.05% (cells at scan size and macros over the 38,925.1 um² core) | run 6, start_utilization check | d174f22 (RTL 641f0e8) |
+| Placed cells | about 50,000 (planned) | 80,477 at the start of placement, 97,393 standard cells in the final database (with the clock trees and 6,770 delay cells of hold repair), at LANES = 12 | run 6 | d174f22 (RTL 641f0e8) |
+| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 80,438 logic cells (86,859 synthesised cells with buffers and ties) | run 6 sign-off run, size | d174f22 (RTL 641f0e8) |
 
 ## Status
 
-The figures below name their runs; runs 4 and 5 were made with the flow of 326b644 and 156e0a4 on
-the RTL of 641f0e8, and the function checks on 326b644. The tree stage's scan regrouping and the
-global route stage's repair after hold came later and have not yet run in a full flow.
+Figures come from run 6 (RTL 641f0e8, flow d174f22; runs/run6.rst): the flow to the GDS, then
+`signoff run signoff/ntm.toml -j 12 --record` on it in full, in both modes, and the project's own
+checks on the final database. The verdict was SIGNOFF FAIL (failed: routing, ir, drc, lvs, slack,
+clocks, electrical; N/A: frozen, antenna, rebuilt, levels, faults, and record, which wrote
+runs/signoff.csv with the run's main figures). Every item that it failed stands in signoff/pending
+with its figure and cause; the list was written from that run's results after it, and no full run
+has read it yet.
+
+The flow files of d174f22 are those that ran, except that its detailed-route script differs from
+the one that ran in its comments only; the forwarding-loop run was given the SPEF paths by hand
+that the Makefile names since d174f22.
 
 Closed:
 - Specification, interface and integration notes, and the design review table (doc/), with the
@@ -53,59 +72,50 @@ Closed:
 - Reference model with a property test of exactly-once pair ownership, and the generated test cases.
 - Full RTL at LANES = 12, frozen at 641f0e8, with the self-checking testbench (12 runs in the design
   file and 4 review-case runs as an extra bench).
-- `signoff run signoff/ntm.toml --only lock,design,bench,mutants,coverage` passes on 326b644 (bench
-  16 of 16 items, coverage 100.0% of lines and 99.8% of branches, mutants 2 of 2 items). Coverage
-  runs in CI. One mutant survives (below).
-- The flow through global route with no overflow (runs 4 and 5): synthesis, floorplan, taps, power grid to
-  M9, scan flop swap, placement, scan stitching into 16 chains (15 on clk, 1 on aclk, none ending on
-  a synchronizer), clock trees for clk and aclk balanced to each other, and repair of setup and hold
-  on the tree and on global-route parasitics. The stages for detailed routing, fill and the GDS are
-  written (flow/detail_route.tcl, final.tcl, gds.sh); detailed routing has run but not finished.
-- Sign-off's logic checks on run 5's stitched database, standing in for the final netlist (a
-  partial run, runs/run5.rst): size, structure (with the fixed and ignored bits of the record
-  formats listed), crossings, equiv, rtl and gatesim pass.
-- Project checks written and seen to fail on a bad input: the four-state simulation, the SLVT
-  share, the starting utilization, the forwarding-loop report and the scan-shift simulation
-  (`make project-checks`, `make checks-broken`). On run 4: start_utilization passes (52.05%),
-  slvt_share passes (13.20% after global route), four_state_reset passes on the global-route
-  database (no control output unknown after reset), forwarding_loop passes there with +327.0 ps at
-  SS and +560.2 ps at FF (estimates on placement parasitics; runs/run4_forwarding_loop.txt), and
-  scan_shift passes on the tree database (16 chains, 19,226 flops). Each broken-input run failed as
-  it must on the same databases: an SLVT bar of 1%, a 60% utilization target, s_axi_awready without
-  its reset, a two-cycle exception on the plate loop, and chain 7 cut (which fails alone).
+- Sign-off's function and logic checks pass in run 6: lock, design, bench (16 of 16), coverage
+  (100.0% of lines, 99.8% of branches), mutants, gatesim on the synthesised and the final netlist
+  (24 of 24), size, equiv, rtl, structure (with the fixed and ignored bits of the record formats
+  listed), crossings. Coverage runs in CI. One mutant survives (below).
+- Sign-off's layout and timing set-up checks pass in run 6: placement, macros, grid, parasitics,
+  corners, sdc, constrained, exceptions, and power. Antenna is N/A: the kit has no antenna rules.
+- The flow from RTL to GDS (run 6): synthesis, floorplan, taps, power grid to M9, scan flop swap,
+  placement, scan stitching into 16 chains (15 on clk, 1 on aclk, none ending on a synchronizer),
+  regrouped by clock leaf at the tree stage, clock trees for clk and aclk balanced to each other,
+  repair of setup and hold on the tree and on global-route parasitics, global route with no
+  overflow, detailed route (two iterations), fill, and the GDS streamed with the platform's layer
+  map. Signals use M2 to M7 only; M8 and M9 carry power only.
+- The project's own checks on run 6's final database pass, and each failed on its bad input:
+  four_state_reset (0 unknown), slvt_share (14.19%), start_utilization (52.05%), forwarding_loop
+  (+315.8 ps at SS, +552.4 ps at FF on sign-off parasitics), scan_shift (16 chains, 19,226 flops;
+  chain 7 cut fails alone).
+- The static drop maps of VDD and VSS (runs/ntm_ir_vdd.png, runs/ntm_ir_vss.png), the routed
+  picture (runs/ntm_routed.png) and the timing excerpt (runs/run6_timing.txt: worst setup and hold
+  path of each mode and corner, written by scripts/timing_excerpt.py).
 
-Open:
-- Not signed off. No run has a routed database, so neither the full `signoff run` in the func and
-  shift modes, nor the GDS, the IR drop map, the DRC and LVS counts, nor the routed timing exist
-  yet. Run 4 was stopped in detailed routing (36,362 markers after the router's first iteration,
-  4,258 after its second), and run 5 too (31,285 after the first; its second iteration had run 40
-  minutes and was a third done); signoff/pending is therefore not written yet. The detailed router
-  takes over two hours on 104,000 cells with most markers on M2, which leaves no room in one
-  working day for the GDS and the sign-off run after it.
-- Hold repair placed 11,324 delay cells in run 5's tree stage, mostly on scan hops between flops on
-  different clock leaves. The tree stage now regroups each chain by clock leaf: run again from run
-  5's stitched database, it left 5,783 hold endpoints instead of 13,104 and placed 5,412 delay cells
-  instead of 11,324 (runs/run5.rst, a build at four threads). No full run has used it yet.
-- Setup after global route fell from -122.4 ps (after setup repair) to -328.1 ps in run 5, because
-  delay cells from hold repair drive long wires at over 400 ps of slew. With the regrouped chains
-  and a slew and setup repair after hold, a global route run from the regrouped tree ended at
-  -140.6 ps setup but -59.7 ps hold (runs/run5.rst): setup repair had sized a delay cell into a fast
-  buffer, and the lanes' gated trees are clocked up to 159 ps after their free registers at FF. The
-  stage now holds the delay cells against setup repair; not yet run. The lane skew is open.
-- Setup misses by 168.5 ps at global route in run 4. The pair formatter's output slices (pair_ready,
-  311 ps inside the block) and the export output register (exp_ready) lead; runs/run4.rst gives the
-  path, its causes (split load mux, a trunk of 77 ps from a corner clk pin, 100 ps of delay chain in
-  the tree) and the fixes planned for the next run.
-- Hold at the force-return inputs: their registers are clocked about 40 ps after the mean arrival
-  that the port budgets count from, and 5% OCV on about 460 ps of insertion adds as much again.
-- Port registers against the sign-off skew bound (5% of the period around the mean): the
-  force-return input registers sit at about +40 ps at SS, near the bound; not yet judged by
-  sign-off.
-- `make signoff` (flow to GDS, the full sign-off run, the project checks and their broken-input
-  runs) is written but has not run end to end, since no run has reached the GDS.
+Open (signoff/pending lists each sign-off item with its figure):
+- Not signed off. The router's own checker, run afresh by sign-off, finds 2,460 markers in 27 rules and 194 shorts (no open), left by the detailed router after its second iteration.
+- Setup at SS misses by 190.2 ps at 402 endpoints, nearly all inside the lanes: delay cells of hold
+  repair (up to four on a path) drive long wires at up to 800 ps of slew, because the global route
+  stage held them against setup repair (runs/run6.rst). One endpoint misses at TT (the exp_ready
+  input, -16.1 ps).
+- Hold misses by 45.9 ps at FF at 35 endpoints, from free registers into the lanes' gated trees,
+  which are clocked up to 160 ps later at FF; the tree builder balances each gated subtree on its
+  own.
+- Clock slew: 1,422 clock pins over sign-off's 60 ps at TT (worst 391.5 ps), where the lowest
+  buffers of the gated trees drive flops spread over up to 66 um.
+- Slew and capacitance: 514 pins over the 320 ps slew limit at SS and 3 over the capacitance limit,
+  mostly delay cells driving long wires.
+- LVS: 112 shorts and DRC: 58 markers in 6 rules, left by the detailed router after its second
+  iteration (3,416 router markers). The router was stopped after two iterations to reach the GDS
+  and a sign-off run inside one working day (flow/detail_route.tcl).
+- Static IR drop: 2.34% on VDD and 2.12% on VSS against 2%, at the plate accumulator's register
+  files in the north-east corner, with the macro power of the specification's estimate.
 - No ECO stage on the routed database yet.
+- Port registers against sign-off's skew bound: the clocks check's port items pass in run 6. Run
+  4's concern about hold at the force-return inputs was not read again in run 6's reports beyond
+  their ten worst hold paths per corner, which hold no force-return input.
 - The placed size: 12 lanes is the smallest legal value, and the block places about 80,000 cells
-  (104,000 after the tree and repair) against the planned 50,000. The planned size is corrected in
+  (97,393 after the trees and repair) against the planned 50,000. The planned size is corrected in
   the specification; function was not cut.
 - One mutant survives the bench: it sticks u_plate_acc.s1_valid at 1 in the select of one plate
   directory entry; no port shows it in the bench's runs.
@@ -113,11 +123,11 @@ Open:
   runs; sign-off counts the extra bench, a release does not.
 - The flow's own SDC gives scan_en paths the tester's cycle (a multicycle path inside clk). Sign-off
   times those paths in the shift mode at 100 MHz without an exception.
+- The fill stage places plain fillers only (about 500,000 of them), no decap cells.
 - Known weaknesses of the project checks: the four-state simulation checks only that no control
   output is unknown after reset, not its value; the scan-shift simulation is zero-delay with 50 ps
-  on flop outputs, so it proves connectivity and order, not shift timing; the forwarding-loop
-  report gives estimates until it reads sign-off parasitics. The scan pins sit together at the
-  north-east of the north edge, with long wires to the chains.
+  on flop outputs, so it proves connectivity and order, not shift timing. The scan pins sit
+  together at the north-east of the north edge, with long wires to the chains.
 
 ## Building and testing
 
@@ -139,9 +149,17 @@ The whole sign-off, from a clean checkout:
 
     make signoff
 
-It builds the flow to the GDS (over four hours at eight threads: runs 4 and 5 took about two hours
-to global route and had spent another two in detailed routing, unfinished, when they were stopped), runs
-`signoff run signoff/ntm.toml` in full, then the project's own checks and their broken-input runs.
+It builds the flow to the GDS, runs `signoff run signoff/ntm.toml` in full, then the project's own
+checks and their broken-input runs. In run 6 the flow would take about 3 h 50 min from a clean build:
+about 25 minutes to the stitched database (run 5's figures; run 6 reused those stages), 22 minutes
+for the clock trees, 61 for global route, 118 for detailed route at fourteen threads, and a minute
+for fill and the GDS; the sign-off run took 49 minutes at twelve jobs (`make signoff` gives it
+NUM_CORES jobs), and the forwarding-loop report needs its SPEF.
+
+signoff/pending lists what sign-off does not pass yet, one row each: `ntm:CHECK:ITEM` and the
+figure with its cause. A row whose key has no colon is one of the project's own checks.
+scripts/timing_excerpt.py writes the worst setup and hold path of each mode and corner from a
+sign-off run's timing reports (runs/run6_timing.txt).
 
 Other targets:
 
@@ -163,7 +181,7 @@ Other targets:
 build/ is a work area and is not part of the repository. Each stage reruns when the content of its
 inputs changes. The flow runs at a fixed eight threads (NUM_CORES in the Makefile) and the detailed
 router, which runs alone, at a fixed fourteen (ROUTE_CORES), since the router and the placer repeat
-exactly only at a fixed thread count. Runs 1 to 5 routed at eight.
+exactly only at a fixed thread count. Runs 1 to 5 routed at eight, run 6 at fourteen.
 
 ## Layout of the repository
 
