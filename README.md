@@ -93,9 +93,10 @@ Closed:
   path of each mode and corner, written by scripts/timing_excerpt.py).
 
 Open (signoff/pending lists each sign-off item with its figure):
-- Not signed off. The router's own checker, run afresh by sign-off, finds 2,460 markers in 27 rules and 194 shorts (no open), left by the detailed router after its second iteration.
-- Setup at SS misses by 190.2 ps at 402 endpoints, nearly all inside the lanes: delay cells of hold
-  repair (up to four on a path) drive long wires at up to 800 ps of slew, because the global route
+- Not signed off. The router's own checker, run afresh by sign-off, finds 2,460 markers in 27
+  rules and 194 shorts (no open), left by the detailed router after its second iteration.
+- Setup at SS misses by 190.2 ps at 402 endpoints; on the worst paths, inside the lanes, delay
+  cells of hold repair (up to four on a path) drive long wires at up to 800 ps of slew, because the global route
   stage held them against setup repair (runs/run6.rst). One endpoint misses at TT (the exp_ready
   input, -16.1 ps).
 - Hold misses by 45.9 ps at FF at 35 endpoints, from free registers into the lanes' gated trees,
