@@ -59,8 +59,9 @@ Figures come from run 6 (RTL 641f0e8, flow d174f22; runs/run6.rst): the flow to 
 checks on the final database. The verdict was SIGNOFF FAIL (failed: routing, ir, drc, lvs, slack,
 clocks, electrical; N/A: frozen, antenna, rebuilt, levels, faults, and record, which wrote
 runs/signoff.csv with the run's main figures). Every item that it failed stands in signoff/pending
-with its figure and cause; the list was written from that run's results after it, and no full run
-has read it yet.
+with its figure and cause; the list was written from that run's results after it. A partial run on
+the same database with the list in place (`--only parasitics,slack,clocks,electrical`) gave slack,
+clocks and electrical as OPEN; the rows of routing, drc, lvs and ir have not yet been read by a run.
 
 The flow files of d174f22 are those that ran, except that its detailed-route script differs from
 the one that ran in its comments only; the forwarding-loop run was given the SPEF paths by hand
