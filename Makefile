@@ -54,7 +54,7 @@ STAMP_scan_stitch = flow/scan_stitch.tcl $(FLOW_COMMON)
 STAMP_cts = flow/cts.tcl flow/clock_tune.tcl flow/clock_report.tcl $(FLOW_COMMON)
 STAMP_global_route = flow/global_route.tcl flow/clock_report.tcl $(FLOW_COMMON)
 STAMP_detail_route = flow/detail_route.tcl $(FLOW_COMMON)
-STAMP_eco = flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl $(FLOW_COMMON)
+STAMP_eco = flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl flow/eco_hold.tcl $(FLOW_COMMON)
 STAMP_final = flow/final.tcl $(FLOW_COMMON)
 STAMP_report = flow/report_timing.tcl $(FLOW_COMMON)
 STAMP_gds = flow/gds.sh
@@ -99,12 +99,8 @@ $(BUILD)/detail_route.odb: private NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(STAMPS)/eco.sha256
 	mkdir -p $(BUILD)/logs
 	cd $(ROOT) && $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract.log; test $${PIPESTATUS[0]} -eq 0
-	rm -f $(BUILD)/eco_access_pins.txt
-	cd $(ROOT) && start=$$SECONDS && for attempt in 1 2 3; do \
-		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log; status=$${PIPESTATUS[0]}; \
-		cp $(BUILD)/logs/eco.log $(BUILD)/logs/eco_attempt_$$attempt.log; \
-		test $$status -eq 0 && break; grep -q 'FLW-0054' $(BUILD)/logs/eco.log || break; \
-	done; echo "stage eco took $$((SECONDS - start)) s" | tee -a $(BUILD)/logs/eco.log; test $$status -eq 0
+	cd $(ROOT) && start=$$SECONDS && $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log; \
+		status=$${PIPESTATUS[0]}; echo "stage eco took $$((SECONDS - start)) s" | tee -a $(BUILD)/logs/eco.log; test $$status -eq 0
 $(BUILD)/eco.odb: private NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMPS)/final.sha256
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/eco_names.tcl
+source flow/eco_hold.tcl
 load_stage detail_route
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
@@ -16,7 +17,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Every instance and its master before the edits, to find the nets that the edits touch.
+# Every instance and its master before the edits, to find the cells that the edits changed.
 set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -24,11 +25,17 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Slew and capacitance first, then setup by sizing and buffering, then hold with delay cells.
+# The repair sizes and buffers on its own wire estimate, which reads lower slews than the routed
+# parasitics do (run 11: it found 39 nets, while these parasitics and sign-off put the lane clock
+# gates' scan-enable pins at up to 378 ps against 320). With a 20% margin it takes those nets too.
+# Setup keeps 5 ps for the change in parasitics from the new routing.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+report_worst_slack -min
+ntm_hold_delay_cells HB4xp67_ASAP7_75t_R 10 120 2000
 set_dont_use [get_lib_cells */HB*xp67*]
 # As the repair saw it: the routed parasitics on untouched nets, its own estimates on the rest.
 report_worst_slack -max
@@ -46,128 +53,37 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-set locations_before [dict create]
-foreach inst [$block getInsts] {
-    dict set locations_before [$inst getName] [$inst getLocation]
-}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
 # REROUTE
-# Wires of every net on a new, resized or moved cell are destroyed, and only those nets are routed
-# again. So are the nets of every cell within a micron of such a cell in its row or the rows beside
-# it: the router finds new access points on those cells' pins, and an old wire that no longer meets
-# one stops it (DRT-1231, run 9's ECO stage).
-set changed_boxes [dict create]
-set touched [dict create]
-proc touch_nets {inst} {
-    upvar touched touched
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-set reach [ord::microns_to_dbu 1.0]
-set row_height [ord::microns_to_dbu 0.27]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName] \
-            && [dict get $locations_before $name] eq [$inst getLocation]} continue
-    touch_nets $inst
-    set box [$inst getBBox]
-    dict lappend changed_boxes [expr {[$box yMin] / $row_height}] \
-        [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    set near 0
-    foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-        if {![dict exists $changed_boxes $r]} continue
-        foreach span [dict get $changed_boxes $r] {
-            if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-                set near 1
-                break
-            }
-        }
-        if {$near} break
-    }
-    if {$near} {
-        touch_nets $inst
-        incr neighbours
-    }
-}
-
-# Pins that stopped an earlier attempt of this stage (DRT-1231): their nets are routed again too.
-set access_file $build_dir/eco_access_pins.txt
-proc pin_iterm {block pin} {
-    set split [string last / $pin]
-    set name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-        return NULL
-    }
-    return [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-}
-if {[file exists $access_file]} {
-    set channel [open $access_file]
-    foreach pin [split [string trim [read $channel]] "\n"] {
-        set iterm [pin_iterm $block $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            dict set touched [[$iterm getNet] getName] [$iterm getNet]
-        }
-    }
-    close $channel
-}
-
-dict for {name net} $touched {
+# Global route takes the changed nets incrementally. The detailed router then routes every signal
+# net again along the guides. With only the changed nets and their neighbours' nets destroyed, it
+# stopped on DRT-1231 at pins of unchanged flops, at a new pin in each of two attempts on run 11
+# (about 25 minutes each): access points found anew next to old wires. From the guides alone it
+# meets the same pins as the detailed route stage did.
+global_route -end_incremental
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-utl::info FLW 50 "[expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $neighbours cells beside changed ones, [dict size $touched] nets to route again"
-global_route -end_incremental
+utl::info FLW 50 "[expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, [llength $locked] left in place, $destroyed nets to route again"
 
-# A router stopped by DRT-1231 in this session leaves routing that its own later iterations did not
-# mend (run 9: 1,879 markers through 64 iterations). The stage therefore records the pin and stops;
-# the Makefile runs it again from the routed database, three times at most.
-set failed [catch {
-    detailed_route \
-        -output_drc $build_dir/reports/eco_route_drc.rpt \
-        -or_seed 42 \
-        -verbose 1
-} message]
-if {$failed} {
-    flush stdout
-    set pins {}
-    set channel [open $build_dir/logs/eco.log]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    close $channel
-    if {[llength $pins] == 0} {
-        utl::error FLW 52 "the ECO's detailed route stopped: $message"
-    }
-    set channel [open $access_file a]
-    puts $channel [join [lsort -unique $pins] "\n"]
-    close $channel
-    utl::error FLW 54 "the ECO's detailed route stopped on [llength [lsort -unique $pins]] pins without an access point; they are recorded for the next attempt"
-}
+detailed_route \
+    -output_drc $build_dir/reports/eco_route_drc.rpt \
+    -or_seed 42 \
+    -verbose 1
 if {![design_is_routed]} {
     utl::error FLW 51 "the ECO left unrouted nets"
 }
+check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
 # RESULT
 # Timing after the ECO is read by sign-off on its own extraction.

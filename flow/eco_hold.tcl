@@ -1,0 +1,87 @@
+# HOLD BY DELAY CELLS ON THE SHORT BRANCH
+# repair_timing -hold buffers the net that drives the endpoint, so every path into that endpoint
+# gets the delay. Where a slow path shares the endpoint, it stops short (RSZ-0064; run 11's ECO
+# stage left -18.2 ps at the lane banks' paths into the formatter's row records). This step puts a
+# delay cell in front of one input pin on the failing path: the pin whose setup slack, worst over
+# the loaded corners, leaves the most room. Only the paths through that pin get slower.
+#
+# cell:          the delay cell
+# hold_margin:   hold slack sought at each endpoint (ps)
+# setup_reserve: setup slack that a pin must have to take a cell, the cell's own delay at the
+#                slow corner included (ps)
+# max_cells:     at most this many cells in all
+proc ntm_hold_delay_cells {cell hold_margin setup_reserve max_cells} {
+    set master [lindex [get_lib_cells */$cell] 0]
+    set added 0
+    set unmended {}
+    for {set round 1} {$round <= 6 && $added < $max_cells} {incr round} {
+        set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
+            -group_path_count 100000 -endpoint_path_count 1]
+        if {[llength $ends] == 0} break
+        # Every path is read before any slack is asked for, and every choice is made before the
+        # first cell goes in: a later query or edit leaves the paths found stale.
+        set paths {}
+        foreach end $ends {
+            set pins {}
+            # The first point is the launching register's clock pin or an input port.
+            foreach point [lrange [get_property $end points] 1 end] {
+                lappend pins [get_property $point pin]
+            }
+            lappend paths [list [get_full_name [get_property $end endpoint]] $pins]
+        }
+        set used [dict create]
+        set chosen {}
+        set unmended {}
+        foreach path $paths {
+            lassign $path endpoint pins
+            set best ""
+            set best_slack ""
+            set busy 0
+            # Only input pins on the data path can take a cell of their own.
+            foreach pin $pins {
+                if {[get_property $pin direction] ne "input"} continue
+                if {[get_property $pin is_clock]} continue
+                if {[dict exists $used [get_full_name $pin]]} {
+                    set busy 1
+                    break
+                }
+                set slack [get_property $pin slack_max]
+                if {$slack eq "" || $slack eq "INF" || $slack < $setup_reserve} continue
+                if {$best eq "" || $slack > $best_slack} {
+                    set best $pin
+                    set best_slack $slack
+                }
+            }
+            # A path through a pin that takes a cell in this round waits for the next.
+            if {$busy} continue
+            if {$best eq ""} {
+                lappend unmended $endpoint
+                continue
+            }
+            dict set used [get_full_name $best] 1
+            lappend chosen $best
+        }
+        set round_added 0
+        foreach pin $chosen {
+            if {$added >= $max_cells} break
+            set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                utl::error FLW 70 "no pin [get_full_name $pin] in the database"
+            }
+            set box [[$iterm getInst] getBBox]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            incr added
+            insert_buffer -buffer_cell $master -load_pins [list $pin] -location [list $x $y] \
+                -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+            incr round_added
+        }
+        utl::info FLW 71 "hold round $round: [llength $ends] endpoints under $hold_margin ps, $round_added delay cells"
+        if {$round_added == 0} break
+    }
+    utl::info FLW 72 "$added delay cells on short branches; [llength $unmended] endpoints without a pin that has the setup slack"
+    foreach name [lrange $unmended 0 19] {
+        utl::info FLW 73 "no pin with $setup_reserve ps of setup slack on the path into $name"
+    }
+    return $added
+}
