@@ -24,14 +24,16 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Slew and capacitance first, then setup by sizing and buffering, then hold with delay cells.
-# The repair sizes and buffers on its own wire estimate, which reads lower slews than the routed
-# parasitics do (run 11: it found 39 nets, while these parasitics and sign-off put the lane clock
-# gates' scan-enable pins at up to 378 ps against 320). With a 20% margin it takes those nets too.
-# Setup keeps 5 ps for the change in parasitics from the new routing.
+# Setup by sizing and pin swaps only, then hold with delay cells. Setup keeps 5 ps for the change
+# in parasitics from the new routing.
+# The repair times the nets that it makes or changes with wire-load models, that is with no wire,
+# and the others on the extracted parasitics. So it sizes safely, but it cannot judge a buffer on a
+# long net, and slew is not repaired here: in run 11's ECO a slew repair with a 20% margin put a
+# buffer on the pair_ready fan-out that it timed at +3.7 ps and sign-off at -60.8 ps. A placement
+# estimate for the changed nets, with the extraction read again over it for the rest, made the
+# setup repair itself go from -26.2 to -69.3 ps.
 global_route -start_incremental
-repair_design -slew_margin 20
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 report_worst_slack -min
