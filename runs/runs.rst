@@ -156,6 +156,18 @@ placed standard cells without taps, and utilization counts cells, taps and macro
      - 103,806 [#routed]_
      - 233.280 x 166.860
      - 52.44% [#frozen]_
+   * - `run12 <run12.rst>`_ (12a)
+     - 82f21e4
+     - caef445
+     - run 11's routed database through the ECO stage (every net routed again), GDS and full sign-off run
+     - -60.8 [#signoff]_
+     - n/a [#signoff]_
+     - met / -12.2 [#signoff]_
+     - 0
+     - none: the router converged after its seventh iteration (28,677 after the first)
+     - 104,481 [#signoff]_
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
 
 .. [#tree] After the tree and its setup and hold repair, with propagated clocks, on placement
    parasitics. The run's build area was not kept; the figures are those read from its log at the

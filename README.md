@@ -117,11 +117,12 @@ route (runs/run7.rst, runs/run8.rst); run 9 took it to the sign-off run. What ch
   legalization; run 7's stage ended where its setup repair did, where run 6 lost 117 ps in the
   closing legalization.
 - Detailed route runs until the router converges, and an ECO stage (flow/eco.tcl, with its
-  extraction in flow/eco_extract.tcl) repairs slew, setup and hold on the routed database and routes
-  only the nets that it touched and those of the cells beside them, before fill. When its router
-  stops on a pin without an access point (DRT-1231), the stage records the pin and stops, and the
-  Makefile runs it again from the routed database with that pin's net routed again too, three
-  attempts at most.
+  extraction in flow/eco_extract.tcl and its hold step in flow/eco_hold.tcl) repairs setup by
+  sizing and hold with delay cells on the routed database, read on its own extraction, then
+  routes the changed nets globally and every signal net again in detail along the guides, before
+  fill (from run 12; runs/run12.rst).
+  Its earlier form routed only the nets that it touched and their neighbours', and its router
+  stopped on pins without an access point (DRT-1231) in run 11.
 
 At the end of global route, run 11 (flow b4c21e5) reached -0.4 ps of setup and -45.7 ps of hold
 (run 9: -69.1 and -37.3 ps; run 6: -237.0 and -57.3 ps), with no overflow and 5,953 delay cells
