@@ -87,4 +87,7 @@ stopped it once with GRT-0703 (a pin that no routing segment met).
 The ECO stage repairs setup by sizing and pin swaps only (no buffering, cloning or buffer removal,
 each of which makes nets that the session cannot time), does not repair slew, and keeps the hold
 repair, the delay cells on short branches and the full reroute of 12a. This is the ECO stage of the
-release run (runs/release-1.0.rst).
+release run (runs/release-1.0.rst), whose routed database is run 11's (its extraction equal line for
+line), so the release run's figures are 12c's: setup SS -9.3 ps at 7 endpoints, hold FF -19.0 ps at
+86 and TT -9.7 ps at 21, slew 325 / 162 / 279 pins, routing, DRC and LVS clean. A test of 12c in
+its own folder was stopped at its detailed route, to leave the cores to the release run.

@@ -168,6 +168,18 @@ placed standard cells without taps, and utilization counts cells, taps and macro
      - 104,481 [#signoff]_
      - 233.280 x 166.860
      - 52.44% [#frozen]_
+   * - `release 1.0 <release-1.0.rst>`_
+     - 82f21e4
+     - 186592e
+     - make signoff from an empty build folder: every stage, the ECO stage (12c), the views, the full sign-off run and the project checks
+     - -9.3 [#signoff]_ (global route: -0.4)
+     - n/a [#signoff]_
+     - met / -19.0 [#signoff]_
+     - 0
+     - none: the ECO stage's router converged after its seventh iteration (28,269 after the first)
+     - 103,929 [#signoff]_
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
 
 .. [#tree] After the tree and its setup and hold repair, with propagated clocks, on placement
    parasitics. The run's build area was not kept; the figures are those read from its log at the
