@@ -8,9 +8,9 @@ export records. It is one flat hard macro on ASAP7 at 1.125 GHz, with ten SRAM m
 `fakeram_256x128`, two `fakeregfile_64x64`, four `fakeregfile_128x64`), an AXI4-Lite register port on a
 562.5 MHz `aclk`, and full scan.
 
-![Routed layout of run 11, cells by unit](runs/ntm_routed.png)
+![Routed layout of the release 1.0 run, cells by unit](runs/ntm_routed.png)
 
-The picture is the final database of run 11 (flow b4c21e5, RTL 82f21e4, without the ECO stage; see
+The picture is the final database of the release 1.0 run (flow 186592e, RTL 82f21e4; see
 runs/runs.rst), drawn from its DEF by
 flow/routed_image.py (`make routed-picture`). The standard cells are coloured by their top-level
 unit, and the ten SRAM macros are outlined and labelled with the instances that wrap them. Every
@@ -38,53 +38,53 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist of run 11 pass gatesim (24 of 24 items, each run from three random starts and from all ones) | run 11 sign-off run, bench and gatesim | b4c21e5 (RTL 82f21e4) |
-| Candidate rate over the sustained workload | at least 94% | 96.74% | run 11 sign-off run, goals | b4c21e5 (RTL 82f21e4) |
-| Pair port bubbles | 0 | 0 | run 11 sign-off run, goals | b4c21e5 (RTL 82f21e4) |
-| Return stall cycles, same-atom burst | 0 | 0 | run 11 sign-off run, goals | b4c21e5 (RTL 82f21e4) |
-| Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on run 11's synthesised and final netlists | run 11 sign-off run, bench and gatesim | b4c21e5 (RTL 82f21e4) |
-| Line and branch coverage | at least 90% each | 100.0% lines, 99.8% branches | run 11 sign-off run, coverage | b4c21e5 (RTL 82f21e4) |
-| Setup, routed and extracted, func mode | met at every corner | SS: -26.2 ps, 108 of 41,435 endpoints miss (run 9: -91.2 ps, 359; run 6: -190.2 ps, 402); TT: met (+50.9 ps); FF: met (+79.4 ps) | run 11 sign-off run, slack (no ECO stage) | b4c21e5 (RTL 82f21e4) |
-| Setup, shift mode (10 ns) | met at every corner | met (+7.59 ns at SS) | run 11 sign-off run, slack | b4c21e5 (RTL 82f21e4) |
-| Hold, routed and extracted, both modes | met at every corner | FF: -46.2 ps, 83 endpoints; TT: -24.0 ps, 19; SS: met (+7.3 ps) (run 9: -34.5, -6.6 ps, met; run 6: -45.9, -18.2, -3.0 ps) | run 11 sign-off run, slack (no ECO stage) | b4c21e5 (RTL 82f21e4) |
-| Clock slew at the registers | at most 60 ps (sign-off's bar) | met: worst 50.6 ps (run 9: 63.8 ps on 2 pins; run 6: 391.5 ps, 1,422 pins); port registers: 4 of 742 more than 44.4 ps from the mean at SS (worst 57.7 ps), 1 at TT (49.7 ps) and 1 at FF (44.9 ps) | run 11 sign-off run, clocks | b4c21e5 (RTL 82f21e4) |
-| Slew and capacitance | within Liberty's and the SDC's limits | 296 pins over the 320 ps slew limit at SS (worst 370.5 ps, lane 8's clock-gate scan-enable pins), 93 at TT, 231 at FF; capacitance met (run 9: 420, 159, 266 pins) | run 11 sign-off run, electrical (no ECO stage) | b4c21e5 (RTL 82f21e4) |
-| SLVT share | at most 28% of cells | 12.41% (12,882 of 103,806 standard cells) | run 11, slvt_share check on the final database | b4c21e5 (RTL 82f21e4) |
-| Power on the workload | reported | 142.6 mW at TT on the workload run, 100% of 369,495 pins annotated: 70.9 mW SRAM and register-file macros (estimate, the specification's macro power), 39.8 mW clock network, 20.0 mW sequential, 11.9 mW combinational; 1.5 mW of it leakage (estimate) | run 11 sign-off run, power | b4c21e5 (RTL 82f21e4) |
-| Static IR drop | at most 2% per rail | VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer at the north edge between the register-file columns; VSS under 2% (run 6: 2.34% and 2.12%; estimate; maps in runs/ from run 9) | run 11 sign-off run, ir | b4c21e5 (RTL 82f21e4) |
-| DRC (the kit's deck) | none | none on the 87 of 432 windows that the deck ran on (run 6: 58 markers) | run 11 sign-off run, drc | b4c21e5 (RTL 82f21e4) |
-| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | run 11 sign-off run, lvs | b4c21e5 (RTL 82f21e4) |
-| Router's markers after detailed route | none | none after the router's seventh iteration, and none in sign-off's trace (run 6: 3,416 and 2,460) | run 11, detail_route log and sign-off run, routing | b4c21e5 (RTL 82f21e4) |
-| Congestion after global route | no overflow | overflow 0, 32.3% usage | run 11, global_route log | b4c21e5 (RTL 82f21e4) |
-| Forwarding loops, register to register in one cycle | met at SS and FF | +168.5 ps at SS, +501.8 ps at FF (plate accumulator; tower accumulator +304.6 and +551.9 ps), every loaded net on sign-off's parasitics (run 6: +315.8 and +552.4 ps); report in runs/run11_forwarding_loop.txt | run 11, forwarding_loop check | b4c21e5 (RTL 82f21e4) |
-| Scan shift through every chain | every chain shifts | 16 chains of 19,232 flops shift on the final netlist | run 11, scan_shift check | b4c21e5 (RTL 82f21e4) |
-| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist | run 11, four_state check | b4c21e5 (RTL 82f21e4) |
-| Starting utilization | 52% | 52.44% (cells at scan size and macros over the frozen 38,925.1 um² core; run 6: 52.05%) | run 11 (the scan database of run 9's rebuild), start_utilization check | db91226 (RTL 82f21e4) |
-| Placed cells | about 50,000 (planned) | 82,000 at the start of placement, 103,806 standard cells in the final database (with the clock trees and 5,953 delay cells of hold repair), at LANES = 12 | run 11 | b4c21e5 (RTL 82f21e4) |
-| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 81,961 logic cells (88,541 synthesised cells with buffers and ties) | run 11 sign-off run, size | b4c21e5 (RTL 82f21e4) |
+| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist pass gatesim (24 of 24 items, each run from three random starts and from all ones) | release 1.0 run, sign-off's bench and gatesim | 186592e (RTL 82f21e4) |
+| Candidate rate over the sustained workload | at least 94% | 96.74% | release 1.0 run, goals | 186592e (RTL 82f21e4) |
+| Pair port bubbles | 0 | 0 | release 1.0 run, goals | 186592e (RTL 82f21e4) |
+| Return stall cycles, same-atom burst | 0 | 0 | release 1.0 run, goals | 186592e (RTL 82f21e4) |
+| Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | release 1.0 run, bench and gatesim | 186592e (RTL 82f21e4) |
+| Line and branch coverage | at least 90% each | 100.0% lines, 99.8% branches | release 1.0 run, coverage | 186592e (RTL 82f21e4) |
+| Setup, routed and extracted, func mode | met at every corner | SS: -9.3 ps, 7 of 41,435 endpoints miss (three force-return inputs and four export-register paths; run 11 without the ECO stage: -26.2 ps, 108; run 6: -190.2 ps, 402); TT: met (+63.7 ps); FF: met (+88.4 ps) | release 1.0 run, slack | 186592e (RTL 82f21e4) |
+| Setup, shift mode (10 ns) | met at every corner | met (+7.59 ns at SS) | release 1.0 run, slack | 186592e (RTL 82f21e4) |
+| Hold, routed and extracted, both modes | met at every corner | FF: -19.0 ps, 86 endpoints (83 of them force-return inputs); TT: -9.7 ps, 21; SS: met (+8.5 ps) (run 11 without the ECO stage: -46.2, -24.0 ps, met; run 6: -45.9, -18.2, -3.0 ps) | release 1.0 run, slack | 186592e (RTL 82f21e4) |
+| Clock slew at the registers | at most 60 ps (sign-off's bar) | met: worst 52.7 ps (run 6: 391.5 ps, 1,422 pins); port registers: 4 of 742 more than 44.4 ps from the mean at SS (worst 57.9 ps), 1 at TT (49.8 ps) and 1 at FF (44.9 ps) | release 1.0 run, clocks | 186592e (RTL 82f21e4) |
+| Slew and capacitance | within Liberty's and the SDC's limits | 325 pins over the 320 ps slew limit at SS (worst 386.2 ps, lane 8's clock-gate scan-enable pins), 162 at TT, 279 at FF; capacitance met (run 11 without the ECO stage: 296, 93, 231 pins) | release 1.0 run, electrical | 186592e (RTL 82f21e4) |
+| SLVT share | at most 28% of cells | 12.51% (13,002 of 103,929 standard cells) | release 1.0 run, slvt_share check on the final database | 186592e (RTL 82f21e4) |
+| Power on the workload | reported | 142.6 mW at TT on the workload run, 100% of 369,741 pins annotated: 70.9 mW SRAM and register-file macros (estimate, the specification's macro power), 39.8 mW clock network, 20.0 mW sequential, 11.9 mW combinational; 1.5 mW of it leakage (estimate) | release 1.0 run, power | 186592e (RTL 82f21e4) |
+| Static IR drop | at most 2% per rail | VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer at the north edge between the register-file columns; VSS under 2% (run 6: 2.34% and 2.12%; estimate; maps in runs/ from run 9) | release 1.0 run, ir | 186592e (RTL 82f21e4) |
+| DRC (the kit's deck) | none | none on the 87 of 432 windows that the deck ran on (run 6: 58 markers) | release 1.0 run, drc | 186592e (RTL 82f21e4) |
+| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | release 1.0 run, lvs | 186592e (RTL 82f21e4) |
+| Router's markers after detailed route | none | none after the ECO stage's router converged in seven iterations (28,269 after the first; the detailed route stage before it also ended at none), and none in sign-off's trace (run 6: 3,416 and 2,460) | release 1.0 run, detail_route and eco logs, sign-off's routing | 186592e (RTL 82f21e4) |
+| Congestion after global route | no overflow | overflow 0, 32.3% usage | release 1.0 run, global_route log | 186592e (RTL 82f21e4) |
+| Forwarding loops, register to register in one cycle | met at SS and FF | +165.6 ps at SS, +500.1 ps at FF (plate accumulator; tower accumulator +304.6 and +552.0 ps), every loaded net on sign-off's parasitics (run 6: +315.8 and +552.4 ps); report in runs/release-1.0_forwarding_loop.txt | release 1.0 run, forwarding_loop check | 186592e (RTL 82f21e4) |
+| Scan shift through every chain | every chain shifts | 16 chains of 19,232 flops shift on the final netlist, and scan_en holds each value for 11 clk and 5 aclk cycles | release 1.0 run, scan_shift check | 186592e (RTL 82f21e4) |
+| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist | release 1.0 run, four_state check | 186592e (RTL 82f21e4) |
+| Starting utilization | 52% | 52.44% (cells at scan size and macros over the frozen 38,925.1 um² core; run 6: 52.05%) | release 1.0 run, start_utilization check on its scan database | 186592e (RTL 82f21e4) |
+| Placed cells | about 50,000 (planned) | 82,000 at the start of placement, 103,929 standard cells in the final database (with the clock trees, the 5,953 delay cells of hold repair at global route and the ECO stage's 20), at LANES = 12 | release 1.0 run | 186592e (RTL 82f21e4) |
+| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 81,961 logic cells (88,541 synthesised cells with buffers and ties) | release 1.0 run, size | 186592e (RTL 82f21e4) |
 
 ## Status
 
-The block is not signed off. The figures above come from run 11 (RTL 82f21e4, flow b4c21e5;
-runs/run11.rst) unless a row names another run: the flow to the GDS without the ECO stage (its
-router stopped twice on a pin without an access point, DRT-1231, and the third attempt was
-stopped, so the fill stage and the GDS ran from the routed database instead), then `signoff run
-signoff/ntm.toml -j 12 --record` on it in full, in both modes, and the project's own checks on the
-final database. The verdict was SIGNOFF FAIL (23 passed; failed: clocks; open: ir, slack,
-electrical, rebuilt; N/A: lock, frozen, antenna, levels, faults, record). Clocks failed only on the
-clock-slew pending row, under which nothing failed any more; the row is removed. Lock was N/A
-because the run was made from a worktree beside the project; `signoff lock` in the project's
-checkout passed the same day. signoff/pending was rewritten from this run: setup at SS, hold at FF
-and TT, slew, VDD drop and port-register skew. The views' row went after it: `make views` wrote run
-11's abstract and timing models (views/, with views/README.rst) and read each back, and `signoff run
---only rebuilt` then passed on them.
+The block is not signed off. The figures above come from the release 1.0 run (runs/release-1.0.rst,
+doc/release-1.0.rst) unless a row names another run: `make signoff` in a clean clone with an
+empty build folder, which built every stage from synthesis to the GDS, the ECO stage, the hand-off
+views, the full `signoff run signoff/ntm.toml` and the project's own checks. The flow and the RTL
+are those of 186592e (RTL 82f21e4); the clone began at caef445, and its checkout moved to 186592e
+during detailed route, before the ECO stage, since 186592e changes the ECO stage's script alone
+(the stages before it hash the same inputs at both commits, and their databases repeated run 11's).
+Sign-off's verdict in that run was SIGNOFF FAIL (23 passed; failed: rebuilt, record; open: ir,
+slack, clocks, electrical): rebuilt and record compared the new build with the views and figures
+committed before it, which are now replaced by the release run's (views/, runs/signoff.csv).
+`signoff run signoff/ntm.toml --release` on the same build gave SIGNOFF FAIL (23 passed; failed: ir, slack, clocks, electrical, rebuilt, record; N/A: lock, frozen, antenna, levels, faults): with --release the pending rows do not excuse a miss, so every open item fails. Lock was N/A in
+the clone, which has no lock folder beside it; `signoff lock` in the project's checkout passes.
 
-Run 11 began on an empty build folder: run 9's flow was rebuilt by make from synthesis through
-detailed route, and it repeated run 9's figures at every stage that was read (detailed placement
--36.99 ps with ideal clocks, the tree stage's spreads of 70.9 and 96.7 ps, -69.12 ps setup and
--37.27 ps hold at the end of global route, and the same router marker counts). Run 11 took that
-rebuild's stitched database. Run 9 (RTL 82f21e4, flow 4acfccb; runs/run9.rst) was the previous full
-run.
+Run 12 (runs/run12.rst) rebuilt the ECO stage on run 11's routed database: the stage now routes
+every signal net again in detail, so its router converges (run 11's stopped on DRT-1231), puts
+delay cells on the short branch of hold paths, and repairs setup by sizing only, since its session
+times the nets that it makes without wire (a slew repair there took setup to -60.8 ps at sign-off).
+
+Run 11 (RTL 82f21e4, flow b4c21e5; runs/run11.rst) was the previous full run, without the ECO
+stage. Run 9 (flow 4acfccb; runs/run9.rst) was the one before.
 
 Run 6 (RTL 641f0e8, flow d174f22; runs/run6.rst) was the full run before run 9; its figures stand
 in runs/run6.rst and in parentheses above.
@@ -140,12 +140,14 @@ the router's first iteration took 12 min 54 s at fourteen threads and left 28,59
 minutes for the stage.
 
 Closed:
-- Run 11's routed database has no router marker, short or open in sign-off's trace, no marker of
-  the kit's DRC deck and no LVS short or open; its sign-off run passes size, structure, design,
-  placement, bench (16 of 16), equiv, coverage, crossings, grid, lvs, gatesim (24 of 24), rtl,
-  parasitics, corners, macros, power, mutants, drc, routing, exceptions, constrained, sdc and goals
-  (4 of 4, the die area among them), and no register clock pin is over the 60 ps slew bar at TT.
-  Run 9's did the same (lock included) apart from the clock slew.
+- The release run's final database has no router marker, short or open in sign-off's trace, no
+  marker of the kit's DRC deck and no LVS short or open; its sign-off run passes size, structure,
+  design, placement, bench (16 of 16), equiv, coverage, crossings, grid, lvs, gatesim (24 of 24),
+  rtl, parasitics, corners, macros, power, mutants, drc, routing, exceptions, constrained, sdc and
+  goals (4 of 4, the die area among them), and no register clock pin is over the 60 ps slew bar at
+  TT. Run 11's did the same.
+- One `make signoff` from an empty build folder ran every stage, the ECO stage, the views, the
+  full sign-off run and the project's own checks in 4 h 52 min (17,502 s; it exits non-zero, since the sign-off run fails) (runs/release-1.0.rst).
 - Specification, interface and integration notes, and the design review table (doc/), with the
   four cases of the second review (R13 to R16), their runs, and the surviving mutant (R17).
 - Reference model with a property test of exactly-once pair ownership, and the generated test cases.
@@ -193,33 +195,29 @@ Closed:
   path of each mode and corner, written by scripts/timing_excerpt.py).
 
 Open (signoff/pending lists each sign-off item with its figure):
-- Not signed off (run 11; signoff/pending gives each item).
-- No release has been made: one `make signoff` from a clean checkout with an empty build folder
-  (every stage to the GDS, the ECO stage, the views, the full sign-off run and the project's own
-  checks) and `signoff run signoff/ntm.toml --release` have not been run, and there is no release
-  note. Run 11's figures come from stage-by-stage runs of the same make targets, with its stitched
-  database taken from a rebuild of run 9's flow whose inputs to that stage are the same.
-- Setup at SS misses by 26.2 ps at 108 endpoints (run 9: 91.2 ps at 359), led by a clock-gating
-  check: the import stage's load_valid into a lane 9 clock-gate copy's enable, whose clock arrives
-  one buffer ahead of the launching register. Hold misses by 46.2 ps at FF (83 endpoints) and 24.0
-  ps at TT (19), lane bank registers into the formatter's row records: the last setup pass at
-  global route undid part of the hold repair (-23.3 to -45.7 ps there), and hold repair on routed
-  parasitics stops where it would cost setup (RSZ-0064). Run 10 (runs/run10.rst) built the leaf
-  clusters at the split limits and was taken back.
+- Not signed off (release 1.0 run; signoff/pending gives each item).
+- The release run's `make signoff` found the committed views and figures of run 11 (rebuilt and
+  record failed on them); they are replaced by the release run's in the commit that follows it.
+- Setup at SS misses by 9.3 ps at 7 endpoints and hold by 19.0 ps at FF (86 endpoints) and 9.7 ps
+  at TT (21). All but seven of them are the force-return inputs frc_data into u_export's
+  frc_data_q registers: the port budgets count from the mean register arrival, and those
+  registers are clocked about 64 ps after it (run 12: 296.7 against 232.9 ps at FF), so the
+  inputs' paths carry two delay cells from global route and still miss hold at FF and TT, and
+  three of them miss setup at SS. The rest are four u_export/taken paths into the export output
+  registers (setup, -4.9 ps) and three pair_ready paths (hold, -5.8 ps). The cause is in the tree:
+  those registers' leaf (clkbuf_leaf_96_clk_regs, 61.7 ps at FF) is late at every corner.
 - Port-register skew: 4 of 742 port registers stand more than 44.4 ps from the mean clock arrival
-  at SS (worst 57.7 ps, the export FIFO's slot 7 record registers), 1 at TT (49.7 ps) and 1 at FF
+  at SS (worst 57.9 ps, the export FIFO's slot 7 record registers), 1 at TT (49.8 ps) and 1 at FF
   (44.9 ps).
-- Slew: 296 pins over 320 ps at SS, 93 at TT, 231 at FF, led by lane 8's clock-gate scan-enable
-  pins (370.5 ps).
+- Slew: 325 pins over 320 ps at SS, 162 at TT, 279 at FF, led by lane 8's clock-gate scan-enable
+  pins (386.2 ps). The ECO stage does not repair slew (run 12).
 - Static IR drop: 2.04% on VDD against 2%, at the plate accumulator's macro clock buffer at the
   north edge between the register-file columns, with the macro power of the specification's
   estimate; VSS is within 2%.
-- The ECO stage has not yet written a database. On run 11 it read its own extraction with every
-  loaded net annotated (the 1,783 drivers without parasitics that run 9's record counted are
-  drivers without a load), repaired 39 slew misses, setup from -26.2 to +0.01 ps and hold only
-  from -46.2 to -18.2 ps by its own reading, and routed 5,234 nets again; its router stopped on a
-  pin of an unchanged flop without an access point (DRT-1231) in the first attempt and on another
-  in the second (675 markers left), about 25 minutes an attempt, and the third was stopped.
+- The ECO stage repairs hold and setup on the routed database, but not slew: its session times
+  the nets that it makes or changes with wire-load models, without wire (run 12). On the release
+  run its hold repair inserted no buffer (RSZ-0064) and its delay-cell step 20, and 142 paths had
+  no pin with the 120 ps of setup slack that a delay cell needs.
 - Detailed routing converged on run 9's and run 11's databases, and sign-off's trace, the kit's
   deck and LVS agree (none). The first iteration's markers are still mostly on M2 beside cell pins
   (run 11: 28,323 after the first iteration). Run 8's first iteration took 2 h 40 min with the double-spacing rules on 3,952 clock nets
@@ -280,12 +278,13 @@ The whole sign-off, from a clean checkout:
 
     make signoff
 
-It builds the flow to the GDS, runs `signoff run signoff/ntm.toml` in full, then the project's own
-checks and their broken-input runs. In run 6 the flow would take about 3 h 50 min from a clean build:
-about 25 minutes to the stitched database (run 5's figures; run 6 reused those stages), 22 minutes
-for the clock trees, 61 for global route, 118 for detailed route at fourteen threads, and a minute
-for fill and the GDS; the sign-off run took 49 minutes at twelve jobs (`make signoff` gives it
-NUM_CORES jobs), and the forwarding-loop report needs its SPEF.
+It builds the flow to the GDS, the hand-off views, runs `signoff run signoff/ntm.toml` in full, then
+the project's own checks and their broken-input runs. In the release 1.0 run it took 4 h 52 min (17,502 s; it exits non-zero, since the sign-off run fails):
+synthesis 3 minutes, floorplan to the stitched database 25, the clock trees 18, global route 74,
+detailed route 48 at fourteen threads, the ECO stage 39 (its extraction, repair, and the router
+again at fourteen), fill and the GDS 1, the views 10, the sign-off run 44 minutes at eight jobs
+(`make signoff` gives it NUM_CORES jobs, beside a second sign-off run) and the project's checks
+29 minutes.
 
 signoff/pending lists what sign-off does not pass yet, one row each: `ntm:CHECK:ITEM` and the
 figure with its cause. A row whose key has no colon is one of the project's own checks.
