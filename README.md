@@ -177,15 +177,16 @@ Closed:
   four_state_reset (0 unknown), slvt_share (14.19%), start_utilization (52.05%), forwarding_loop
   (+315.8 ps at SS, +552.4 ps at FF on sign-off parasitics), scan_shift (16 chains, 19,226 flops;
   chain 7 cut fails alone).
-- `make views` on run 11's final database (flow/views.sh with sign-off's parasitics) wrote the
-  abstract LEF, the Liberty views at SS, TT and FF (one corner a session, without the driving
-  cell), the netlist, GDS, SPEF and the SDC of each mode in 875 s, and read each back: the LEF with
-  913 signal pins on their edges and layers and the supply pins on 46 VDD and 47 VSS M9 straps, and
-  each Liberty with its ports timed against their budgets (setup +115.4 ps and hold +93.3 ps at SS,
-  +44.2 ps hold at FF; 835 of 913 signal ports have arcs, the rest are constant or unused bits and
-  scan_en; see the weakness below). On run 6's views a truncated Liberty, a LEF with a pin on the
-  wrong layer and a truncated LEF each failed the read-back. The LEF and the Liberty views are
-  committed under views/ as hand-off views.
+- `make views` in the release run (flow/views.sh, on its own extraction of the final database,
+  since `make signoff` builds the views before the sign-off run) wrote the abstract LEF, the
+  Liberty views at SS, TT and FF (one corner a session, without the driving cell), the netlist,
+  GDS, SPEF and the SDC of each mode in 607 s, and read each back: the LEF with 913 signal pins on
+  their edges and layers and the supply pins on 46 VDD and 47 VSS M9 straps, and each Liberty with
+  its ports timed against their budgets (setup +118.9 ps and hold +93.8 ps at SS, +44.5 ps hold at
+  FF; 835 of 913 signal ports have arcs, the rest are constant or unused bits and scan_en; see the
+  weakness below). On run 6's views a truncated Liberty, a LEF with a pin on the wrong layer and a
+  truncated LEF each failed the read-back. The LEF and the Liberty views are committed under
+  views/ as hand-off views, and sign-off's rebuilt check passes on them against the release build.
 - The interface notes (doc/interface.rst) give every place where two requests meet on one address
   or resource in one cycle, with its outcome and the register that decides it; the integration notes
   (doc/integration.rst) give each hand-off view with its corner and what it rests on, the pins by
