@@ -24,15 +24,63 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Setup by sizing and pin swaps only, then hold with delay cells. Setup keeps 5 ps for the change
-# in parasitics from the new routing.
 # The repair times the nets that it makes or changes with wire-load models, that is with no wire,
 # and the others on the extracted parasitics. So it sizes safely, but it cannot judge a buffer on a
-# long net, and slew is not repaired here: in run 11's ECO a slew repair with a 20% margin put a
-# buffer on the pair_ready fan-out that it timed at +3.7 ps and sign-off at -60.8 ps. A placement
-# estimate for the changed nets, with the extraction read again over it for the rest, made the
-# setup repair itself go from -26.2 to -69.3 ps.
+# long net: in run 11's ECO a slew repair with a 20% margin put a buffer on the pair_ready fan-out
+# that it timed at +3.7 ps and sign-off at -60.8 ps. A placement estimate for the changed nets,
+# with the extraction read again over it for the rest, made the setup repair itself go from -26.2
+# to -69.3 ps.
 global_route -start_incremental
+
+# Slew and capacitance first, on the nets over their limits whose driver keeps setup slack for the
+# wire that the session does not see. Most of the release 1.0 run's 325 slew pins were the clock
+# gates' scan-enable pins, whose net is constant in the func mode; nets with less slack keep their
+# misses and stay listed.
+set slew_setup_reserve 80.0
+proc ntm_limit_violator_nets {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::teeStringEnd]
+    set nets [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            utl::error FLW 74 "limit violator $name is no pin of the design"
+        }
+        set net [$pin net]
+        if {$net eq "NULL" || $net eq ""} continue
+        dict set nets [get_full_name $net] $net
+    }
+    return [dict values $nets]
+}
+set kept {}
+set repaired 0
+foreach net [ntm_limit_violator_nets] {
+    set slack ""
+    foreach pin [get_pins -of_objects $net] {
+        if {[$pin is_driver]} {
+            set slack [get_property $pin slack_max]
+        }
+    }
+    if {$slack ne "" && $slack ne "INF" && $slack < $slew_setup_reserve} {
+        lappend kept $net
+    } else {
+        incr repaired
+    }
+}
+if {[llength $kept] > 0} {
+    set_dont_touch $kept
+}
+utl::info FLW 75 "nets over a slew or capacitance limit: $repaired to repair, [llength $kept] kept for their setup slack under $slew_setup_reserve ps"
+repair_design -slew_margin 20 -cap_margin 20
+if {[llength $kept] > 0} {
+    unset_dont_touch $kept
+}
+report_check_types -max_slew -max_capacitance -violators
+
+# Setup by sizing and pin swaps only, then hold with delay cells. Setup keeps 5 ps for the change
+# in parasitics from the new routing.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
