@@ -85,7 +85,14 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 report_worst_slack -min
-ntm_hold_delay_cells HB4xp67_ASAP7_75t_R 10 120 2000
+# Fast-corner delays from the kit's RVT Liberty at 10 ps of input slew and a light load; each
+# reserve is the cell's slow-corner delay and 45 ps for the wire that the session does not see.
+ntm_hold_delay_cells {
+    {HB1xp67_ASAP7_75t_R 15 75}
+    {HB2xp67_ASAP7_75t_R 22 90}
+    {HB3xp67_ASAP7_75t_R 29 105}
+    {HB4xp67_ASAP7_75t_R 38 120}
+} 10 2000
 set_dont_use [get_lib_cells */HB*xp67*]
 # As the repair saw it: the routed parasitics on untouched nets, its own estimates on the rest.
 report_worst_slack -max

@@ -4,14 +4,23 @@
 # stage left -18.2 ps at the lane banks' paths into the formatter's row records). This step puts a
 # delay cell in front of one input pin on the failing path: the pin whose setup slack, worst over
 # the loaded corners, leaves the most room. Only the paths through that pin get slower.
+# The cell is the smallest of the list whose delay at the fast corner covers the endpoint's hold
+# shortfall and whose setup reserve the pin has; failing that, the largest whose reserve it has.
+# With the largest cell alone, the release 1.0 run's force-return inputs were left either 19 ps
+# short of hold at FF with one cell or 9 ps short of setup at SS with two.
 #
-# cell:          the delay cell
+# cells:         {cell fast_delay setup_reserve} from the smallest to the largest: the cell's delay
+#                at the fast corner (ps), and the setup slack that a pin must have to take it, the
+#                cell's own delay at the slow corner included (ps)
 # hold_margin:   hold slack sought at each endpoint (ps)
-# setup_reserve: setup slack that a pin must have to take a cell, the cell's own delay at the
-#                slow corner included (ps)
 # max_cells:     at most this many cells in all
-proc ntm_hold_delay_cells {cell hold_margin setup_reserve max_cells} {
-    set master [lindex [get_lib_cells */$cell] 0]
+proc ntm_hold_delay_cells {cells hold_margin max_cells} {
+    set masters [dict create]
+    foreach entry $cells {
+        lassign $entry name fast_delay reserve
+        dict set masters $name [lindex [get_lib_cells */$name] 0]
+    }
+    set least_reserve [tcl::mathfunc::min {*}[lmap entry $cells {lindex $entry 2}]]
     set added 0
     set unmended {}
     for {set round 1} {$round <= 6 && $added < $max_cells} {incr round} {
@@ -27,13 +36,13 @@ proc ntm_hold_delay_cells {cell hold_margin setup_reserve max_cells} {
             foreach point [lrange [get_property $end points] 1 end] {
                 lappend pins [get_property $point pin]
             }
-            lappend paths [list [get_full_name [get_property $end endpoint]] $pins]
+            lappend paths [list [get_full_name [get_property $end endpoint]] $pins [get_property $end slack]]
         }
         set used [dict create]
         set chosen {}
         set unmended {}
         foreach path $paths {
-            lassign $path endpoint pins
+            lassign $path endpoint pins hold_slack
             set best ""
             set best_slack ""
             set busy 0
@@ -46,7 +55,7 @@ proc ntm_hold_delay_cells {cell hold_margin setup_reserve max_cells} {
                     break
                 }
                 set slack [get_property $pin slack_max]
-                if {$slack eq "" || $slack eq "INF" || $slack < $setup_reserve} continue
+                if {$slack eq "" || $slack eq "INF" || $slack < $least_reserve} continue
                 if {$best eq "" || $slack > $best_slack} {
                     set best $pin
                     set best_slack $slack
@@ -59,10 +68,20 @@ proc ntm_hold_delay_cells {cell hold_margin setup_reserve max_cells} {
                 continue
             }
             dict set used [get_full_name $best] 1
-            lappend chosen $best
+            set need [expr {$hold_margin - $hold_slack}]
+            set cell ""
+            foreach entry $cells {
+                lassign $entry name fast_delay reserve
+                if {$reserve > $best_slack} continue
+                set cell $name
+                if {$fast_delay >= $need} break
+            }
+            lappend chosen [list $best $cell]
         }
         set round_added 0
-        foreach pin $chosen {
+        foreach choice $chosen {
+            lassign $choice pin cell
+            set master [dict get $masters $cell]
             if {$added >= $max_cells} break
             set iterm [lindex [sta::sta_to_db_pin $pin] 0]
             if {$iterm eq "NULL" || $iterm eq ""} {
@@ -81,7 +100,7 @@ proc ntm_hold_delay_cells {cell hold_margin setup_reserve max_cells} {
     }
     utl::info FLW 72 "$added delay cells on short branches; [llength $unmended] endpoints without a pin that has the setup slack"
     foreach name [lrange $unmended 0 19] {
-        utl::info FLW 73 "no pin with $setup_reserve ps of setup slack on the path into $name"
+        utl::info FLW 73 "no pin with $least_reserve ps of setup slack on the path into $name"
     }
     return $added
 }
