@@ -32,10 +32,10 @@ foreach inst [$block getInsts] {
 # to -69.3 ps.
 global_route -start_incremental
 
-# Slew and capacitance first, on the nets over their limits whose driver keeps setup slack for the
-# wire that the session does not see. Most of the release 1.0 run's 325 slew pins were the clock
-# gates' scan-enable pins, whose net is constant in the func mode; nets with less slack keep their
-# misses and stay listed.
+# Slew and capacitance first, with a 20% margin, on nets whose driver keeps setup slack for the
+# wire that the session does not see: every net whose driver has less is kept as it is, over its
+# limit or within the margin. Most of the release 1.0 run's 325 slew pins were the clock gates'
+# scan-enable pins, whose net is constant in the func mode; nets kept over their limits stay listed.
 set slew_setup_reserve 80.0
 proc ntm_limit_violator_nets {} {
     utl::teeStringBegin
@@ -52,30 +52,30 @@ proc ntm_limit_violator_nets {} {
         if {$net eq "NULL" || $net eq ""} continue
         dict set nets [get_full_name $net] $net
     }
-    return [dict values $nets]
+    return $nets
 }
-set kept {}
-set repaired 0
-foreach net [ntm_limit_violator_nets] {
-    set slack ""
-    foreach pin [get_pins -of_objects $net] {
-        if {[$pin is_driver]} {
-            set slack [get_property $pin slack_max]
-        }
+set violators [ntm_limit_violator_nets]
+set kept [dict create]
+foreach pin [get_pins -hierarchical -filter "direction==output" *] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $slew_setup_reserve} continue
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} continue
+    dict set kept [get_full_name $net] $net
+}
+set kept_violators 0
+foreach name [dict keys $violators] {
+    if {[dict exists $kept $name]} {
+        incr kept_violators
     }
-    if {$slack ne "" && $slack ne "INF" && $slack < $slew_setup_reserve} {
-        lappend kept $net
-    } else {
-        incr repaired
-    }
 }
-if {[llength $kept] > 0} {
-    set_dont_touch $kept
+if {[dict size $kept] > 0} {
+    set_dont_touch [dict values $kept]
 }
-utl::info FLW 75 "nets over a slew or capacitance limit: $repaired to repair, [llength $kept] kept for their setup slack under $slew_setup_reserve ps"
+utl::info FLW 75 "[dict size $violators] nets over a slew or capacitance limit, $kept_violators of them among the [dict size $kept] nets kept for a driver's setup slack under $slew_setup_reserve ps"
 repair_design -slew_margin 20 -cap_margin 20
-if {[llength $kept] > 0} {
-    unset_dont_touch $kept
+if {[dict size $kept] > 0} {
+    unset_dont_touch [dict values $kept]
 }
 report_check_types -max_slew -max_capacitance -violators
 
