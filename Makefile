@@ -144,6 +144,15 @@ routed-picture: $(BUILD)/final.odb
 	cd $(ROOT) && $(PYTHON_EXE) flow/routed_image.py $(BUILD)/final.def runs/ntm_routed.png \
 		--title "Run $(RUN), final database of flow $(FLOW)"
 
+# A tree-stage database (PROBE_ODB) routed globally without repair, and its clock tree report on
+# global-route parasitics (reports/clock_tree_probe.txt), for judging a change to the tree stage
+# before the global-route stage's repair.
+PROBE_ODB ?= $(BUILD)/cts.odb
+.PHONY: tree-probe
+tree-probe: $(PROBE_ODB)
+	cd $(ROOT) && NTM_PROBE_DB=$(PROBE_ODB) $(OPENROAD) flow/tree_probe.tcl 2>&1 | tee $(BUILD)/logs/tree_probe.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
 .PHONY: check-floorplan
 check-floorplan: $(BUILD)/global_place.odb
 	cd $(ROOT) && $(OPENROAD) scripts/check_floorplan.tcl

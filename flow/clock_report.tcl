@@ -26,6 +26,57 @@ proc gating_cell {net} {
     return $gate
 }
 
+# Registers whose data pin an input port reaches, or whose output reaches an output port, through
+# combinational cells alone (scan ports left out): the registers that the port budgets time.
+proc port_register_names {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set stack {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan* [$bterm getName]]} continue
+        lappend stack [list $net [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}] 0]
+    }
+    set seen [dict create]
+    while {[llength $stack] > 0} {
+        lassign [lindex $stack end] net direction depth
+        set stack [lrange $stack 0 end-1]
+        if {$depth > 12 || [dict exists $seen [$net getName],$direction]} continue
+        dict set seen [$net getName],$direction 1
+        if {$direction eq "forward"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[$inst isBlock]} continue
+                if {[[$inst getMaster] isSequential]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} { dict set found [$inst getName] 1 }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend stack [list [$output getNet] forward [expr {$depth + 1}]]
+                    }
+                }
+            }
+        } else {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {[$inst isBlock]} continue
+            if {[[$inst getMaster] isSequential]} {
+                dict set found [$inst getName] 1
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+                    lappend stack [list [$input getNet] back [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
 proc clock_tree_report {stage} {
     global build_dir
     set block [ord::get_db_block]
@@ -58,6 +109,40 @@ proc clock_tree_report {stage} {
             lappend lines [format "%-5s %-6s %-6s %7d %8.1f %8.1f %8.1f %8.1f" $clock {*}$key $count \
                 [expr {$total / $count}] $low $high [expr {$high - $low}]]
         }
+    }
+
+    # PORT REGISTERS
+    # Their clock arrival against the mean of all the clock's registers, which the port budgets
+    # count from; sign-off's bar is 5% of the period (44.4 ps).
+    set port_names [port_register_names]
+    set port_lines {}
+    set clk_pins [dict get $latencies clk]
+    set counts [dict create]
+    set totals [dict create]
+    dict for {pin corners} $clk_pins {
+        dict for {corner time} $corners {
+            dict incr counts $corner
+            dict set totals $corner [expr {([dict exists $totals $corner] ? [dict get $totals $corner] : 0.0) + $time * 1e12}]
+        }
+    }
+    dict for {corner total} $totals {
+        set mean [expr {$total / [dict get $counts $corner]}]
+        set latest -1e9
+        set earliest 1e9
+        set latest_pin ""
+        set over 0
+        set count 0
+        dict for {pin corners} $clk_pins {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {![dict exists $port_names [$inst getName]] || ![dict exists $corners $corner]} continue
+            incr count
+            set offset [expr {[dict get $corners $corner] * 1e12 - $mean}]
+            if {abs($offset) > 44.4} { incr over }
+            if {$offset > $latest} { set latest $offset; set latest_pin [$inst getName] }
+            set earliest [expr {min($earliest, $offset)}]
+        }
+        lappend port_lines [format "%-6s mean %6.1f ps, %d port registers from %+.1f to %+.1f ps, %d over 44.4 ps; latest %s" \
+            $corner $mean $count $earliest $latest $over $latest_pin]
     }
 
     # SLEW AT CLOCK PINS
@@ -94,6 +179,8 @@ proc clock_tree_report {stage} {
     puts $report "register clock arrival (ps, mean of early and late)"
     puts $report [format "%-5s %-6s %-6s %7s %8s %8s %8s %8s" clock corner kind count mean min max spread]
     puts $report [join $lines \n]
+    puts $report "\nport registers on clk against the mean arrival of its registers"
+    puts $report [join $port_lines \n]
     puts $report "\nclock pin slew"
     puts $report $slews
     puts $report "\nhold repair: $delay_cells delay cells (HB*), $buffers other buffers named hold*"
