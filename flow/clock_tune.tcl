@@ -184,3 +184,89 @@ proc clone_gates {span_limit fanout_limit master_name} {
     }
     utl::info FLW 44 "$gates clock gates, $clones copies added at their registers"
 }
+
+# FAR BRANCHES
+# A last-level branch net of the tree can reach leaves far from its buffer: in the release 1.0 run
+# clkbuf_4_9__f_clk_regs drove 18 loads (53 fF) over 62 um, and its leaves at the east edge, 35 to
+# 38 um away, took 59 ps at FF from the branch buffer's output against about 20 for a near one. The
+# force-return input registers on them were clocked 45 ps after the mean at FF, the export FIFO's
+# slot 7 registers behind a leaf 48 um from its delay buffer 58 ps after it at SS (port skew). Each
+# such net is cut into parts that fit the bounds below, and each part gets a copy of the branch
+# buffer at its centroid, on the same input net: the depth stays, and the long wire moves to the
+# lightly loaded net above.
+set far_limit 25.0
+set far_span_limit 30.0
+set far_fanout_limit 12
+
+proc split_far_branches {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        if {![regexp {^(clkbuf_4_|clkbuf_leaf_|delaybuf_)} [$buffer getName]]} continue
+        lappend nets $net
+    }
+    set split_nets 0
+    set new_buffers 0
+    set farthest 0.0
+    foreach net $nets {
+        set buffer [[$net getFirstOutput] getInst]
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set sinks {}
+        set registers 0
+        set far 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst isBlock] || [[$inst getMaster] isSequential]} {
+                incr registers
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set far [expr {max($far, double(abs($x - $buffer_x) + abs($y - $buffer_y)) / $dbu)}]
+            lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+        if {$registers > 0 || [llength $sinks] < 2 || $far <= $::far_limit} continue
+        set parts [sink_parts $sinks $::far_span_limit $::far_fanout_limit]
+        if {[llength $parts] < 2} continue
+        set farthest [expr {max($farthest, $far)}]
+        set input [[$buffer findITerm A] getNet]
+        set index 0
+        foreach part $parts {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach sink $part {
+                set sum_x [expr {$sum_x + [lindex $sink 1]}]
+                set sum_y [expr {$sum_y + [lindex $sink 2]}]
+            }
+            set x [expr {round($sum_x / [llength $part] * $dbu)}]
+            set y [expr {round($sum_y / [llength $part] * $dbu)}]
+            if {$index == 0} {
+                $buffer setLocation $x $y
+            } else {
+                set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_far_$index]
+                $copy setLocation $x $y
+                $copy setPlacementStatus PLACED
+                set copy_net [odb::dbNet_create $block [$net getName]_far_$index]
+                $copy_net setSigType CLOCK
+                [$copy findITerm A] connect $input
+                [$copy findITerm Y] connect $copy_net
+                foreach sink $part {
+                    set iterm [lindex $sink 0]
+                    $iterm disconnect
+                    $iterm connect $copy_net
+                }
+                incr new_buffers
+            }
+            incr index
+        }
+        incr split_nets
+    }
+    utl::info FLW 45 [format "%d branch nets with a sink over %.0f um away split, %d branch buffers added; the farthest sink was %.1f um away" \
+        $split_nets $::far_limit $new_buffers $farthest]
+}
