@@ -49,17 +49,6 @@ clock_tree_synthesis \
 # Each macro clock pin gets a BUFx12 of its own, fed from the net above the nearest register leaf:
 # the pins' load on a shared leaf slowed its flops by up to 90 ps, and the extra stage brings the
 # macro back to the leaf's arrival.
-# Placed at its pin, each buffer sat in the macro's halo beside its twin (read and write clock), in
-# the top row of the core for the north register files: sign-off's worst VDD drop in the release
-# 1.0 run, 14.3 mV, lay at those two buffers, 4.7 mV above the channel's floor. Each buffer now
-# stands in the channel in front of its pin, the second of a macro 2 um further out, and at least
-# 4 um inside the core's top and bottom edges.
-set macro_buffer_offset 3.0
-set macro_buffer_step 2.0
-set macro_buffer_edge 4.0
-set core_box [$block getCoreArea]
-set dbu [$block getDefUnits]
-set macro_buffer_index [dict create]
 set leaf_drivers {}
 foreach net [$block getNets] {
     if {[string match clknet_leaf_*_clk_regs [$net getName]]} {
@@ -85,17 +74,8 @@ foreach iterm $macro_clock_pins {
     }
     set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]
     regsub -all {[^A-Za-z0-9_]} $name _ name
-    set macro [$iterm getInst]
-    set macro_box [$macro getBBox]
-    set side [expr {$x >= ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 1 : -1}]
-    set index [expr {[dict exists $macro_buffer_index [$macro getName]] ? [dict get $macro_buffer_index [$macro getName]] : 0}]
-    dict set macro_buffer_index [$macro getName] [expr {$index + 1}]
-    set edge_x [expr {$side > 0 ? [$macro_box xMax] : [$macro_box xMin]}]
-    set buffer_x [expr {round($edge_x + $side * ($macro_buffer_offset + $index * $macro_buffer_step) * $dbu)}]
-    set buffer_y [expr {max([$core_box yMin] + round($macro_buffer_edge * $dbu), \
-        min([$core_box yMax] - round($macro_buffer_edge * $dbu), $y))}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] macro_clock_buffer_$name]
-    $buffer setLocation $buffer_x $buffer_y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block macro_clock_$name]
     $net setSigType CLOCK
@@ -108,7 +88,6 @@ foreach iterm $macro_clock_pins {
 # LEAVES AND BRANCHES
 split_clock_leaves
 center_branch_buffers
-split_far_branches
 detailed_placement
 
 # TIMING WITH THE TREE
