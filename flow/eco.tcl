@@ -23,6 +23,49 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# MACRO CLOCK BUFFERS
+# The tree stage puts each macro clock pin's buffer at the pin, in the macro's halo beside its twin
+# (read and write clock), for the north register files in the top row of the core. Sign-off's
+# worst VDD drop in the release 1.0 run, 14.3 mV (2.04%), lay at those two buffers, 4.7 mV above
+# the floor of the channel between the register-file columns. Each buffer moves into the channel in
+# front of its pin, the second of a macro 2 um further out, and at least 4 um inside the core's top
+# and bottom edges; the legalization below places it and the router joins it again.
+set macro_buffer_offset 3.0
+set macro_buffer_step 2.0
+set macro_buffer_edge 4.0
+set core_box [$block getCoreArea]
+set dbu [$block getDefUnits]
+set macro_buffer_index [dict create]
+set moved_macro_buffers {}
+foreach inst [lsort [lmap inst [$block getInsts] {$inst getName}]] {
+    if {![string match macro_clock_buffer_* $inst]} continue
+    set buffer [$block findInst $inst]
+    set macro_pin ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[[$iterm getInst] isBlock]} {
+            set macro_pin $iterm
+        }
+    }
+    if {$macro_pin eq ""} {
+        utl::error FLW 76 "$inst drives no macro pin"
+    }
+    set macro [$macro_pin getInst]
+    set pin_box [$macro_pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set macro_box [$macro getBBox]
+    set side [expr {$pin_x >= ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 1 : -1}]
+    set index [expr {[dict exists $macro_buffer_index [$macro getName]] ? [dict get $macro_buffer_index [$macro getName]] : 0}]
+    dict set macro_buffer_index [$macro getName] [expr {$index + 1}]
+    set edge_x [expr {$side > 0 ? [$macro_box xMax] : [$macro_box xMin]}]
+    set x [expr {round($edge_x + $side * ($macro_buffer_offset + $index * $macro_buffer_step) * $dbu)}]
+    set y [expr {max([$core_box yMin] + round($macro_buffer_edge * $dbu), \
+        min([$core_box yMax] - round($macro_buffer_edge * $dbu), $pin_y))}]
+    $buffer setLocation $x $y
+    lappend moved_macro_buffers $inst
+}
+utl::info FLW 77 "[llength $moved_macro_buffers] macro clock buffers moved in front of their pins"
+
 # REPAIR
 # The repair times the nets that it makes or changes with wire-load models, that is with no wire,
 # and the others on the extracted parasitics. So it sizes safely, but it cannot judge a buffer on a
@@ -105,7 +148,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName] \
-            && [$inst getPlacementStatus] eq "PLACED"} {
+            && [$inst getPlacementStatus] eq "PLACED" && $name ni $moved_macro_buffers} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
