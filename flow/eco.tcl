@@ -75,52 +75,12 @@ utl::info FLW 77 "[llength $moved_macro_buffers] macro clock buffers moved in fr
 # to -69.3 ps.
 global_route -start_incremental
 
-# Slew and capacitance first, with a 20% margin, on nets whose driver keeps setup slack for the
-# wire that the session does not see: every net whose driver has less is kept as it is, over its
-# limit or within the margin. Most of the release 1.0 run's 325 slew pins were the clock gates'
-# scan-enable pins, whose net is constant in the func mode; nets kept over their limits stay listed.
-set slew_setup_reserve 80.0
-proc ntm_limit_violator_nets {} {
-    utl::teeStringBegin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [utl::teeStringEnd]
-    set nets [dict create]
-    foreach line [split $text \n] {
-        if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} continue
-        set pin [sta::find_pin $name]
-        if {$pin eq "NULL" || $pin eq ""} {
-            utl::error FLW 74 "limit violator $name is no pin of the design"
-        }
-        set net [$pin net]
-        if {$net eq "NULL" || $net eq ""} continue
-        dict set nets [get_full_name $net] $net
-    }
-    return $nets
-}
-set violators [ntm_limit_violator_nets]
-set kept [dict create]
-foreach pin [get_pins -hierarchical -filter "direction==output" *] {
-    set slack [get_property $pin slack_max]
-    if {$slack eq "" || $slack eq "INF" || $slack >= $slew_setup_reserve} continue
-    set net [$pin net]
-    if {$net eq "NULL" || $net eq ""} continue
-    dict set kept [get_full_name $net] $net
-}
-set kept_violators 0
-foreach name [dict keys $violators] {
-    if {[dict exists $kept $name]} {
-        incr kept_violators
-    }
-}
-if {[dict size $kept] > 0} {
-    set_dont_touch [dict values $kept]
-}
-utl::info FLW 75 "[dict size $violators] nets over a slew or capacitance limit, $kept_violators of them among the [dict size $kept] nets kept for a driver's setup slack under $slew_setup_reserve ps"
-repair_design -slew_margin 20 -cap_margin 20
-if {[dict size $kept] > 0} {
-    unset_dont_touch [dict values $kept]
-}
-report_check_types -max_slew -max_capacitance -violators
+# Slew and capacitance are not repaired here. With a 20% margin, on nets whose driver kept 80 ps of
+# setup slack, the repair (5ca5aad) put 406 buffers on 291 nets; sign-off then read 224, 218 and 280
+# slew pins at SS, TT and FF against 325, 162 and 279 before, its worst 413.1 ps at scan-enable pins
+# that the new buffers drive, and setup at -64.1 ps, where a BUFx16f split the pair_ready fan-out
+# (162 loads) that had more than 80 ps in the session. The session times the nets that it makes
+# without wire, so its slew repair is judged blind.
 
 # Setup by sizing and pin swaps only, then hold with delay cells. Setup keeps 5 ps for the change
 # in parasitics from the new routing.
