@@ -5,25 +5,28 @@ Cuyahoga-NTM release 1.0
 What 1.0 is
 ===========
 
-Release 1.0 is the Cuyahoga-NTM block as ``make signoff`` builds it from an empty build folder:
-the RTL of 82f21e4 (frozen at 641f0e8, with the one change since, design review R18) and the flow
-of 186592e, taken to a routed and filled database, its GDS, the hand-off views, a full sign-off
-run and the project's own checks. The figures below come from that run (runs/release-1.0.rst).
+Release 1.0 is the Cuyahoga-NTM block as ``make signoff`` builds it from an empty build folder at
+the release commit 90de6b1: the RTL of 82f21e4 (frozen at 641f0e8, with the one change since,
+design review R18) and the flow of 186592e, taken to a routed and filled database, its GDS, the
+hand-off views, a full sign-off run and the project's own checks. The figures below come from that
+run (runs/release-1.0.rst).
 
-The block is not signed off. Sign-off's verdict in the release run is SIGNOFF FAIL, and
-``signoff run signoff/ntm.toml --release`` on the same build gives SIGNOFF FAIL (23 passed; failed: ir, slack, clocks, electrical, rebuilt, record; N/A: lock, frozen, antenna, levels, faults): with --release the pending rows do not excuse a miss, so every open item fails. What is open
-is listed below with its figure and cause, and in signoff/pending.
+The block is not signed off. Sign-off's verdict in the release run is ``SIGNOFF OPEN ntm (not signed off): 26 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults``, and
+``signoff run signoff/ntm.toml --release`` on the same build gives ``SIGNOFF FAIL ntm (not signed off): 26 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults``: with --release
+the pending rows do not excuse a miss, so every open item fails. What is open is listed below with
+its figure and cause, and in signoff/pending.
 
 How it was built
 ================
 
-- ``make signoff`` in a clean clone, with an empty build folder and an empty HOME, at a fixed
-  eight threads (fourteen for the detailed router and the ECO stage), in 4 h 52 min (17,502 s; it exits non-zero, since the sign-off run fails).
-- The clone began at caef445 and its checkout moved to 186592e during detailed route, before the
-  ECO stage. 186592e changes the ECO stage's script alone, so every stage before it had the same
-  inputs at both commits; its routed database repeated run 11's.
+- ``make signoff`` in a clean clone of 90de6b1 beside the project's lock folder, with an empty
+  build folder and an empty HOME, at a fixed eight threads (fourteen for the detailed router and
+  the ECO stage), in 5 h 30 min (19,832 s; it exits 0, since every open item is on the pending list).
+- Its final database is that of the first release run, whose clone began at caef445 and moved to
+  186592e during detailed route (186592e changes the ECO stage's script alone): the DEF is equal
+  line for line apart from the clone's path in synthesis-made net names.
 - ``signoff run signoff/ntm.toml --release`` on the same build, and a ``--only slack --record`` run
-  for runs/signoff.csv.
+  for runs/signoff.csv (from the first release run, whose figures are the same).
 
 Hand-off views
 ==============
@@ -67,3 +70,8 @@ Open
 - Static IR drop on VDD: 2.04% against 2%, at the plate accumulator's macro clock buffer at the
   north edge between the register-file columns (estimate, on the specification's macro power).
 - One mutant survives the bench (design review R17).
+
+After 1.0, run 13 (runs/run13.rst) moved the macro clock buffers into the channel in front of
+their pins in the ECO stage, which brought VDD to 1.67% on the release run's routed database, and
+repaired hold with four sizes of delay cell (FF -0.9 ps at 2 endpoints); the same run's slew repair
+cost setup at SS (-64.1 ps), and the ECO stage without it has not been measured yet.

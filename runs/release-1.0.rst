@@ -1,6 +1,57 @@
 Release 1.0 run
 ===============
 
+The release commit's run
+------------------------
+
+``make signoff`` in a clean clone of the release commit 90de6b1, placed beside the project's lock
+folder, with an empty build folder, an empty HOME and only PATH, PYTHON_EXE and TMPDIR set, at a
+fixed eight threads (fourteen for the detailed router and the ECO stage). 90de6b1's flow and RTL
+are those of 186592e (RTL 82f21e4); the commits after 186592e change records, views, the pending
+list and documents. Then ``signoff run signoff/ntm.toml --release -D build=build/flow -j 6`` on the
+same build, beside the make's own sign-off run. Run 13's ECO-stage runs (runs/run13.rst) ran beside
+it on copies of the first release run's routed database; a memory guard stopped 13d twice so that
+the release run kept its room. The release run's thread counts stayed fixed.
+
+================================  ============  =============================================================
+Stage                             Time          Result
+================================  ============  =============================================================
+synthesis                         about 2 min   88,541 cells
+floorplan to scan stitching       16 min 42 s   52.44% starting utilization
+clock trees                       14 min 47 s   3,721 delay cells
+global route                      77 min 51 s   overflow 0
+detailed route                    54 min 17 s   28,323 markers after the first iteration, 0 after the seventh
+ECO stage                         68 min 30 s   28,269 markers after its router's first iteration, 0 after the seventh
+fill                              48 s
+views                             13 min 55 s   every view read back
+sign-off run, eight jobs          45 min 25 s   SIGNOFF OPEN
+project checks and broken inputs  36 min        all pass; each broken input fails
+================================  ============  =============================================================
+
+The stages from global route on ran beside run 13's ECO-stage runs, and took longer than in the
+first release run (global route 74 min, detailed route 48, ECO stage 39) for that.
+
+Every stage repeated the first release run below: the detailed router's markers (28,323 after the
+first iteration, 0 after the seventh), the ECO stage's (28,269 after its first, 0 after its
+seventh), and the final DEF, equal line for line apart from the clone's path in synthesis-made
+net names.
+
+make signoff's sign-off run: ``SIGNOFF OPEN ntm (not signed off): 26 passed; open: ir, slack,
+clocks, electrical; not applicable: frozen, antenna, levels, faults``. Lock passed (the clone stands
+beside the lock folder), rebuilt passed (the committed LEF and Liberty views equal the rebuilt
+ones) and record passed (every figure equal to runs/signoff.csv's, which the first release run
+wrote). Every figure is that of the first release run: setup -9.3 ps at SS (7 endpoints), hold
+-19.0 ps at FF (86) and -9.7 ps at TT (21), slew 325 / 162 / 279 pins, port-register skew 57.9 ps at
+SS, VDD 2.04% (14.3 mV), VSS 1.62%, clock slew 52.7 ps, power 142.6 mW at TT.
+
+--release run (57 min, beside the make's own): ``SIGNOFF FAIL ntm (not signed off): 26 passed;
+failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults``. With
+--release the pending rows excuse nothing, so the four open checks fail; lock, rebuilt and record
+pass.
+
+The first release run
+---------------------
+
 ``make signoff`` in a clean clone of the repository, with an empty build folder, an empty HOME and
 only PATH and PYTHON_EXE set, at a fixed eight threads (fourteen for the detailed router and the
 ECO stage). The clone began at caef445; during detailed route its checkout moved to 186592e, which
@@ -15,8 +66,8 @@ Then ``signoff run signoff/ntm.toml --release -D build=build/flow -j 6`` on the 
 the make's own sign-off run, and ``signoff run signoff/ntm.toml --only slack --record`` from the
 project's checkout, which wrote runs/signoff.csv (sign-off refuses --record with --release).
 
-Stages
-------
+Stages of the first release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================================  ============  =============================================================
 Stage                             Time          Result
@@ -41,8 +92,8 @@ inputs among those it named, had no pin with 120 ps of setup slack. 123 cells ad
 routed again; the router converged in seven iterations (28,269, 2,858, 1,620, 40, 6, 6, 0
 markers) in 30 minutes.
 
-Sign-off
---------
+Sign-off of the first release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 make signoff's run: ``SIGNOFF FAIL ntm (not signed off): 23 passed; failed: rebuilt, record; open:
 ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, levels, faults``. Rebuilt
@@ -74,7 +125,7 @@ registers and 3 are pair_ready paths (-5.8 ps). Of the setup misses at SS, 3 are
 inputs (-9.3 ps) and 4 are u_export/taken paths into the export output registers (-4.9 ps).
 
 Project checks (make signoff, on the final database and the sign-off run's SPEF)
---------------------------------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - four_state_reset: PASS, 0 unknown of 600 samples on the final netlist (and on the RTL).
 - slvt_share: PASS, 12.51% (13,002 of 103,929 standard cells), bar 28%.

@@ -180,6 +180,42 @@ placed standard cells without taps, and utilization counts cells, taps and macro
      - 103,929 [#signoff]_
      - 233.280 x 166.860
      - 52.44% [#frozen]_
+   * - `release 1.0, release commit <release-1.0.rst>`_
+     - 82f21e4
+     - 90de6b1 (flow of 186592e)
+     - make signoff in a clean clone of the release commit: every stage, the ECO stage, the views, the full sign-off run and the project checks; the same final database as the first release run
+     - -9.3 [#signoff]_
+     - n/a [#signoff]_
+     - met / -19.0 [#signoff]_
+     - 0
+     - none: the ECO stage's router converged after its seventh iteration (28,269 after the first)
+     - 103,929 [#signoff]_
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
+   * - `run13 13a <run13.rst>`_
+     - 82f21e4
+     - 25fa9f8
+     - tree stage, and global route without repair (make tree-probe); not routed
+     - -9.4 (tree stage)
+     - n/a
+     - n/a / -25.3 (tree stage)
+     - n/a
+     - n/a
+     - n/a
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
+   * - `run13 13c <run13.rst>`_
+     - 82f21e4
+     - 5ca5aad
+     - the release run's routed database through the ECO stage, GDS, sign-off's slack, clocks, electrical, ir, routing, drc and lvs
+     - -64.1 [#signoff]_
+     - n/a [#signoff]_
+     - met / -0.9 [#signoff]_
+     - 0
+     - none: the router converged after its seventh iteration (28,969 after the first)
+     - n/a
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
 
 .. [#tree] After the tree and its setup and hold repair, with propagated clocks, on placement
    parasitics. The run's build area was not kept; the figures are those read from its log at the

@@ -10,8 +10,8 @@ export records. It is one flat hard macro on ASAP7 at 1.125 GHz, with ten SRAM m
 
 ![Routed layout of the release 1.0 run, cells by unit](runs/ntm_routed.png)
 
-The picture is the final database of the release 1.0 run (flow 186592e, RTL 82f21e4; see
-runs/runs.rst), drawn from its DEF by
+The picture is the final database of the release 1.0 run (release commit 90de6b1, whose flow is
+that of 186592e; RTL 82f21e4; see runs/runs.rst), drawn from its DEF by
 flow/routed_image.py (`make routed-picture`). The standard cells are coloured by their top-level
 unit, and the ten SRAM macros are outlined and labelled with the instances that wrap them. Every
 pin is marked on the die edge, and each interface has its own labelled row of marks beside its
@@ -38,45 +38,56 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist pass gatesim (24 of 24 items, each run from three random starts and from all ones) | release 1.0 run, sign-off's bench and gatesim | 186592e (RTL 82f21e4) |
-| Candidate rate over the sustained workload | at least 94% | 96.74% | release 1.0 run, goals | 186592e (RTL 82f21e4) |
-| Pair port bubbles | 0 | 0 | release 1.0 run, goals | 186592e (RTL 82f21e4) |
-| Return stall cycles, same-atom burst | 0 | 0 | release 1.0 run, goals | 186592e (RTL 82f21e4) |
-| Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | release 1.0 run, bench and gatesim | 186592e (RTL 82f21e4) |
-| Line and branch coverage | at least 90% each | 100.0% lines, 99.8% branches | release 1.0 run, coverage | 186592e (RTL 82f21e4) |
-| Setup, routed and extracted, func mode | met at every corner | SS: -9.3 ps, 7 of 41,435 endpoints miss (three force-return inputs and four export-register paths; run 11 without the ECO stage: -26.2 ps, 108; run 6: -190.2 ps, 402); TT: met (+63.7 ps); FF: met (+88.4 ps) | release 1.0 run, slack | 186592e (RTL 82f21e4) |
-| Setup, shift mode (10 ns) | met at every corner | met (+7.59 ns at SS) | release 1.0 run, slack | 186592e (RTL 82f21e4) |
-| Hold, routed and extracted, both modes | met at every corner | FF: -19.0 ps, 86 endpoints (83 of them force-return inputs); TT: -9.7 ps, 21; SS: met (+8.5 ps) (run 11 without the ECO stage: -46.2, -24.0 ps, met; run 6: -45.9, -18.2, -3.0 ps) | release 1.0 run, slack | 186592e (RTL 82f21e4) |
-| Clock slew at the registers | at most 60 ps (sign-off's bar) | met: worst 52.7 ps (run 6: 391.5 ps, 1,422 pins); port registers: 4 of 742 more than 44.4 ps from the mean at SS (worst 57.9 ps), 1 at TT (49.8 ps) and 1 at FF (44.9 ps) | release 1.0 run, clocks | 186592e (RTL 82f21e4) |
-| Slew and capacitance | within Liberty's and the SDC's limits | 325 pins over the 320 ps slew limit at SS (worst 386.2 ps, lane 8's clock-gate scan-enable pins), 162 at TT, 279 at FF; capacitance met (run 11 without the ECO stage: 296, 93, 231 pins) | release 1.0 run, electrical | 186592e (RTL 82f21e4) |
-| SLVT share | at most 28% of cells | 12.51% (13,002 of 103,929 standard cells) | release 1.0 run, slvt_share check on the final database | 186592e (RTL 82f21e4) |
-| Power on the workload | reported | 142.6 mW at TT on the workload run, 100% of 369,741 pins annotated: 70.9 mW SRAM and register-file macros (estimate, the specification's macro power), 39.8 mW clock network, 20.0 mW sequential, 11.9 mW combinational; 1.5 mW of it leakage (estimate) | release 1.0 run, power | 186592e (RTL 82f21e4) |
-| Static IR drop | at most 2% per rail | VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer at the north edge between the register-file columns; VSS under 2% (run 6: 2.34% and 2.12%; estimate; maps in runs/ from run 9) | release 1.0 run, ir | 186592e (RTL 82f21e4) |
-| DRC (the kit's deck) | none | none on the 87 of 432 windows that the deck ran on (run 6: 58 markers) | release 1.0 run, drc | 186592e (RTL 82f21e4) |
-| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | release 1.0 run, lvs | 186592e (RTL 82f21e4) |
-| Router's markers after detailed route | none | none after the ECO stage's router converged in seven iterations (28,269 after the first; the detailed route stage before it also ended at none), and none in sign-off's trace (run 6: 3,416 and 2,460) | release 1.0 run, detail_route and eco logs, sign-off's routing | 186592e (RTL 82f21e4) |
-| Congestion after global route | no overflow | overflow 0, 32.3% usage | release 1.0 run, global_route log | 186592e (RTL 82f21e4) |
-| Forwarding loops, register to register in one cycle | met at SS and FF | +165.6 ps at SS, +500.1 ps at FF (plate accumulator; tower accumulator +304.6 and +552.0 ps), every loaded net on sign-off's parasitics (run 6: +315.8 and +552.4 ps); report in runs/release-1.0_forwarding_loop.txt | release 1.0 run, forwarding_loop check | 186592e (RTL 82f21e4) |
-| Scan shift through every chain | every chain shifts | 16 chains of 19,232 flops shift on the final netlist, and scan_en holds each value for 11 clk and 5 aclk cycles | release 1.0 run, scan_shift check | 186592e (RTL 82f21e4) |
-| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist | release 1.0 run, four_state check | 186592e (RTL 82f21e4) |
-| Starting utilization | 52% | 52.44% (cells at scan size and macros over the frozen 38,925.1 um² core; run 6: 52.05%) | release 1.0 run, start_utilization check on its scan database | 186592e (RTL 82f21e4) |
-| Placed cells | about 50,000 (planned) | 82,000 at the start of placement, 103,929 standard cells in the final database (with the clock trees, the 5,953 delay cells of hold repair at global route and the ECO stage's 20), at LANES = 12 | release 1.0 run | 186592e (RTL 82f21e4) |
-| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 81,961 logic cells (88,541 synthesised cells with buffers and ties) | release 1.0 run, size | 186592e (RTL 82f21e4) |
+| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist pass gatesim (24 of 24 items, each run from three random starts and from all ones) | release 1.0 run, sign-off's bench and gatesim | 90de6b1 (RTL 82f21e4) |
+| Candidate rate over the sustained workload | at least 94% | 96.74% | release 1.0 run, goals | 90de6b1 (RTL 82f21e4) |
+| Pair port bubbles | 0 | 0 | release 1.0 run, goals | 90de6b1 (RTL 82f21e4) |
+| Return stall cycles, same-atom burst | 0 | 0 | release 1.0 run, goals | 90de6b1 (RTL 82f21e4) |
+| Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | release 1.0 run, bench and gatesim | 90de6b1 (RTL 82f21e4) |
+| Line and branch coverage | at least 90% each | 100.0% lines, 99.8% branches | release 1.0 run, coverage | 90de6b1 (RTL 82f21e4) |
+| Setup, routed and extracted, func mode | met at every corner | SS: -9.3 ps, 7 of 41,435 endpoints miss (three force-return inputs and four export-register paths; run 11 without the ECO stage: -26.2 ps, 108; run 6: -190.2 ps, 402); TT: met (+63.7 ps); FF: met (+88.4 ps) | release 1.0 run, slack | 90de6b1 (RTL 82f21e4) |
+| Setup, shift mode (10 ns) | met at every corner | met (+7.59 ns at SS) | release 1.0 run, slack | 90de6b1 (RTL 82f21e4) |
+| Hold, routed and extracted, both modes | met at every corner | FF: -19.0 ps, 86 endpoints (83 of them force-return inputs); TT: -9.7 ps, 21; SS: met (+8.5 ps) (run 11 without the ECO stage: -46.2, -24.0 ps, met; run 6: -45.9, -18.2, -3.0 ps). Run 13c, the ECO stage with four sizes of delay cell on the release run's routed database: FF -0.9 ps at 2 endpoints, TT met (+9.3 ps), SS met (+19.1 ps), with setup at SS -64.1 ps from its slew repair | release 1.0 run, slack; run 13c, slack | 90de6b1 (RTL 82f21e4); 5ca5aad |
+| Clock slew at the registers | at most 60 ps (sign-off's bar) | met: worst 52.7 ps (run 6: 391.5 ps, 1,422 pins); port registers: 4 of 742 more than 44.4 ps from the mean at SS (worst 57.9 ps), 1 at TT (49.8 ps) and 1 at FF (44.9 ps) | release 1.0 run, clocks | 90de6b1 (RTL 82f21e4) |
+| Slew and capacitance | within Liberty's and the SDC's limits | 325 pins over the 320 ps slew limit at SS (worst 386.2 ps, lane 8's clock-gate scan-enable pins), 162 at TT, 279 at FF; capacitance met (run 11 without the ECO stage: 296, 93, 231 pins). Run 13c, with a slew repair in the ECO stage: 224, 218 and 280 pins, worst 427.2 ps | release 1.0 run, electrical; run 13c, electrical | 90de6b1 (RTL 82f21e4); 5ca5aad |
+| SLVT share | at most 28% of cells | 12.51% (13,002 of 103,929 standard cells) | release 1.0 run, slvt_share check on the final database | 90de6b1 (RTL 82f21e4) |
+| Power on the workload | reported | 142.6 mW at TT on the workload run, 100% of 369,741 pins annotated: 70.9 mW SRAM and register-file macros (estimate, the specification's macro power), 39.8 mW clock network, 20.0 mW sequential, 11.9 mW combinational; 1.5 mW of it leakage (estimate) | release 1.0 run, power | 90de6b1 (RTL 82f21e4) |
+| Static IR drop | at most 2% per rail | VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer at the north edge between the register-file columns; VSS 1.62% (run 6: 2.34% and 2.12%; estimate; maps in runs/ from run 9). Run 13c, with the macro clock buffers moved from their pins into the channel in front of them: VDD 1.67% (11.7 mV, at the north register file's own supply pins), VSS 1.61% (estimate) | release 1.0 run, ir; run 13c, ir | 90de6b1 (RTL 82f21e4); 5ca5aad |
+| DRC (the kit's deck) | none | none on the 87 of 432 windows that the deck ran on (run 6: 58 markers) | release 1.0 run, drc | 90de6b1 (RTL 82f21e4) |
+| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | release 1.0 run, lvs | 90de6b1 (RTL 82f21e4) |
+| Router's markers after detailed route | none | none after the ECO stage's router converged in seven iterations (28,269 after the first; the detailed route stage before it also ended at none), and none in sign-off's trace (run 6: 3,416 and 2,460) | release 1.0 run, detail_route and eco logs, sign-off's routing | 90de6b1 (RTL 82f21e4) |
+| Congestion after global route | no overflow | overflow 0, 32.3% usage | release 1.0 run, global_route log | 90de6b1 (RTL 82f21e4) |
+| Forwarding loops, register to register in one cycle | met at SS and FF | +165.6 ps at SS, +500.1 ps at FF (plate accumulator; tower accumulator +304.6 and +552.0 ps), every loaded net on sign-off's parasitics (run 6: +315.8 and +552.4 ps); report in runs/release-1.0_forwarding_loop.txt | release 1.0 run, forwarding_loop check | 90de6b1 (RTL 82f21e4) |
+| Scan shift through every chain | every chain shifts | 16 chains of 19,232 flops shift on the final netlist, and scan_en holds each value for 11 clk and 5 aclk cycles | release 1.0 run, scan_shift check | 90de6b1 (RTL 82f21e4) |
+| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist | release 1.0 run, four_state check | 90de6b1 (RTL 82f21e4) |
+| Starting utilization | 52% | 52.44% (cells at scan size and macros over the frozen 38,925.1 um² core; run 6: 52.05%) | release 1.0 run, start_utilization check on its scan database | 90de6b1 (RTL 82f21e4) |
+| Placed cells | about 50,000 (planned) | 82,000 at the start of placement, 103,929 standard cells in the final database (with the clock trees, the 5,953 delay cells of hold repair at global route and the ECO stage's 20), at LANES = 12 | release 1.0 run | 90de6b1 (RTL 82f21e4) |
+| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 81,961 logic cells (88,541 synthesised cells with buffers and ties) | release 1.0 run, size | 90de6b1 (RTL 82f21e4) |
 
 ## Status
 
 The block is not signed off. The figures above come from the release 1.0 run (runs/release-1.0.rst,
-doc/release-1.0.rst) unless a row names another run: `make signoff` in a clean clone with an
-empty build folder, which built every stage from synthesis to the GDS, the ECO stage, the hand-off
-views, the full `signoff run signoff/ntm.toml` and the project's own checks. The flow and the RTL
-are those of 186592e (RTL 82f21e4); the clone began at caef445, and its checkout moved to 186592e
-during detailed route, before the ECO stage, since 186592e changes the ECO stage's script alone
-(the stages before it hash the same inputs at both commits, and their databases repeated run 11's).
-Sign-off's verdict in that run was SIGNOFF FAIL (23 passed; failed: rebuilt, record; open: ir,
-slack, clocks, electrical): rebuilt and record compared the new build with the views and figures
-committed before it, which are now replaced by the release run's (views/, runs/signoff.csv).
-`signoff run signoff/ntm.toml --release` on the same build gave SIGNOFF FAIL (23 passed; failed: ir, slack, clocks, electrical, rebuilt, record; N/A: lock, frozen, antenna, levels, faults): with --release the pending rows do not excuse a miss, so every open item fails. Lock was N/A in
-the clone, which has no lock folder beside it; `signoff lock` in the project's checkout passes.
+doc/release-1.0.rst) unless a row names another run: `make signoff` in a clean clone of the
+release commit 90de6b1, beside the lock folder, with an empty build folder and an empty HOME, which
+built every stage from synthesis to the GDS, the ECO stage, the hand-off views, the full `signoff
+run signoff/ntm.toml` and the project's own checks in 5 h 30 min (19,832 s; it exits 0, since every open item is on the pending list). The flow and the RTL of 90de6b1
+are those of 186592e (RTL 82f21e4). Its final database is that of the first release run (a clone
+that began at caef445 and moved to 186592e during detailed route): the DEF is equal line for line
+apart from the clone's path in synthesis-made net names. Sign-off's verdict in that run was
+`SIGNOFF OPEN ntm (not signed off): 26 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults`. `signoff run signoff/ntm.toml --release` on the same build gave `SIGNOFF FAIL ntm (not signed off): 26 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults`:
+with --release the pending rows do not excuse a miss, so every open item fails.
+
+Run 13 (runs/run13.rst) took the release run's routed database through new versions of the ECO
+stage. In 13c (5ca5aad) the macro clock buffers move from their pins into the channel in front of
+them, and hold is repaired with the smallest of four delay cells (HB1 to HB4) that covers each
+shortfall: sign-off read VDD 1.67% and VSS 1.61% (2.04% and 1.62% before), hold at FF -0.9 ps at
+2 endpoints (-19.0 at 86) with TT and SS met, and routing, DRC and LVS clean; its slew repair split
+the pair_ready fan-out and took setup at SS to -64.1 ps, and left 224, 218 and 280 slew pins. The
+ECO stage at the head of the flow (2211339, 13d) is 13c without the slew repair; it was stopped
+twice in its router for memory beside the release run and has no sign-off figures yet. 13a, a
+trial of the tree stage (branch nets with far sinks split), was judged at the tree stage and by
+`make tree-probe` (global route without repair) and taken back. No full run has been made of the
+flow at the head, which differs from 90de6b1 in the ECO stage (13d), the port-register lines of the
+clock tree report and the tree probe.
 
 Run 12 (runs/run12.rst) rebuilt the ECO stage on run 11's routed database: the stage now routes
 every signal net again in detail, so its router converges (run 11's stopped on DRT-1231), puts
@@ -146,8 +157,11 @@ Closed:
   rtl, parasitics, corners, macros, power, mutants, drc, routing, exceptions, constrained, sdc and
   goals (4 of 4, the die area among them), and no register clock pin is over the 60 ps slew bar at
   TT. Run 11's did the same.
-- One `make signoff` from an empty build folder ran every stage, the ECO stage, the views, the
-  full sign-off run and the project's own checks in 4 h 52 min (17,502 s; it exits non-zero, since the sign-off run fails) (runs/release-1.0.rst).
+- One `make signoff` in a clean clone of the release commit 90de6b1, from an empty build folder,
+  ran every stage, the ECO stage, the views, the full sign-off run and the project's own checks in
+  5 h 30 min (19,832 s), beside run 13's ECO-stage runs, and exited 0: sign-off's verdict was SIGNOFF
+  OPEN, every failing item on the pending list (runs/release-1.0.rst). The first release run took
+  4 h 52 min.
 - Specification, interface and integration notes, and the design review table (doc/), with the
   four cases of the second review (R13 to R16), their runs, and the surviving mutant (R17).
 - Reference model with a property test of exactly-once pair ownership, and the generated test cases.
@@ -197,8 +211,6 @@ Closed:
 
 Open (signoff/pending lists each sign-off item with its figure):
 - Not signed off (release 1.0 run; signoff/pending gives each item).
-- The release run's `make signoff` found the committed views and figures of run 11 (rebuilt and
-  record failed on them); they are replaced by the release run's in the commit that follows it.
 - Setup at SS misses by 9.3 ps at 7 endpoints and hold by 19.0 ps at FF (86 endpoints) and 9.7 ps
   at TT (21). All but seven of them are the force-return inputs frc_data into u_export's
   frc_data_q registers: the port budgets count from the mean register arrival, and those
@@ -206,7 +218,11 @@ Open (signoff/pending lists each sign-off item with its figure):
   inputs' paths carry two delay cells from global route and still miss hold at FF and TT, and
   three of them miss setup at SS. The rest are four u_export/taken paths into the export output
   registers (setup, -4.9 ps) and three pair_ready paths (hold, -5.8 ps). The cause is in the tree:
-  those registers' leaf (clkbuf_leaf_96_clk_regs, 61.7 ps at FF) is late at every corner.
+  those registers' leaf (clkbuf_leaf_96_clk_regs, 61.7 ps at FF) is late at every corner: it and
+  its neighbours at the east edge lie 35 to 48 um from their branch buffer, on branch nets of 11
+  to 18 loads. Run 13c's graded delay cells took FF hold to -0.9 ps at 2 endpoints on the release
+  run's routed database; run 13a's split of such branch nets was judged at the tree stage and by
+  the tree probe, and taken back.
 - Port-register skew: 4 of 742 port registers stand more than 44.4 ps from the mean clock arrival
   at SS (worst 57.9 ps, the export FIFO's slot 7 record registers), 1 at TT (49.8 ps) and 1 at FF
   (44.9 ps).
@@ -214,11 +230,17 @@ Open (signoff/pending lists each sign-off item with its figure):
   pins (386.2 ps). The ECO stage does not repair slew (run 12).
 - Static IR drop: 2.04% on VDD against 2%, at the plate accumulator's macro clock buffer at the
   north edge between the register-file columns, with the macro power of the specification's
-  estimate; VSS is within 2%.
+  estimate; VSS is within 2%. With those buffers moved into the channel in front of their pins
+  (run 13c, the ECO stage of 5ca5aad), VDD read 1.67% and VSS 1.61%; the pending row for VDD stays
+  until a full run of a flow that moves them.
 - The ECO stage repairs hold and setup on the routed database, but not slew: its session times
   the nets that it makes or changes with wire-load models, without wire (run 12). On the release
   run its hold repair inserted no buffer (RSZ-0064) and its delay-cell step 20, and 142 paths had
-  no pin with the 120 ps of setup slack that a delay cell needs.
+  no pin with the 120 ps of setup slack that a delay cell needs. With four sizes of delay cell
+  (run 13c) it put 171 cells in, and 106 endpoints had no pin with the smallest cell's 75 ps. Its
+  slew repair (run 13c), kept off nets whose driver had under 80 ps of setup slack, split the
+  pair_ready fan-out and took setup at SS to -64.1 ps, and moved the slew counts both ways (224,
+  218, 280 pins); the ECO stage at the head has no slew repair and has not been measured.
 - Detailed routing converged on run 9's and run 11's databases, and sign-off's trace, the kit's
   deck and LVS agree (none). The first iteration's markers are still mostly on M2 beside cell pins
   (run 11: 28,323 after the first iteration). Run 8's first iteration took 2 h 40 min with the double-spacing rules on 3,952 clock nets
@@ -280,7 +302,8 @@ The whole sign-off, from a clean checkout:
     make signoff
 
 It builds the flow to the GDS, the hand-off views, runs `signoff run signoff/ntm.toml` in full, then
-the project's own checks and their broken-input runs. In the release 1.0 run it took 4 h 52 min (17,502 s; it exits non-zero, since the sign-off run fails):
+the project's own checks and their broken-input runs. In the first release 1.0 run, alone on the
+machine, it took 4 h 52 min (17,502 s; the release commit's run, beside other runs, 5 h 30 min):
 synthesis 3 minutes, floorplan to the stitched database 25, the clock trees 18, global route 74,
 detailed route 48 at fourteen threads, the ECO stage 39 (its extraction, repair, and the router
 again at fourteen), fill and the GDS 1, the views 10, the sign-off run 44 minutes at eight jobs
