@@ -89,31 +89,44 @@ within 20% of the limit as well. Stopped in its router; 13c keeps every net with
 database and GDS (58 minutes): SIGNOFF FAIL, 3 passed (routing, drc, lvs); failed: ir (the pending
 VDD row has nothing left to excuse); open: slack, clocks, electrical.
 
-13d: no slew repair (2211339), not measured
--------------------------------------------
+13d: no slew repair (2211339), measured from an empty build folder
+------------------------------------------------------------------
 
 13c's slew repair split the pair_ready fan-out (162 loads) with a BUFx16f, whose driver had more
 than 80 ps in the session, and setup fell to -64.1 ps at SS; its slew counts moved both ways and its
 worst pin got worse. 13d is 13c without the slew repair: macro clock buffers, setup by sizing, hold
-by repair_timing and the graded delay cells. Its session read, before routing, setup -6.5 ps and
-hold -1.5 ps (171 delay cells; the release run's ECO session: +0.2 and -21.5 ps). It was started
-twice and stopped twice in its router by the build's memory guard (2.5 GB free), beside the release
-run's ECO stage and then beside its two sign-off runs; it has no sign-off figures. It is the ECO
-stage at the head of the flow, to be measured in the next full run.
+by repair_timing and the graded delay cells. It is the ECO stage of the flow at b20fd36.
 
-=========================================  =====================  =====================
-Figure (sign-off, func mode)               Release 1.0            13c
-=========================================  =====================  =====================
-Setup SS                                   -9.3 ps, 7             -64.1 ps, 202
-Setup TT / FF                              +63.7 / +88.4 ps       +13.0 / +38.1 ps
-Hold FF                                    -19.0 ps, 86           -0.9 ps, 2
-Hold TT / SS                               -9.7 ps, 21 / +8.5     +9.3 / +19.1 ps
-Slew pins over 320 ps, SS / TT / FF        325 / 162 / 279        224 / 218 / 280
-Worst slew                                 394.6 ps (FF)          427.2 ps (FF)
-Port-register skew at SS                   57.9 ps, 4 of 742      57.7 ps, 4 of 742
-VDD / VSS drop                             2.04% / 1.62%          1.67% / 1.61%
-Routing, DRC, LVS                          clean                  clean
-=========================================  =====================  =====================
+``make gds`` ran b20fd36 from an empty build folder (synthesis to detailed route in 77 minutes;
+global route 39 min, detailed route 17 min). The global-route stage read setup -0.38 ps and hold
+-45.73 ps, and the detailed router 28,323 markers after its first iteration and none after its
+sixth, as in the release run. The ECO stage (19 min 24 s) moved 16 macro clock buffers, added 274
+cells, read setup -6.47 ps and hold -1.46 ps in its session before routing, and its router went
+from 28,547 markers to none in eight iterations. ``signoff run signoff/ntm.toml --only
+slack,clocks,electrical,ir,routing,drc,lvs -j 6`` on its final database and GDS (22 minutes):
+SIGNOFF FAIL, 3 passed (routing, drc, lvs); failed: ir (the pending VDD row had nothing left to
+excuse; VDD and VSS both within 2%); open: slack, clocks, electrical.
+
+The worst setup paths at SS are pair_ready into the formatter's output slices (111 endpoints, by
+2.947 ns in all). Their input delay counts from the clock of the export FIFO's slot 7 record
+registers (0.453 ns at SS), 44 ps after the capture registers' (0.409 ns), the same registers that
+lead the port skew; the path's second buffer stage, u_formatter/load_slew4717 (BUFx16f, 89 loads),
+takes 104 ps. Why the release run's ECO stage left these paths at no worse than -9.3 ps was not
+read.
+
+=========================================  =====================  =====================  =====================
+Figure (sign-off, func mode)               Release 1.0            13c                    13d
+=========================================  =====================  =====================  =====================
+Setup SS                                   -9.3 ps, 7             -64.1 ps, 202          -47.5 ps, 111
+Setup TT / FF                              +63.7 / +88.4 ps       +13.0 / +38.1 ps       +11.5 / +36.6 ps
+Hold FF                                    -19.0 ps, 86           -0.9 ps, 2             -16.6 ps, 4
+Hold TT / SS                               -9.7 ps, 21 / +8.5     +9.3 / +19.1 ps        -1.6 ps, 1 / +16.4
+Slew pins over 320 ps, SS / TT / FF        325 / 162 / 279        224 / 218 / 280        301 / 110 / 227
+Worst slew                                 394.6 ps (FF)          427.2 ps (FF)          370.4 ps (FF)
+Port-register skew at SS                   57.9 ps, 4 of 742      57.7 ps, 4 of 742      56.5 ps, 4 of 742
+VDD / VSS drop                             2.04% / 1.62%          1.67% / 1.61%          1.67% / 1.62%
+Routing, DRC, LVS                          clean                  clean                  clean
+=========================================  =====================  =====================  =====================
 
 In 13c the worst VDD point moved from the macro clock buffers to the register file's own supply
 pins (u_plate_acc/gen_plate_macros.gen_bank[0].u_high/u_macro, 11.7 mV), whose current is the

@@ -8,10 +8,10 @@ export records. It is one flat hard macro on ASAP7 at 1.125 GHz, with ten SRAM m
 `fakeram_256x128`, two `fakeregfile_64x64`, four `fakeregfile_128x64`), an AXI4-Lite register port on a
 562.5 MHz `aclk`, and full scan.
 
-![Routed layout of the release 1.0 run, cells by unit](runs/ntm_routed.png)
+![Routed layout of run 13d, cells by unit](runs/ntm_routed.png)
 
-The picture is the final database of the release 1.0 run (release commit 90de6b1, whose flow is
-that of 186592e; RTL 82f21e4; see runs/runs.rst), drawn from its DEF by
+The picture is the final database of run 13d (the flow at b20fd36 from an empty build folder;
+RTL 82f21e4; see runs/run13.rst), drawn from its DEF by
 flow/routed_image.py (`make routed-picture`). The standard cells are coloured by their top-level
 unit, and the ten SRAM macros are outlined and labelled with the instances that wrap them. Every
 pin is marked on the die edge, and each interface has its own labelled row of marks beside its
@@ -51,7 +51,7 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 | Slew and capacitance | within Liberty's and the SDC's limits | 325 pins over the 320 ps slew limit at SS (worst 386.2 ps, lane 8's clock-gate scan-enable pins), 162 at TT, 279 at FF; capacitance met (run 11 without the ECO stage: 296, 93, 231 pins). Run 13c, with a slew repair in the ECO stage: 224, 218 and 280 pins, worst 427.2 ps | release 1.0 run, electrical; run 13c, electrical | 90de6b1 (RTL 82f21e4); 5ca5aad |
 | SLVT share | at most 28% of cells | 12.51% (13,002 of 103,929 standard cells) | release 1.0 run, slvt_share check on the final database | 90de6b1 (RTL 82f21e4) |
 | Power on the workload | reported | 142.6 mW at TT on the workload run, 100% of 369,741 pins annotated: 70.9 mW SRAM and register-file macros (estimate, the specification's macro power), 39.8 mW clock network, 20.0 mW sequential, 11.9 mW combinational; 1.5 mW of it leakage (estimate) | release 1.0 run, power | 90de6b1 (RTL 82f21e4) |
-| Static IR drop | at most 2% per rail | VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer at the north edge between the register-file columns; VSS 1.62% (run 6: 2.34% and 2.12%; estimate; maps in runs/ from run 9). Run 13c, with the macro clock buffers moved from their pins into the channel in front of them: VDD 1.67% (11.7 mV, at the north register file's own supply pins), VSS 1.61% (estimate) | release 1.0 run, ir; run 13c, ir | 90de6b1 (RTL 82f21e4); 5ca5aad |
+| Static IR drop | at most 2% per rail | VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer at the north edge between the register-file columns; VSS 1.62% (run 6: 2.34% and 2.12%; estimate). The drop maps in runs/ are run 13d's. Run 13c, with the macro clock buffers moved from their pins into the channel in front of them: VDD 1.67% (11.7 mV, at the north register file's own supply pins), VSS 1.61% (estimate) | release 1.0 run, ir; run 13c, ir | 90de6b1 (RTL 82f21e4); 5ca5aad |
 | DRC (the kit's deck) | none | none on the 87 of 432 windows that the deck ran on (run 6: 58 markers) | release 1.0 run, drc | 90de6b1 (RTL 82f21e4) |
 | LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | release 1.0 run, lvs | 90de6b1 (RTL 82f21e4) |
 | Router's markers after detailed route | none | none after the ECO stage's router converged in seven iterations (28,269 after the first; the detailed route stage before it also ended at none), and none in sign-off's trace (run 6: 3,416 and 2,460) | release 1.0 run, detail_route and eco logs, sign-off's routing | 90de6b1 (RTL 82f21e4) |
@@ -231,8 +231,9 @@ Open (signoff/pending lists each sign-off item with its figure):
 - Static IR drop: 2.04% on VDD against 2%, at the plate accumulator's macro clock buffer at the
   north edge between the register-file columns, with the macro power of the specification's
   estimate; VSS is within 2%. With those buffers moved into the channel in front of their pins
-  (run 13c, the ECO stage of 5ca5aad), VDD read 1.67% and VSS 1.61%; the pending row for VDD stays
-  until a full run of a flow that moves them.
+  (run 13c, the ECO stage of 5ca5aad), VDD read 1.67% and VSS 1.61%. Run 13d, the flow at b20fd36
+  from an empty build folder through the ECO stage, read VDD 1.67% and VSS 1.62%, so its pending row
+  is gone; the release run's figure stands until the next release run.
 - The ECO stage repairs hold and setup on the routed database, but not slew: its session times
   the nets that it makes or changes with wire-load models, without wire (run 12). On the release
   run its hold repair inserted no buffer (RSZ-0064) and its delay-cell step 20, and 142 paths had
@@ -240,7 +241,12 @@ Open (signoff/pending lists each sign-off item with its figure):
   (run 13c) it put 171 cells in, and 106 endpoints had no pin with the smallest cell's 75 ps. Its
   slew repair (run 13c), kept off nets whose driver had under 80 ps of setup slack, split the
   pair_ready fan-out and took setup at SS to -64.1 ps, and moved the slew counts both ways (224,
-  218, 280 pins); the ECO stage at the head has no slew repair and has not been measured.
+  218, 280 pins). The ECO stage at the head (run 13d, b20fd36, from an empty build folder) has no
+  slew repair; sign-off read setup at SS -47.5 ps at 111 endpoints (pair_ready into the formatter's
+  output slices, their input delay counted from the late slot 7 record registers' clock), +11.5 ps
+  at TT, hold -16.6 ps at FF (4 endpoints) and -1.6 ps at TT (1), slew 301, 110 and 227 pins, port
+  skew 56.5 ps at SS, and routing, DRC and LVS clean (runs/run13.rst). signoff/pending gives these
+  figures, since a run of the head reproduces them.
 - Detailed routing converged on run 9's and run 11's databases, and sign-off's trace, the kit's
   deck and LVS agree (none). The first iteration's markers are still mostly on M2 beside cell pins
   (run 11: 28,323 after the first iteration). Run 8's first iteration took 2 h 40 min with the double-spacing rules on 3,952 clock nets
