@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/eco_names.tcl
 source flow/eco_hold.tcl
+source flow/eco_slew.tcl
 load_stage detail_route
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
@@ -75,12 +76,24 @@ utl::info FLW 77 "[llength $moved_macro_buffers] macro clock buffers moved in fr
 # to -69.3 ps.
 global_route -start_incremental
 
-# Slew and capacitance are not repaired here. With a 20% margin, on nets whose driver kept 80 ps of
-# setup slack, the repair (5ca5aad) put 406 buffers on 291 nets; sign-off then read 224, 218 and 280
+# SLEW
+# A general slew repair is not run here. With a 20% margin, on nets whose driver kept 80 ps of setup
+# slack, repair_design (5ca5aad) put 406 buffers on 291 nets; sign-off then read 224, 218 and 280
 # slew pins at SS, TT and FF against 325, 162 and 279 before, its worst 413.1 ps at scan-enable pins
 # that the new buffers drive, and setup at -64.1 ps, where a BUFx16f split the pair_ready fan-out
 # (162 loads) that had more than 80 ps in the session. The session times the nets that it makes
-# without wire, so its slew repair is judged blind.
+# without wire, so that repair is judged blind. Two narrower edits follow (flow/eco_slew.tcl): weak
+# drivers of data nets are resized, which keeps the net's extracted wire; and the clock gates'
+# scan-enable nets, constant in the func mode, are cut by place into small groups behind buffers of
+# their own. Both bars lie below the specification's 320 ps, since sign-off's extraction read up to
+# 16 ps more than the session on the same nets.
+set slew_over [ntm_nets_over $block 288]
+utl::info FLW 84 "[llength $slew_over] signal nets over 288 ps in the session"
+set weak_resized [ntm_resize_weak_drivers $slew_over 288 3]
+utl::info FLW 85 "[llength $weak_resized] weak drivers resized"
+set se_buffers [ntm_split_scan_enable_nets [ntm_nets_over $block 260] 260 12 15 BUFx4f_ASAP7_75t_R]
+utl::info FLW 86 "$se_buffers scan-enable group buffers added"
+report_check_types -max_slew -max_capacitance -violators
 
 # Setup by sizing and pin swaps only, then hold with delay cells. Setup keeps 5 ps for the change
 # in parasitics from the new routing.

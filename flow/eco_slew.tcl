@@ -1,4 +1,3 @@
-# Not yet sourced by any stage and not yet run: a draft of the next ECO-stage slew repair.
 # SLEW REPAIR THAT THE ECO SESSION CAN STAND BEHIND
 # The ECO session times untouched nets on the routed extraction and any net that it makes without
 # wire, so repair_design's buffers there are placed blind (run 13c). Two edits need no estimate:
