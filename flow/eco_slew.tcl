@@ -55,6 +55,39 @@ proc ntm_is_scan_enable_pin {iterm} {
         && ([string match ICG* [$master getName]] || [string match SDF* [$master getName]])}]
 }
 
+# Whether a cell's name matches the flow's don't-use patterns, which set_dont_use does not show
+# through the Liberty cell's dont_use property.
+proc ntm_is_dont_use {name} {
+    foreach pattern $::dont_use_cells {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+# The next larger drive of a cell's function in its own threshold flavour, by the kit's names
+# (FUNCTIONxDRIVE_ASAP7_75t_FLAVOUR), with the same pins and not on the don't-use list; "" if none.
+proc ntm_next_drive {master} {
+    if {![regexp {^(.+)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} [$master getName] -> function flavour]} {
+        return ""
+    }
+    set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set next ""
+    set next_area 0
+    foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_$flavour] {
+        set name [get_name $cell]
+        if {![regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_$flavour\$" $name] || [ntm_is_dont_use $name]} continue
+        set candidate [[ord::get_db] findMaster $name]
+        if {$candidate eq "NULL" || [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} continue
+        set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
+        if {$candidate_area > $area && ($next eq "" || $candidate_area < $next_area)} {
+            set next $cell
+            set next_area $candidate_area
+        }
+    }
+    return $next
+}
+
 # Drivers of data nets over the bar take the next larger cell of their function, in their own
 # threshold flavour where the kit has one, up to max_steps times, while a load stays over bar_ps.
 # Returns the instances resized.
@@ -73,22 +106,7 @@ proc ntm_resize_weak_drivers {nets bar_ps max_steps} {
         set before [ntm_net_worst_slew $net]
         for {set step 0} {$step < $max_steps && [ntm_net_worst_slew $net] > $bar_ps} {incr step} {
             set master [$inst getMaster]
-            set flavour [lindex [split [$master getName] _] end]
-            set current [get_lib_cells */[$master getName]]
-            set area [expr {[$master getWidth] * [$master getHeight]}]
-            set next ""
-            set next_area 0
-            foreach cell [sta::equiv_cells [lindex $current 0]] {
-                set name [get_name $cell]
-                if {[lindex [split $name _] end] ne $flavour || [get_property $cell dont_use]} continue
-                set candidate [[ord::get_db] findMaster $name]
-                if {$candidate eq "NULL"} continue
-                set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
-                if {$candidate_area > $area && ($next eq "" || $candidate_area < $next_area)} {
-                    set next $cell
-                    set next_area $candidate_area
-                }
-            }
+            set next [ntm_next_drive $master]
             if {$next eq ""} break
             replace_cell [get_cells [$inst getName]] $next
             lappend resized [$inst getName]
