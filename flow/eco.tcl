@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/eco_names.tcl
 source flow/eco_hold.tcl
 source flow/eco_slew.tcl
+source flow/eco_ready.tcl
 load_stage detail_route
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
@@ -76,6 +77,12 @@ utl::info FLW 77 "[llength $moved_macro_buffers] macro clock buffers moved in fr
 # to -69.3 ps.
 global_route -start_incremental
 
+# PAIR_READY FAN-OUT
+# Rebuilt with one depth for every select pin (flow/eco_ready.tcl): groups of at most 16
+# neighbouring pins within 10 um, each behind a BUFx12f. The session times the new nets without
+# wire, so the result is read at sign-off.
+set ready_moved [ntm_rebuild_ready_tree pair_ready 16 10 BUFx12f_ASAP7_75t_SL]
+
 # SLEW
 # A general slew repair is not run here. With a 20% margin, on nets whose driver kept 80 ps of setup
 # slack, repair_design (5ca5aad) put 406 buffers on 291 nets; sign-off then read 224, 218 and 280
@@ -116,12 +123,12 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # LEGALIZATION
-# Cells that the repair left alone are locked, so only new and resized cells move.
+# Cells that the repair left alone are locked, so only new, resized and moved cells move.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName] \
-            && [$inst getPlacementStatus] eq "PLACED" && $name ni $moved_macro_buffers} {
+            && [$inst getPlacementStatus] eq "PLACED" && $name ni $moved_macro_buffers && $name ni $ready_moved} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

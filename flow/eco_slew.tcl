@@ -89,7 +89,7 @@ proc ntm_next_drive {master} {
 }
 
 # Drivers of data nets over the bar take the next larger cell of their function, in their own
-# threshold flavour where the kit has one, up to max_steps times, while a load stays over bar_ps.
+# threshold flavour, up to max_steps times, while a load stays over bar_ps and each step lowers it.
 # Returns the instances resized.
 proc ntm_resize_weak_drivers {nets bar_ps max_steps} {
     set resized {}
@@ -104,11 +104,23 @@ proc ntm_resize_weak_drivers {nets bar_ps max_steps} {
         }
         if {$skip || [$net getSigType] eq "CLOCK"} continue
         set before [ntm_net_worst_slew $net]
-        for {set step 0} {$step < $max_steps && [ntm_net_worst_slew $net] > $bar_ps} {incr step} {
+        set first [$inst getMaster]
+        set slew $before
+        for {set step 0} {$step < $max_steps && $slew > $bar_ps} {incr step} {
             set master [$inst getMaster]
             set next [ntm_next_drive $master]
             if {$next eq ""} break
             replace_cell [get_cells [$inst getName]] $next
+            set after [ntm_net_worst_slew $net]
+            # Some larger cells of a function are slower into a load (XNOR2x2 against XNOR2x1):
+            # a step that does not lower the slew is taken back, and the search ends.
+            if {$after >= $slew} {
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
+                break
+            }
+            set slew $after
+        }
+        if {[$inst getMaster] ne $first} {
             lappend resized [$inst getName]
         }
         utl::info FLW 82 [format "%s (%s): worst load slew %.1f -> %.1f ps" [$net getName] \
