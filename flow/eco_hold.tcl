@@ -16,9 +16,11 @@
 # max_cells:     at most this many cells in all
 proc ntm_hold_delay_cells {cells hold_margin max_cells} {
     set masters [dict create]
+    set reserves [dict create]
     foreach entry $cells {
         lassign $entry name fast_delay reserve
         dict set masters $name [lindex [get_lib_cells */$name] 0]
+        dict set reserves $name $reserve
     }
     set least_reserve [tcl::mathfunc::min {*}[lmap entry $cells {lindex $entry 2}]]
     set added 0
@@ -79,10 +81,20 @@ proc ntm_hold_delay_cells {cells hold_margin max_cells} {
             lappend chosen [list $best $cell]
         }
         set round_added 0
+        set deferred 0
         foreach choice $chosen {
             lassign $choice pin cell
             set master [dict get $masters $cell]
             if {$added >= $max_cells} break
+            # Two endpoints may choose different pins on one path, such as a select inverter's
+            # input shared by 14 endpoints and one of their own gates (the first run of 2f4e00b:
+            # an HB3 and an HB4 on one path, setup -80.5 ps in the session). The pin's setup slack
+            # is read again before each cell, after the cells already placed in this round.
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack eq "INF" || $slack < [dict get $reserves $cell]} {
+                incr deferred
+                continue
+            }
             set iterm [lindex [sta::sta_to_db_pin $pin] 0]
             if {$iterm eq "NULL" || $iterm eq ""} {
                 utl::error FLW 70 "no pin [get_full_name $pin] in the database"
@@ -95,7 +107,7 @@ proc ntm_hold_delay_cells {cells hold_margin max_cells} {
                 -buffer_name eco_hold_$added -net_name eco_hold_net_$added
             incr round_added
         }
-        utl::info FLW 71 "hold round $round: [llength $ends] endpoints under $hold_margin ps, $round_added delay cells"
+        utl::info FLW 71 "hold round $round: [llength $ends] endpoints under $hold_margin ps, $round_added delay cells, $deferred choices dropped for the setup slack that earlier cells took"
         if {$round_added == 0} break
     }
     utl::info FLW 72 "$added delay cells on short branches; [llength $unmended] endpoints without a pin that has the setup slack"
