@@ -3,6 +3,7 @@ source flow/eco_names.tcl
 source flow/eco_hold.tcl
 source flow/eco_slew.tcl
 source flow/eco_ready.tcl
+source flow/eco_clock.tcl
 load_stage detail_route
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
@@ -76,6 +77,12 @@ utl::info FLW 77 "[llength $moved_macro_buffers] macro clock buffers moved in fr
 # with the extraction read again over it for the rest, made the setup repair itself go from -26.2
 # to -69.3 ps.
 global_route -start_incremental
+
+# SLOW CLOCK LEAVES
+# Leaf buffers whose stage takes over 75 ps in the session take a larger buffer
+# (flow/eco_clock.tcl), for the port registers that sign-off read late at SS and TT.
+set sped_leaves [ntm_speed_slow_leaves 75 2]
+utl::info FLW 96 "[llength $sped_leaves] slow clock leaves resized"
 
 # PAIR_READY FAN-OUT
 # Rebuilt with one depth for every select pin (flow/eco_ready.tcl): groups of at most 16
