@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+file mkdir $build_dir/reports
 
 # PARASITICS
 # Extracted from the routed database by flow/eco_extract.tcl, and read on plain names.
@@ -97,9 +98,10 @@ set ready_moved [ntm_rebuild_ready_tree pair_ready 16 10 BUFx12f_ASAP7_75t_SL]
 # that the new buffers drive, and setup at -64.1 ps, where a BUFx16f split the pair_ready fan-out
 # (162 loads) that had more than 80 ps in the session. The session times the nets that it makes
 # without wire, so that repair is judged blind. Two narrower edits follow (flow/eco_slew.tcl): weak
-# drivers of data nets are resized, which keeps the net's extracted wire; and the clock gates'
+# drivers of data nets are resized, which keeps the net's extracted wire; the clock gates'
 # scan-enable nets, constant in the func mode, are cut by place into small groups behind buffers of
-# their own. Both bars lie below the specification's 320 ps, since sign-off's extraction read up to
+# their own; and the loads of a net still over the bar whose driver stands over 25 um from them get
+# a buffer at their centre. Both bars lie below the specification's 320 ps, since sign-off's extraction read up to
 # 16 ps more than the session on the same nets.
 set slew_over [ntm_nets_over $block 288]
 utl::info FLW 84 "[llength $slew_over] signal nets over 288 ps in the session"
@@ -107,6 +109,8 @@ set weak_resized [ntm_resize_weak_drivers $slew_over 288 3]
 utl::info FLW 85 "[llength $weak_resized] weak drivers resized"
 set se_buffers [ntm_split_scan_enable_nets [ntm_nets_over $block 260] 260 12 15 BUFx4f_ASAP7_75t_R]
 utl::info FLW 86 "$se_buffers scan-enable group buffers added"
+set far_buffers [ntm_buffer_far_loads [ntm_nets_over $block 288] 288 25 BUFx12f_ASAP7_75t_R]
+utl::info FLW 88 "$far_buffers buffers in front of far loads"
 report_check_types -max_slew -max_capacitance -violators
 
 # Setup by sizing and pin swaps only, then hold with delay cells. Setup keeps 5 ps for the change

@@ -187,3 +187,53 @@ proc ntm_split_scan_enable_nets {nets bar_ps group span cell} {
     }
     return $added
 }
+
+# Data nets still over the bar after the resizing, whose driver stands far from its loads: on the
+# run of 2f4e00b a BUFx24 drove 21 gates 40 to 60 um away (net4659 in the formatter) and an
+# OA222x2 drove one inverter 100 um away. The loads get a buffer of their own at their centre, or
+# halfway for a single load, so the long wire carries one pin. Returns the number of buffers added.
+proc ntm_buffer_far_loads {nets bar_ps distance_um cell} {
+    set master [lindex [get_lib_cells */$cell] 0]
+    set added 0
+    foreach net $nets {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] isBlock]} continue
+        set slew [ntm_net_worst_slew $net]
+        if {$slew <= $bar_ps} continue
+        set items {}
+        set scan_enable 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            if {[ntm_is_scan_enable_pin $iterm] || [[$iterm getInst] isBlock]} { set scan_enable 1 }
+            set box [[$iterm getInst] getBBox]
+            lappend items [list $iterm [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
+        if {$scan_enable || [llength $items] == 0} continue
+        set box [[$driver getInst] getBBox]
+        set dx [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set dy [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set sx 0.0
+        set sy 0.0
+        foreach item $items {
+            set sx [expr {$sx + [lindex $item 1]}]
+            set sy [expr {$sy + [lindex $item 2]}]
+        }
+        set cx [expr {$sx / [llength $items]}]
+        set cy [expr {$sy / [llength $items]}]
+        set far [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        if {$far <= $distance_um} continue
+        if {[llength $items] == 1} {
+            set cx [expr {($cx + $dx) / 2}]
+            set cy [expr {($cy + $dy) / 2}]
+        }
+        incr added
+        set pins [lmap item $items {sta::find_pin [[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]}]
+        insert_buffer -buffer_cell $master -load_pins $pins -location [list $cx $cy] \
+            -buffer_name eco_far_$added -net_name eco_far_net_$added
+        utl::info FLW 87 [format "%s: %d loads %.1f um from the driver (worst slew %.1f ps) behind %s" \
+            [$net getName] [llength $items] $far $slew [get_name $master]]
+    }
+    return $added
+}
