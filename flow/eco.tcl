@@ -117,7 +117,11 @@ report_check_types -max_slew -max_capacitance -violators
 # in parasitics from the new routing.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*xp67*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+# The hold repair keeps 60 ps of setup slack: the session times the nets that the stage makes without
+# wire, and on the run of 0ff5d13 a pair_ready group buffer's stage read 22.9 ps in the session
+# and 75 ps at sign-off, where the repair's HB4 cells behind the select gates left setup at SS
+# -56.4 ps.
+repair_timing -hold -hold_margin 10 -setup_margin 60 -max_buffer_percent 5
 report_worst_slack -min
 # Fast-corner delays from the kit's RVT Liberty at 10 ps of input slew and a light load; each
 # reserve is the cell's slow-corner delay and 45 ps for the wire that the session does not see.
