@@ -216,6 +216,66 @@ placed standard cells without taps, and utilization counts cells, taps and macro
      - n/a
      - 233.280 x 166.860
      - 52.44% [#frozen]_
+   * - `run13 13d <run13.rst>`_
+     - 82f21e4
+     - b20fd36
+     - empty build folder to GDS through the ECO stage, sign-off's slack, clocks, electrical, ir, routing, drc and lvs
+     - -47.5 [#signoff]_
+     - n/a [#signoff]_
+     - +16.4 / -16.6 [#signoff]_
+     - 0
+     - none: the router converged after its eighth iteration (28,547 after the first)
+     - n/a
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
+   * - `run14 14a <run14.rst>`_
+     - 82f21e4
+     - 2f4e00b
+     - empty build folder to detailed route (flow of 6dd620d), then the ECO stage, GDS and the same sign-off checks
+     - -140.2 [#signoff]_
+     - n/a [#signoff]_
+     - +23.5 / +0.6 [#signoff]_
+     - 0
+     - none: the router converged after its seventh iteration (28,075 after the first)
+     - n/a
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
+   * - `run14 14b <run14.rst>`_
+     - 82f21e4
+     - 0ff5d13
+     - 14a's routed database through the ECO stage, GDS and the same sign-off checks
+     - -56.4 [#signoff]_
+     - n/a [#signoff]_
+     - +23.7 / -0.2 [#signoff]_
+     - 0
+     - none: seventh iteration (28,183 after the first)
+     - n/a
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
+   * - `run14 14c <run14.rst>`_
+     - 82f21e4
+     - dcc42ca
+     - 14a's routed database through the ECO stage, GDS and the same sign-off checks
+     - -52.9 [#signoff]_
+     - n/a [#signoff]_
+     - +19.4 / -1.5 [#signoff]_
+     - 0
+     - none: seventh iteration (28,095 after the first)
+     - n/a
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
+   * - `run14 14d <run14.rst>`_
+     - 82f21e4
+     - d78a66d
+     - 14a's routed database through the ECO stage, GDS and the same sign-off checks
+     - -58.0 [#signoff]_
+     - n/a [#signoff]_
+     - +24.6 / -3.0 [#signoff]_
+     - 0
+     - none: seventh iteration (28,107 after the first)
+     - n/a
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
 
 .. [#tree] After the tree and its setup and hold repair, with propagated clocks, on placement
    parasitics. The run's build area was not kept; the figures are those read from its log at the

@@ -8,10 +8,10 @@ export records. It is one flat hard macro on ASAP7 at 1.125 GHz, with ten SRAM m
 `fakeram_256x128`, two `fakeregfile_64x64`, four `fakeregfile_128x64`), an AXI4-Lite register port on a
 562.5 MHz `aclk`, and full scan.
 
-![Routed layout of run 13d, cells by unit](runs/ntm_routed.png)
+![Routed layout of run 14d, cells by unit](runs/ntm_routed.png)
 
-The picture is the final database of run 13d (the flow at b20fd36 from an empty build folder;
-RTL 82f21e4; see runs/run13.rst), drawn from its DEF by
+The picture is the final database of run 14d (the flow at d78a66d: its stages up to detailed route
+built from an empty build folder, then its ECO stage; RTL 82f21e4; see runs/run14.rst), drawn from its DEF by
 flow/routed_image.py (`make routed-picture`). The standard cells are coloured by their top-level
 unit, and the ten SRAM macros are outlined and labelled with the instances that wrap them. Every
 pin is marked on the die edge, and each interface has its own labelled row of marks beside its
@@ -44,14 +44,14 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 | Return stall cycles, same-atom burst | 0 | 0 | release 1.0 run, goals | 90de6b1 (RTL 82f21e4) |
 | Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | release 1.0 run, bench and gatesim | 90de6b1 (RTL 82f21e4) |
 | Line and branch coverage | at least 90% each | 100.0% lines, 99.8% branches | release 1.0 run, coverage | 90de6b1 (RTL 82f21e4) |
-| Setup, routed and extracted, func mode | met at every corner | SS: -9.3 ps, 7 of 41,435 endpoints miss (three force-return inputs and four export-register paths; run 11 without the ECO stage: -26.2 ps, 108; run 6: -190.2 ps, 402); TT: met (+63.7 ps); FF: met (+88.4 ps) | release 1.0 run, slack | 90de6b1 (RTL 82f21e4) |
+| Setup, routed and extracted, func mode | met at every corner | Run 14d (the flow at the head): SS -58.0 ps, 93 of 41,435 endpoints miss (lane 1's operand_position into stage_1_z, and pair_ready into the formatter's output slices at -39.2 ps); TT met (+38.7 ps); FF met (+78.2 ps). Release 1.0 run: SS: -9.3 ps, 7 of 41,435 endpoints miss (three force-return inputs and four export-register paths; run 11 without the ECO stage: -26.2 ps, 108; run 6: -190.2 ps, 402); TT: met (+63.7 ps); FF: met (+88.4 ps) | run 14d, sign-off subset; release 1.0 run, slack | d78a66d (RTL 82f21e4); 90de6b1 (RTL 82f21e4) |
 | Setup, shift mode (10 ns) | met at every corner | met (+7.59 ns at SS) | release 1.0 run, slack | 90de6b1 (RTL 82f21e4) |
-| Hold, routed and extracted, both modes | met at every corner | FF: -19.0 ps, 86 endpoints (83 of them force-return inputs); TT: -9.7 ps, 21; SS: met (+8.5 ps) (run 11 without the ECO stage: -46.2, -24.0 ps, met; run 6: -45.9, -18.2, -3.0 ps). Run 13c, the ECO stage with four sizes of delay cell on the release run's routed database: FF -0.9 ps at 2 endpoints, TT met (+9.3 ps), SS met (+19.1 ps), with setup at SS -64.1 ps from its slew repair | release 1.0 run, slack; run 13c, slack | 90de6b1 (RTL 82f21e4); 5ca5aad |
-| Clock slew at the registers | at most 60 ps (sign-off's bar) | met: worst 52.7 ps (run 6: 391.5 ps, 1,422 pins); port registers: 4 of 742 more than 44.4 ps from the mean at SS (worst 57.9 ps), 1 at TT (49.8 ps) and 1 at FF (44.9 ps) | release 1.0 run, clocks | 90de6b1 (RTL 82f21e4) |
-| Slew and capacitance | within Liberty's and the SDC's limits | 325 pins over the 320 ps slew limit at SS (worst 386.2 ps, lane 8's clock-gate scan-enable pins), 162 at TT, 279 at FF; capacitance met (run 11 without the ECO stage: 296, 93, 231 pins). Run 13c, with a slew repair in the ECO stage: 224, 218 and 280 pins, worst 427.2 ps | release 1.0 run, electrical; run 13c, electrical | 90de6b1 (RTL 82f21e4); 5ca5aad |
+| Hold, routed and extracted, both modes | met at every corner | Run 14d: FF -3.0 ps at 3 endpoints (lane 1), TT met (+9.0 ps), SS met (+24.6 ps); run 14a met at every corner (FF +0.6 ps). Release 1.0 run: FF: -19.0 ps, 86 endpoints (83 of them force-return inputs); TT: -9.7 ps, 21; SS: met (+8.5 ps) (run 11 without the ECO stage: -46.2, -24.0 ps, met; run 6: -45.9, -18.2, -3.0 ps). Run 13c, the ECO stage with four sizes of delay cell on the release run's routed database: FF -0.9 ps at 2 endpoints, TT met (+9.3 ps), SS met (+19.1 ps), with setup at SS -64.1 ps from its slew repair | run 14d, sign-off subset; release 1.0 run, slack; run 13c, slack | d78a66d (RTL 82f21e4); 90de6b1 (RTL 82f21e4); 5ca5aad |
+| Clock slew at the registers | at most 60 ps (sign-off's bar) | Run 14d: met, worst 52.3 ps; port registers: 2 of 742 more than 44.4 ps from the mean at SS (worst 46.6 ps, early), TT and FF within. Release 1.0 run: met: worst 52.7 ps (run 6: 391.5 ps, 1,422 pins); port registers: 4 of 742 more than 44.4 ps from the mean at SS (worst 57.9 ps), 1 at TT (49.8 ps) and 1 at FF (44.9 ps) | run 14d, sign-off subset; release 1.0 run, clocks | d78a66d (RTL 82f21e4); 90de6b1 (RTL 82f21e4) |
+| Slew and capacitance | within Liberty's and the SDC's limits | Run 14d: 5 pins over 320 ps at FF (worst 321.0 ps, a scan-enable pin), SS and TT met; run 14c (dcc42ca): none at any corner; capacitance met. Release 1.0 run: 325 pins over the 320 ps slew limit at SS (worst 386.2 ps, lane 8's clock-gate scan-enable pins), 162 at TT, 279 at FF; capacitance met (run 11 without the ECO stage: 296, 93, 231 pins). Run 13c, with a slew repair in the ECO stage: 224, 218 and 280 pins, worst 427.2 ps | run 14d, sign-off subset; release 1.0 run, electrical; run 13c, electrical | d78a66d (RTL 82f21e4); 90de6b1 (RTL 82f21e4); 5ca5aad |
 | SLVT share | at most 28% of cells | 12.51% (13,002 of 103,929 standard cells) | release 1.0 run, slvt_share check on the final database | 90de6b1 (RTL 82f21e4) |
 | Power on the workload | reported | 142.6 mW at TT on the workload run, 100% of 369,741 pins annotated: 70.9 mW SRAM and register-file macros (estimate, the specification's macro power), 39.8 mW clock network, 20.0 mW sequential, 11.9 mW combinational; 1.5 mW of it leakage (estimate) | release 1.0 run, power | 90de6b1 (RTL 82f21e4) |
-| Static IR drop | at most 2% per rail | VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer at the north edge between the register-file columns; VSS 1.62% (run 6: 2.34% and 2.12%; estimate). The drop maps in runs/ are run 13d's. Run 13c, with the macro clock buffers moved from their pins into the channel in front of them: VDD 1.67% (11.7 mV, at the north register file's own supply pins), VSS 1.61% (estimate) | release 1.0 run, ir; run 13c, ir | 90de6b1 (RTL 82f21e4); 5ca5aad |
+| Static IR drop | at most 2% per rail | Run 14d: VDD 1.67% (11.7 mV), VSS 1.61% (estimate); the drop maps in runs/ are run 14d's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer at the north edge between the register-file columns; VSS 1.62% (run 6: 2.34% and 2.12%; estimate). Run 13c, with the macro clock buffers moved from their pins into the channel in front of them: VDD 1.67% (11.7 mV, at the north register file's own supply pins), VSS 1.61% (estimate) | run 14d, sign-off subset; release 1.0 run, ir; run 13c, ir | d78a66d (RTL 82f21e4); 90de6b1 (RTL 82f21e4); 5ca5aad |
 | DRC (the kit's deck) | none | none on the 87 of 432 windows that the deck ran on (run 6: 58 markers) | release 1.0 run, drc | 90de6b1 (RTL 82f21e4) |
 | LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | release 1.0 run, lvs | 90de6b1 (RTL 82f21e4) |
 | Router's markers after detailed route | none | none after the ECO stage's router converged in seven iterations (28,269 after the first; the detailed route stage before it also ended at none), and none in sign-off's trace (run 6: 3,416 and 2,460) | release 1.0 run, detail_route and eco logs, sign-off's routing | 90de6b1 (RTL 82f21e4) |
@@ -75,6 +75,21 @@ that began at caef445 and moved to 186592e during detailed route): the DEF is eq
 apart from the clone's path in synthesis-made net names. Sign-off's verdict in that run was
 `SIGNOFF OPEN ntm (not signed off): 26 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults`. `signoff run signoff/ntm.toml --release` on the same build gave `SIGNOFF FAIL ntm (not signed off): 26 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults`:
 with --release the pending rows do not excuse a miss, so every open item fails.
+
+Run 14 (runs/run14.rst) built the flow of 6dd620d from an empty build folder through detailed
+route (the stages of run 13d) and took its routed database through four versions of the ECO stage,
+each followed by `signoff run signoff/ntm.toml --only slack,clocks,electrical,ir,routing,drc,lvs`.
+The flow at the head is the last of them, 14d (d78a66d), and the figures named "run 14d" above come
+from it: setup at SS -58.0 ps at 93 endpoints (TT and FF met), hold at FF -3.0 ps at 3 (TT and SS
+met), slew 5 pins at FF only (worst 321.0 ps), port skew 46.6 ps at SS (2 of 742; TT and FF
+within), VDD 1.67%, and routing, DRC and LVS clean. The ECO stage now rebuilds the pair_ready
+fan-out with one depth for every select pin (flow/eco_ready.tcl), resizes weak drivers, cuts the
+clock gates' and scan flops' scan-enable nets into small groups behind buffers of their own and
+buffers loads far from their driver (flow/eco_slew.tcl), speeds up slow clock leaves
+(flow/eco_clock.tcl), reads each delay cell's setup reserve again before it goes in, and keeps 60
+ps of setup slack in its hold repair. 14c (dcc42ca), without that last margin, met slew at every
+corner and had setup at SS -52.9 ps at 206 endpoints. No full sign-off run and no release run has
+been made of the flow at the head.
 
 Run 13 (runs/run13.rst) took the release run's routed database through new versions of the ECO
 stage. In 13c (5ca5aad) the macro clock buffers move from their pins into the channel in front of
@@ -211,42 +226,24 @@ Closed:
 
 Open (signoff/pending lists each sign-off item with its figure):
 - Not signed off (release 1.0 run; signoff/pending gives each item).
-- Setup at SS misses by 9.3 ps at 7 endpoints and hold by 19.0 ps at FF (86 endpoints) and 9.7 ps
-  at TT (21). All but seven of them are the force-return inputs frc_data into u_export's
-  frc_data_q registers: the port budgets count from the mean register arrival, and those
-  registers are clocked about 64 ps after it (run 12: 296.7 against 232.9 ps at FF), so the
-  inputs' paths carry two delay cells from global route and still miss hold at FF and TT, and
-  three of them miss setup at SS. The rest are four u_export/taken paths into the export output
-  registers (setup, -4.9 ps) and three pair_ready paths (hold, -5.8 ps). The cause is in the tree:
-  those registers' leaf (clkbuf_leaf_96_clk_regs, 61.7 ps at FF) is late at every corner: it and
-  its neighbours at the east edge lie 35 to 48 um from their branch buffer, on branch nets of 11
-  to 18 loads. Run 13c's graded delay cells took FF hold to -0.9 ps at 2 endpoints on the release
-  run's routed database; run 13a's split of such branch nets was judged at the tree stage and by
-  the tree probe, and taken back.
-- Port-register skew: 4 of 742 port registers stand more than 44.4 ps from the mean clock arrival
-  at SS (worst 57.9 ps, the export FIFO's slot 7 record registers), 1 at TT (49.8 ps) and 1 at FF
-  (44.9 ps).
-- Slew: 325 pins over 320 ps at SS, 162 at TT, 279 at FF, led by lane 8's clock-gate scan-enable
-  pins (386.2 ps). The ECO stage does not repair slew (run 12).
-- Static IR drop: 2.04% on VDD against 2%, at the plate accumulator's macro clock buffer at the
-  north edge between the register-file columns, with the macro power of the specification's
-  estimate; VSS is within 2%. With those buffers moved into the channel in front of their pins
-  (run 13c, the ECO stage of 5ca5aad), VDD read 1.67% and VSS 1.61%. Run 13d, the flow at b20fd36
-  from an empty build folder through the ECO stage, read VDD 1.67% and VSS 1.62%, so its pending row
-  is gone; the release run's figure stands until the next release run.
-- The ECO stage repairs hold and setup on the routed database, but not slew: its session times
-  the nets that it makes or changes with wire-load models, without wire (run 12). On the release
-  run its hold repair inserted no buffer (RSZ-0064) and its delay-cell step 20, and 142 paths had
-  no pin with the 120 ps of setup slack that a delay cell needs. With four sizes of delay cell
-  (run 13c) it put 171 cells in, and 106 endpoints had no pin with the smallest cell's 75 ps. Its
-  slew repair (run 13c), kept off nets whose driver had under 80 ps of setup slack, split the
-  pair_ready fan-out and took setup at SS to -64.1 ps, and moved the slew counts both ways (224,
-  218, 280 pins). The ECO stage at the head (run 13d, b20fd36, from an empty build folder) has no
-  slew repair; sign-off read setup at SS -47.5 ps at 111 endpoints (pair_ready into the formatter's
-  output slices, their input delay counted from the late slot 7 record registers' clock), +11.5 ps
-  at TT, hold -16.6 ps at FF (4 endpoints) and -1.6 ps at TT (1), slew 301, 110 and 227 pins, port
-  skew 56.5 ps at SS, and routing, DRC and LVS clean (runs/run13.rst). signoff/pending gives these
-  figures, since a run of the head reproduces them.
+- Setup at SS (run 14d): -58.0 ps at 93 endpoints. The worst are register paths inside lane 1
+  (operand_position into stage_1_z), through four HB4 delay cells, two of them from the ECO
+  stage's hold repair, and an XNOR2x2 into a far D pin; and pair_ready into the formatter's
+  gen_output[2] slices (-39.2 ps), where the ECO stage's group buffer takes 88 ps behind the input
+  buffer's net of 22 loads over some 50 um. The ECO session times the nets that it makes without
+  wire (a group buffer's stage: 23 ps there, 75 to 88 ps at sign-off), so its hold cells spend setup
+  slack that the wire then takes. The release 1.0 run read -9.3 ps at 7 endpoints and run 13d -47.5
+  ps at 111.
+- Hold at FF (run 14d): -3.0 ps at 3 endpoints, lane 1's operand_position into stage_1_x; TT and SS
+  met. Run 14a met hold at every corner (FF +0.6 ps), with setup at SS -140.2 ps.
+- Port-register skew (run 14d): 2 of 742 port registers stand more than 44.4 ps from the mean at
+  SS (worst 46.6 ps, the early u_plate_acc/gen_directory[42].epoch_bit); TT and FF within. The
+  ECO stage's faster clock leaves brought the late slot 7 record registers (56.5 ps in run 13d)
+  within the bar.
+- Slew (run 14d): 5 pins over 320 ps at FF (worst 321.0 ps, a scan-enable pin in u_merge on a net
+  that the ECO stage did not split); SS and TT met. Run 14c met slew at every corner.
+- Static IR drop: VDD 1.67% and VSS 1.61% in run 14d (estimate, on the specification's macro
+  power), both within 2%; the release run's 2.04% on VDD stands for that release.
 - Detailed routing converged on run 9's and run 11's databases, and sign-off's trace, the kit's
   deck and LVS agree (none). The first iteration's markers are still mostly on M2 beside cell pins
   (run 11: 28,323 after the first iteration). Run 8's first iteration took 2 h 40 min with the double-spacing rules on 3,952 clock nets
