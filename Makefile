@@ -54,7 +54,8 @@ STAMP_scan_stitch = flow/scan_stitch.tcl $(FLOW_COMMON)
 STAMP_cts = flow/cts.tcl flow/clock_tune.tcl flow/clock_report.tcl $(FLOW_COMMON)
 STAMP_global_route = flow/global_route.tcl flow/clock_report.tcl $(FLOW_COMMON)
 STAMP_detail_route = flow/detail_route.tcl $(FLOW_COMMON)
-STAMP_eco = flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl flow/eco_hold.tcl flow/eco_slew.tcl flow/eco_ready.tcl flow/eco_clock.tcl $(FLOW_COMMON)
+STAMP_eco = flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl flow/eco_hold.tcl flow/eco_slew.tcl flow/eco_ready.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_trim.tcl flow/clock_report.tcl $(FLOW_COMMON)
+STAMP_trim = flow/trim.tcl flow/eco_extract.tcl flow/eco_names.tcl flow/eco_hold.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_trim.tcl flow/clock_report.tcl $(FLOW_COMMON)
 STAMP_final = flow/final.tcl $(FLOW_COMMON)
 STAMP_report = flow/report_timing.tcl $(FLOW_COMMON)
 STAMP_gds = flow/gds.sh
@@ -79,7 +80,7 @@ $(BUILD)/results/1_synth.v: $(STAMPS)/synth.sha256
 
 # OWN STAGES
 # Each stage reads the previous stage's database and writes its own, from the project's root.
-STAGES = floorplan tapcell pdn scan global_place detail_place scan_stitch cts global_route detail_route eco final
+STAGES = floorplan tapcell pdn scan global_place detail_place scan_stitch cts global_route detail_route eco trim final
 OPENROAD = openroad -no_init -no_splash -exit
 
 .PHONY: $(STAGES)
@@ -102,7 +103,13 @@ $(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(STAMPS)/eco.sha256
 	cd $(ROOT) && start=$$SECONDS && $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log; \
 		status=$${PIPESTATUS[0]}; echo "stage eco took $$((SECONDS - start)) s" | tee -a $(BUILD)/logs/eco.log; test $$status -eq 0
 $(BUILD)/eco.odb: private NUM_CORES = $(ROUTE_CORES)
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMPS)/final.sha256
+$(BUILD)/trim.odb: $(BUILD)/eco.odb $(STAMPS)/trim.sha256
+	mkdir -p $(BUILD)/logs
+	cd $(ROOT) && NTM_EXTRACT_STAGE=eco $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/logs/trim_extract.log; test $${PIPESTATUS[0]} -eq 0
+	cd $(ROOT) && start=$$SECONDS && $(OPENROAD) flow/trim.tcl 2>&1 | tee $(BUILD)/logs/trim.log; \
+		status=$${PIPESTATUS[0]}; echo "stage trim took $$((SECONDS - start)) s" | tee -a $(BUILD)/logs/trim.log; test $$status -eq 0
+$(BUILD)/trim.odb: private NUM_CORES = $(ROUTE_CORES)
+$(BUILD)/final.odb: $(BUILD)/trim.odb $(STAMPS)/final.sha256
 
 $(BUILD)/%.odb:
 	mkdir -p $(BUILD)/logs

@@ -4,28 +4,37 @@ source flow/eco_hold.tcl
 source flow/eco_slew.tcl
 source flow/eco_ready.tcl
 source flow/eco_clock.tcl
-load_stage detail_route
+source flow/eco_route.tcl
+source flow/eco_trim.tcl
+source flow/clock_report.tcl
+read_db $build_dir/detail_route.odb
+set_parasitics
+set_layers
+set_padding
 set_dont_use $dont_use_cells
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
-# PARASITICS
-# Extracted from the routed database by flow/eco_extract.tcl, and read on plain names.
+# PARASITICS AND CONSTRAINTS
+# Extracted from the routed database by flow/eco_extract.tcl, and read on plain names. The
+# extraction is read before the constraints, so that the port budgets count from the register
+# nearest the mean arrival on the extracted tree, as sign-off's do: read before it, they counted
+# from a register 13 ps earlier at the slow corner on the run of d78a66d.
 set renamed [ntm_plain_names $block]
 utl::info FLW 59 "[llength $renamed] escaped names made plain for the session"
 ntm_read_eco_spef $block $build_dir/eco_before.spef {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+    utl::info FLW 115 "port budgets count from $name"
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # Every instance and its master before the edits, to find the cells that the edits changed.
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set masters_before [ntm_masters $block]
 
 # MACRO CLOCK BUFFERS
 # The tree stage puts each macro clock pin's buffer at the pin, in the macro's halo beside its twin
@@ -80,16 +89,31 @@ utl::info FLW 77 "[llength $moved_macro_buffers] macro clock buffers moved in fr
 global_route -start_incremental
 
 # SLOW CLOCK LEAVES
-# Leaf buffers whose stage takes over 75 ps in the session take a larger buffer
-# (flow/eco_clock.tcl), for the port registers that sign-off read late at SS and TT.
-set sped_leaves [ntm_speed_slow_leaves 75 2]
+# Leaf buffers whose stage takes over 75 ps in the session and that clock a port register over
+# 30 ps after the mean arrival take a larger buffer (flow/eco_clock.tcl), for the port registers
+# that sign-off read late at SS and TT. The tree's nets are not edited before this step, so the
+# session times them on the extraction.
+set late_ports [dict create]
+dict for {register corners} [ntm_port_offsets [port_register_names]] {
+    dict for {corner offset} $corners {
+        if {$offset > 30.0} {
+            dict set late_ports $register 1
+        }
+    }
+}
+utl::info FLW 97 "[dict size $late_ports] port registers over 30 ps after the mean arrival"
+set sped_leaves [ntm_speed_slow_leaves 75 2 $late_ports]
 utl::info FLW 96 "[llength $sped_leaves] slow clock leaves resized"
 
 # PAIR_READY FAN-OUT
 # Rebuilt with one depth for every select pin (flow/eco_ready.tcl): groups of at most 16
-# neighbouring pins within 10 um, each behind a BUFx12f. The session times the new nets without
-# wire, so the result is read at sign-off.
-set ready_moved [ntm_rebuild_ready_tree pair_ready 16 10 BUFx12f_ASAP7_75t_SL]
+# neighbouring pins within 10 um, each behind a BUFx12f, and those buffers in regions of at most 6
+# within 14 um behind a BUFx12f each. With the group buffers straight on the input buffer's net (22
+# loads along some 50 um of the east edge), sign-off read 88 ps for the farthest group buffer's
+# stage at SS on the run of d78a66d, most of it the wire's RC, and the pair output slices missed
+# setup at SS by 39.2 ps. The session times the new nets without wire, so the result is read at
+# sign-off.
+set ready_moved [ntm_rebuild_ready_tree pair_ready 16 10 BUFx12f_ASAP7_75t_SL 6 14]
 
 # SLEW
 # A general slew repair is not run here. With a 20% margin, on nets whose driver kept 80 ps of setup
@@ -137,48 +161,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# LEGALIZATION
-# Cells that the repair left alone are locked, so only new, resized and moved cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName] \
-            && [$inst getPlacementStatus] eq "PLACED" && $name ni $moved_macro_buffers && $name ni $ready_moved} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# REROUTE
-# Global route takes the changed nets incrementally. The detailed router then routes every signal
-# net again along the guides. With only the changed nets and their neighbours' nets destroyed, it
-# stopped on DRT-1231 at pins of unchanged flops, at a new pin in each of two attempts on run 11
-# (about 25 minutes each): access points found anew next to old wires. From the guides alone it
-# meets the same pins as the detailed route stage did.
-global_route -end_incremental
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-utl::info FLW 50 "[expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, [llength $locked] left in place, $destroyed nets to route again"
-
-detailed_route \
-    -output_drc $build_dir/reports/eco_route_drc.rpt \
-    -or_seed 42 \
-    -verbose 1
-if {![design_is_routed]} {
-    utl::error FLW 51 "the ECO left unrouted nets"
-}
-check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+# LEGALIZATION AND REROUTE
+# Cells that the repair left alone are locked, so only new, resized and moved cells move; every
+# signal net is then routed again along the guides (flow/eco_route.tcl).
+set cell_count [llength [$block getInsts]]
+set left [ntm_legalize_changed $block $masters_before [concat $moved_macro_buffers $ready_moved]]
+set destroyed [ntm_reroute $block eco]
+utl::info FLW 50 "[expr {$cell_count - [dict size $masters_before]}] cells added, $left left in place, $destroyed nets routed again"
 
 # RESULT
 # Timing after the ECO is read by sign-off on its own extraction.

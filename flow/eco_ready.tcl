@@ -73,9 +73,11 @@ proc ntm_strip_delay_cells {inst} {
     return $removed
 }
 
-# Rebuilds the fan-out of an input port behind its input buffer. Returns the names of the cells
-# that kept their master but moved, which legalization must not hold in place.
-proc ntm_rebuild_ready_tree {port group span buffer_cell} {
+# Rebuilds the fan-out of an input port behind its input buffer: groups of at most group pins
+# within span um behind a buffer each and, with region_group above zero, those buffers in regions
+# of at most region_group within region_span um behind one more buffer each. Returns the names of
+# the cells that kept their master but moved, which legalization must not hold in place.
+proc ntm_rebuild_ready_tree {port group span buffer_cell {region_group 0} {region_span 0}} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} {
@@ -194,7 +196,20 @@ proc ntm_rebuild_ready_tree {port group span buffer_cell} {
             -buffer_name eco_${port}_$buffers -net_name eco_${port}_net_$buffers
     }
 
-    utl::info FLW 92 [format "%s: %d select pins and %d inverters; %d tree buffers and %d delay cells removed, %d group buffers, %d inverter copies" \
-        $port [llength $selects] [llength $inverters] $removed $stripped $buffers $copies]
+    # The group buffers, in turn, in regions of neighbours behind a buffer each, so that the input
+    # buffer's net joins a few region buffers rather than every group buffer along the edge.
+    set regions 0
+    if {$region_group > 0} {
+        foreach members [ntm_bisect [ntm_load_items $top] $region_group $region_span] {
+            incr regions
+            insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer_cell] 0] \
+                -load_pins [lmap item $members {ntm_sta_pin [lindex $item 0]}] \
+                -location [ntm_centre $members] \
+                -buffer_name eco_${port}_region_$regions -net_name eco_${port}_region_net_$regions
+        }
+    }
+
+    utl::info FLW 92 [format "%s: %d select pins and %d inverters; %d tree buffers and %d delay cells removed, %d group buffers behind %d region buffers, %d inverter copies" \
+        $port [llength $selects] [llength $inverters] $removed $stripped $buffers $regions $copies]
     return $moved
 }

@@ -90,8 +90,9 @@ proc ntm_next_drive {master} {
 
 # Drivers of data nets over the bar take the next larger cell of their function, in their own
 # threshold flavour, up to max_steps times, while a load stays over bar_ps and each step lowers it.
-# Returns the instances resized.
-proc ntm_resize_weak_drivers {nets bar_ps max_steps} {
+# Scan-enable nets are left to their own split unless scan_enable is set. Returns the instances
+# resized.
+proc ntm_resize_weak_drivers {nets bar_ps max_steps {scan_enable 0}} {
     set resized {}
     foreach net $nets {
         set driver [$net getFirstOutput]
@@ -100,7 +101,7 @@ proc ntm_resize_weak_drivers {nets bar_ps max_steps} {
         if {[$inst isBlock]} continue
         set skip 0
         foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && [ntm_is_scan_enable_pin $iterm]} { set skip 1 }
+            if {!$scan_enable && [$iterm getIoType] eq "INPUT" && [ntm_is_scan_enable_pin $iterm]} { set skip 1 }
         }
         if {$skip || [$net getSigType] eq "CLOCK"} continue
         set before [ntm_net_worst_slew $net]

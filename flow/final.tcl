@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage eco
+load_stage trim
 
 # FILL
 # Plain fillers of each threshold voltage close the rows (each row takes fillers of its own cells'
