@@ -6,7 +6,6 @@ source flow/eco_ready.tcl
 source flow/eco_clock.tcl
 source flow/eco_route.tcl
 source flow/eco_trim.tcl
-source flow/clock_report.tcl
 read_db $build_dir/detail_route.odb
 set_parasitics
 set_layers
@@ -94,7 +93,7 @@ global_route -start_incremental
 # that sign-off read late at SS and TT. The tree's nets are not edited before this step, so the
 # session times them on the extraction.
 set late_ports [dict create]
-dict for {register corners} [ntm_port_offsets [port_register_names]] {
+dict for {register corners} [ntm_port_offsets [ntm_port_registers]] {
     dict for {corner offset} $corners {
         if {$offset > 30.0} {
             dict set late_ports $register 1

@@ -148,6 +148,38 @@ proc ntm_grow_delay_cells {setup_margin hold_margin max_rounds} {
     return $steps
 }
 
+# Registers on port paths, as sign-off's port-skew check takes them: those that a timing path joins
+# to a port, at any depth. flow/clock_report.tcl's list follows at most 12 nets, and did not hold
+# the export FIFO's slot 7 record registers, which sign-off read 55.6 ps late on run 14a. The clock
+# ports and scan_en, which the sign-off modes hold, are left out. Returns a dict of database
+# instance names.
+proc ntm_port_registers {} {
+    set found [dict create]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+    }
+    set cells {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports || $name eq "scan_en"} continue
+        lappend cells {*}[get_fanout -from $port -endpoints_only -only_cells -flat]
+    }
+    foreach port [all_outputs] {
+        lappend cells {*}[get_fanin -to $port -startpoints_only -only_cells -flat]
+    }
+    foreach cell $cells {
+        # A port among the ends comes back as the top instance, which has no database instance.
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$inst isBlock]} {
+            dict set found [$inst getName] 1
+        }
+    }
+    return $found
+}
+
 # Port registers on clk against the mean arrival of all its registers, as sign-off measures port
 # skew: {register {corner offset_ps}}.
 proc ntm_port_offsets {port_names} {
@@ -177,7 +209,7 @@ proc ntm_port_offsets {port_names} {
 # kept while the register moves towards the mean and no port register goes over the bar that was
 # within it. Returns {register buffer from to} for each change.
 proc ntm_trim_port_skew {bar_ps max_steps} {
-    set port_names [port_register_names]
+    set port_names [ntm_port_registers]
     set changes {}
     for {set step 0} {$step < $max_steps} {incr step} {
         set offsets [ntm_port_offsets $port_names]

@@ -4,7 +4,6 @@ source flow/eco_hold.tcl
 source flow/eco_slew.tcl
 source flow/eco_route.tcl
 source flow/eco_trim.tcl
-source flow/clock_report.tcl
 
 # TRIM STAGE
 # The ECO stage times the nets that it makes without wire, and sign-off then read what its session
@@ -44,20 +43,24 @@ global_route -start_incremental
 
 # PORT SKEW
 # Sign-off's bar is 5% of the period (44.4 ps) from the mean arrival of the clock's registers, at
-# each corner; this step works to 43 ps at the loaded corners.
-set port_changes [ntm_trim_port_skew 43.0 6]
+# each corner; this step works to 42 ps at the loaded corners, on the registers that a timing path
+# joins to a port (flow/eco_trim.tcl).
+set port_changes [ntm_trim_port_skew 42.0 8]
 utl::info FLW 116 "[llength $port_changes] clock buffers resized for port skew"
 
 # DELAY CELLS ON SETUP PATHS
-# Each keeps 4 ps of hold slack, for the change in wire that the new routing brings.
-set trimmed [ntm_trim_delay_cells 2 4 4]
+# Delay cells on paths under 10 ps of setup slack; each keeps 4 ps of hold slack. The margins are
+# for the change in wire that the new routing brings: on the run of 4565462's trim stage on the
+# ECO database of d78a66d, the session read setup +3.0 ps after sizing and sign-off -2.4 ps, and
+# hold +4.9 and +4.7 ps.
+set trimmed [ntm_trim_delay_cells 10 4 4]
 utl::info FLW 117 "$trimmed delay cell steps down"
 report_worst_slack -max
 report_worst_slack -min
 
 # SETUP BY SIZING
 # Sizing and pin swaps only, timed on the extraction.
-repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_worst_slack -max
 report_worst_slack -min
 
@@ -65,7 +68,7 @@ report_worst_slack -min
 # Larger delay cells where the setup slack allows, then, for what is left, a delay cell in front of
 # one pin of the path (flow/eco_hold.tcl), whose setup reserve counts the cell's slow-corner delay
 # and 45 ps for its new wire.
-set grown [ntm_grow_delay_cells 5 4 4]
+set grown [ntm_grow_delay_cells 12 4 4]
 utl::info FLW 118 "$grown delay cell steps up"
 unset_dont_use [get_lib_cells */HB*xp67*]
 ntm_hold_delay_cells {
