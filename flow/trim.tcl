@@ -4,6 +4,7 @@ source flow/eco_hold.tcl
 source flow/eco_slew.tcl
 source flow/eco_route.tcl
 source flow/eco_trim.tcl
+source flow/trim_skew.tcl
 
 # TRIM STAGE
 # The ECO stage times the nets that it makes without wire, and sign-off then read what its session
@@ -44,8 +45,9 @@ global_route -start_incremental
 # PORT SKEW
 # Sign-off's bar is 5% of the period (44.4 ps) from the mean arrival of the clock's registers, at
 # each corner; this step works to 42 ps at the loaded corners, on the registers that a timing path
-# joins to a port (flow/eco_trim.tcl).
-set port_changes [ntm_trim_port_skew 42.0 8]
+# joins to a port (flow/eco_trim.tcl), through the register's three nearest clock buffers, each
+# over up to six drives (flow/trim_skew.tcl).
+set port_changes [ntm_balance_port_skew 42.0 3 6 12]
 utl::info FLW 116 "[llength $port_changes] clock buffers resized for port skew"
 
 # DELAY CELLS ON SETUP PATHS
