@@ -5,6 +5,7 @@ source flow/eco_slew.tcl
 source flow/eco_route.tcl
 source flow/eco_trim.tcl
 source flow/trim_skew.tcl
+source flow/trim_route.tcl
 
 # TRIM STAGE
 # The ECO stage times the nets that it makes without wire, and sign-off then read what its session
@@ -99,10 +100,10 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-# LEGALIZATION AND REROUTE
+# LEGALIZATION AND REROUTE (flow/eco_route.tcl, flow/trim_route.tcl)
 set cell_count [llength [$block getInsts]]
 set left [ntm_legalize_changed $block $masters_before {}]
-set destroyed [ntm_reroute $block trim]
+set destroyed [ntm_trim_reroute $block]
 utl::info FLW 50 "[expr {$cell_count - [dict size $masters_before]}] cells added, $left left in place, $destroyed nets routed again"
 
 utl::info FLW 60 "[ntm_escape_names $block $renamed] escaped names given back"
