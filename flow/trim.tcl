@@ -53,10 +53,9 @@ utl::info FLW 116 "[llength $port_changes] clock buffers resized for port skew"
 
 # DELAY CELLS ON SETUP PATHS
 # Delay cells on paths under 10 ps of setup slack; each keeps 4 ps of hold slack. The margins are
-# for the change in wire that the new routing brings: with every wire routed again, the first run of
-# the stage read setup +3.0 ps in its session and -2.4 ps at sign-off, and hold +4.9 and +4.7 ps;
-# the run of 047fb51 read setup +8.6 and -6.0 ps. The stage now keeps the wire of untouched nets
-# (flow/trim_route.tcl).
+# for the change in wire that the new routing brings: on the run of 4565462's trim stage on the
+# ECO database of d78a66d, the session read setup +3.0 ps after sizing and sign-off -2.4 ps, and
+# hold +4.9 and +4.7 ps.
 set trimmed [ntm_trim_delay_cells 10 4 4]
 utl::info FLW 117 "$trimmed delay cell steps down"
 report_worst_slack -max
@@ -64,7 +63,7 @@ report_worst_slack -min
 
 # SETUP BY SIZING
 # Sizing and pin swaps only, timed on the extraction.
-repair_timing -setup -setup_margin 12 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_worst_slack -max
 report_worst_slack -min
 
@@ -103,16 +102,9 @@ report_check_types -max_slew -max_capacitance -violators
 
 # LEGALIZATION AND REROUTE (flow/eco_route.tcl, flow/trim_route.tcl)
 set cell_count [llength [$block getInsts]]
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $name
-    }
-}
 set left [ntm_legalize_changed $block $masters_before {}]
-set destroyed [ntm_trim_reroute $block $changed]
-utl::info FLW 50 "[expr {$cell_count - [dict size $masters_before]}] cells added, [llength $changed] added or resized, $left left in place, $destroyed nets routed again"
+set destroyed [ntm_trim_reroute $block]
+utl::info FLW 50 "[expr {$cell_count - [dict size $masters_before]}] cells added, $left left in place, $destroyed nets routed again"
 
 utl::info FLW 60 "[ntm_escape_names $block $renamed] escaped names given back"
 write_db $build_dir/trim.odb
