@@ -53,9 +53,9 @@ utl::info FLW 116 "[llength $port_changes] clock buffers resized for port skew"
 
 # DELAY CELLS ON SETUP PATHS
 # Delay cells on paths under 10 ps of setup slack; each keeps 4 ps of hold slack. The margins are
-# for the change in wire that the new routing brings: on the run of 4565462's trim stage on the
-# ECO database of d78a66d, the session read setup +3.0 ps after sizing and sign-off -2.4 ps, and
-# hold +4.9 and +4.7 ps.
+# for the change in wire that the new routing brings: the stage's first run (run 15a),
+# on the ECO database of d78a66d, read setup +3.0 ps after sizing in its session and -2.4 ps at
+# sign-off, and hold +4.9 and +4.7 ps.
 set trimmed [ntm_trim_delay_cells 10 4 4]
 utl::info FLW 117 "$trimmed delay cell steps down"
 report_worst_slack -max

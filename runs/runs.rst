@@ -276,6 +276,30 @@ placed standard cells without taps, and utilization counts cells, taps and macro
      - n/a
      - 233.280 x 166.860
      - 52.44% [#frozen]_
+   * - `run15 15a <run15.rst>`_
+     - 82f21e4
+     - trim stage before 4565462, by hand
+     - 14d's ECO database through the trim stage, GDS and the same sign-off checks
+     - -2.4 [#signoff]_
+     - n/a [#signoff]_
+     - +23.8 / +4.7 [#signoff]_
+     - 0
+     - none: the trim stage's router converged after its eighth iteration (28,161 after the first)
+     - n/a
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
+   * - `run15 15d <run15.rst>`_
+     - 82f21e4
+     - 047fb51
+     - 14a's routed database through the ECO stage (22fdf6f, 15c), the trim stage, GDS and the same sign-off checks
+     - -6.0 [#signoff]_
+     - n/a [#signoff]_
+     - +11.8 / +1.5 [#signoff]_
+     - 0
+     - none: the trim stage's router converged after its seventh iteration (28,179 after the first)
+     - n/a
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
 
 .. [#tree] After the tree and its setup and hold repair, with propagated clocks, on placement
    parasitics. The run's build area was not kept; the figures are those read from its log at the

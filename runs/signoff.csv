@@ -4,15 +4,15 @@ ntm,bench_pair_port_bubbles,0
 ntm,bench_return_stall_cycles,0
 ntm,bench_tower_box_order_rate_pct,92.88
 ntm,bench_tower_spread_order_rate_pct,95.79
-ntm,cell_area_um2,17141.3
+ntm,cell_area_um2,17289.9
 ntm,core_area_um2,38925.1
 ntm,die_area_um2,40672.4
 ntm,excepted_endpoints,0
 ntm,exceptions,2
-ntm,hold_slack_ns,-0.019024
+ntm,hold_slack_ns,0.001547
 ntm,period_ns,0.888889
-ntm,power_mw,142.571
-ntm,setup_slack_ns,-0.009305
+ntm,power_mw,142.565
+ntm,setup_slack_ns,-0.006037
 ntm,synth_cells,88541
 ntm,timed_endpoints,83718
-ntm,wire_length_um,793285
+ntm,wire_length_um,796852
