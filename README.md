@@ -8,10 +8,11 @@ export records. It is one flat hard macro on ASAP7 at 1.125 GHz, with ten SRAM m
 `fakeram_256x128`, two `fakeregfile_64x64`, four `fakeregfile_128x64`), an AXI4-Lite register port on a
 562.5 MHz `aclk`, and full scan.
 
-![Routed layout of run 14d, cells by unit](runs/ntm_routed.png)
+![Routed layout of run 15d, cells by unit](runs/ntm_routed.png)
 
-The picture is the final database of run 14d (the flow at d78a66d: its stages up to detailed route
-built from an empty build folder, then its ECO stage; RTL 82f21e4; see runs/run14.rst), drawn from its DEF by
+The picture is the final database of run 15d (the flow at 047fb51: the stages up to detailed route
+of run 14, built from an empty build folder, then its ECO and trim stages; RTL 82f21e4; see
+runs/run15.rst), drawn from its DEF by
 flow/routed_image.py (`make routed-picture`). The standard cells are coloured by their top-level
 unit, and the ten SRAM macros are outlined and labelled with the instances that wrap them. Every
 pin is marked on the die edge, and each interface has its own labelled row of marks beside its
@@ -38,49 +39,75 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist pass gatesim (24 of 24 items, each run from three random starts and from all ones) | release 1.0 run, sign-off's bench and gatesim | 90de6b1 (RTL 82f21e4) |
-| Candidate rate over the sustained workload | at least 94% | 96.74% | release 1.0 run, goals | 90de6b1 (RTL 82f21e4) |
-| Pair port bubbles | 0 | 0 | release 1.0 run, goals | 90de6b1 (RTL 82f21e4) |
-| Return stall cycles, same-atom burst | 0 | 0 | release 1.0 run, goals | 90de6b1 (RTL 82f21e4) |
-| Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | release 1.0 run, bench and gatesim | 90de6b1 (RTL 82f21e4) |
-| Line and branch coverage | at least 90% each | 100.0% lines, 99.8% branches | release 1.0 run, coverage | 90de6b1 (RTL 82f21e4) |
-| Setup, routed and extracted, func mode | met at every corner | Run 14d (the flow at the head): SS -58.0 ps, 93 of 41,435 endpoints miss (lane 1's operand_position into stage_1_z, and pair_ready into the formatter's output slices at -39.2 ps); TT met (+38.7 ps); FF met (+78.2 ps). Release 1.0 run: SS: -9.3 ps, 7 of 41,435 endpoints miss (three force-return inputs and four export-register paths; run 11 without the ECO stage: -26.2 ps, 108; run 6: -190.2 ps, 402); TT: met (+63.7 ps); FF: met (+88.4 ps) | run 14d, sign-off subset; release 1.0 run, slack | d78a66d (RTL 82f21e4); 90de6b1 (RTL 82f21e4) |
-| Setup, shift mode (10 ns) | met at every corner | met (+7.59 ns at SS) | release 1.0 run, slack | 90de6b1 (RTL 82f21e4) |
-| Hold, routed and extracted, both modes | met at every corner | Run 14d: FF -3.0 ps at 3 endpoints (lane 1), TT met (+9.0 ps), SS met (+24.6 ps); run 14a met at every corner (FF +0.6 ps). Release 1.0 run: FF: -19.0 ps, 86 endpoints (83 of them force-return inputs); TT: -9.7 ps, 21; SS: met (+8.5 ps) (run 11 without the ECO stage: -46.2, -24.0 ps, met; run 6: -45.9, -18.2, -3.0 ps). Run 13c, the ECO stage with four sizes of delay cell on the release run's routed database: FF -0.9 ps at 2 endpoints, TT met (+9.3 ps), SS met (+19.1 ps), with setup at SS -64.1 ps from its slew repair | run 14d, sign-off subset; release 1.0 run, slack; run 13c, slack | d78a66d (RTL 82f21e4); 90de6b1 (RTL 82f21e4); 5ca5aad |
-| Clock slew at the registers | at most 60 ps (sign-off's bar) | Run 14d: met, worst 52.3 ps; port registers: 2 of 742 more than 44.4 ps from the mean at SS (worst 46.6 ps, early), TT and FF within. Release 1.0 run: met: worst 52.7 ps (run 6: 391.5 ps, 1,422 pins); port registers: 4 of 742 more than 44.4 ps from the mean at SS (worst 57.9 ps), 1 at TT (49.8 ps) and 1 at FF (44.9 ps) | run 14d, sign-off subset; release 1.0 run, clocks | d78a66d (RTL 82f21e4); 90de6b1 (RTL 82f21e4) |
-| Slew and capacitance | within Liberty's and the SDC's limits | Run 14d: 5 pins over 320 ps at FF (worst 321.0 ps, a scan-enable pin), SS and TT met; run 14c (dcc42ca): none at any corner; capacitance met. Release 1.0 run: 325 pins over the 320 ps slew limit at SS (worst 386.2 ps, lane 8's clock-gate scan-enable pins), 162 at TT, 279 at FF; capacitance met (run 11 without the ECO stage: 296, 93, 231 pins). Run 13c, with a slew repair in the ECO stage: 224, 218 and 280 pins, worst 427.2 ps | run 14d, sign-off subset; release 1.0 run, electrical; run 13c, electrical | d78a66d (RTL 82f21e4); 90de6b1 (RTL 82f21e4); 5ca5aad |
-| SLVT share | at most 28% of cells | 12.51% (13,002 of 103,929 standard cells) | release 1.0 run, slvt_share check on the final database | 90de6b1 (RTL 82f21e4) |
-| Power on the workload | reported | 142.6 mW at TT on the workload run, 100% of 369,741 pins annotated: 70.9 mW SRAM and register-file macros (estimate, the specification's macro power), 39.8 mW clock network, 20.0 mW sequential, 11.9 mW combinational; 1.5 mW of it leakage (estimate) | release 1.0 run, power | 90de6b1 (RTL 82f21e4) |
-| Static IR drop | at most 2% per rail | Run 14d: VDD 1.67% (11.7 mV), VSS 1.61% (estimate); the drop maps in runs/ are run 14d's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer at the north edge between the register-file columns; VSS 1.62% (run 6: 2.34% and 2.12%; estimate). Run 13c, with the macro clock buffers moved from their pins into the channel in front of them: VDD 1.67% (11.7 mV, at the north register file's own supply pins), VSS 1.61% (estimate) | run 14d, sign-off subset; release 1.0 run, ir; run 13c, ir | d78a66d (RTL 82f21e4); 90de6b1 (RTL 82f21e4); 5ca5aad |
-| DRC (the kit's deck) | none | none on the 87 of 432 windows that the deck ran on (run 6: 58 markers) | release 1.0 run, drc | 90de6b1 (RTL 82f21e4) |
-| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | release 1.0 run, lvs | 90de6b1 (RTL 82f21e4) |
-| Router's markers after detailed route | none | none after the ECO stage's router converged in seven iterations (28,269 after the first; the detailed route stage before it also ended at none), and none in sign-off's trace (run 6: 3,416 and 2,460) | release 1.0 run, detail_route and eco logs, sign-off's routing | 90de6b1 (RTL 82f21e4) |
+| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist pass gatesim (24 of 24 items, each run from three random starts and from all ones) | run 15d, full sign-off run, bench and gatesim; release 1.0 run the same | 047fb51 (RTL 82f21e4); 90de6b1 (RTL 82f21e4) |
+| Candidate rate over the sustained workload | at least 94% | 96.74% | run 15d, full sign-off run, goals | 047fb51 (RTL 82f21e4) |
+| Pair port bubbles | 0 | 0 | run 15d, full sign-off run, goals | 047fb51 (RTL 82f21e4) |
+| Return stall cycles, same-atom burst | 0 | 0 | run 15d, full sign-off run, goals | 047fb51 (RTL 82f21e4) |
+| Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | run 15d, full sign-off run, bench and gatesim | 047fb51 (RTL 82f21e4) |
+| Line and branch coverage | at least 90% each | 100.0% of lines (1,219 of 1,219), 99.8% of branches (501 of 502) | run 15d, full sign-off run, coverage | 047fb51 (RTL 82f21e4) |
+| Setup, routed and extracted, func mode | met at every corner | Run 15d (the flow at the head): SS -6.0 ps, 1 of 41,435 endpoints misses (u_export/taken into exp_data[24], through two long-wire buffers whose routes changed when the trim stage routed every net again); TT met (+87.3 ps); FF met (+127.5 ps). Run 14d: SS -58.0 ps at 93 endpoints. Release 1.0 run: SS -9.3 ps at 7 (run 6: -190.2 ps at 402) | run 15d, full sign-off run, slack; run 14d, sign-off subset; release 1.0 run, slack | 047fb51 (RTL 82f21e4); d78a66d; 90de6b1 |
+| Setup, shift mode (10 ns) | met at every corner | met (+7.63 ns at SS) | run 15d, full sign-off run, slack | 047fb51 (RTL 82f21e4) |
+| Hold, routed and extracted, both modes | met at every corner | met: FF +1.5 ps (frc_data[0] into u_export/frc_data_q[0]), TT +5.2 ps, SS +11.8 ps, in both modes. Run 14d: FF -3.0 ps at 3 endpoints. Release 1.0 run: FF -19.0 ps at 86, TT -9.7 ps at 21 (run 6: -45.9, -18.2, -3.0 ps) | run 15d, full sign-off run, slack; run 14d, sign-off subset; release 1.0 run, slack | 047fb51 (RTL 82f21e4); d78a66d; 90de6b1 |
+| Clock slew at the registers | at most 60 ps (sign-off's bar) | met, worst 52.4 ps at TT (run 6: 391.5 ps, 1,422 pins); port registers within 44.4 ps of the mean at every corner: SS 41.4 ps, TT 34.7, FF 30.8 (run 14d: 46.6 ps at SS, 2 of 742; release 1.0 run: 57.9 ps at SS, 4 of 742) | run 15d, full sign-off run, clocks | 047fb51 (RTL 82f21e4) |
+| Slew and capacitance | within Liberty's and the SDC's limits | met at every corner and in both modes: worst slew 306.1 / 306.3 / 318.9 ps at SS / TT / FF against 320 ps (a scan-enable pin); capacitance met. Run 14d: 5 pins over at FF. Release 1.0 run: 325 / 162 / 279 pins over | run 15d, full sign-off run, electrical; run 14d, sign-off subset; release 1.0 run, electrical | 047fb51 (RTL 82f21e4); d78a66d; 90de6b1 |
+| SLVT share | at most 28% of cells | 12.33% (12,990 of 105,327 standard cells) | run 15d, slvt_share check on the final database | 047fb51 (RTL 82f21e4) |
+| Power on the workload | reported | 142.6 mW at TT on the workload run, 100% of 372,537 pins annotated (estimate: the macros' power is the specification's). The release 1.0 run's breakdown, at 142.6 mW: 70.9 mW SRAM and register-file macros, 39.8 mW clock network, 20.0 mW sequential, 11.9 mW combinational, 1.5 mW of it leakage | run 15d, full sign-off run, power; release 1.0 run, power | 047fb51 (RTL 82f21e4); 90de6b1 (RTL 82f21e4) |
+| Static IR drop | at most 2% per rail | VDD 1.67% (11.7 mV), VSS 1.62% (11.3 mV) (estimate, on the specification's macro power); the drop maps in runs/ are run 15d's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer; run 13c moved those buffers into the channel (1.67%) | run 15d, full sign-off run, ir; release 1.0 run, ir | 047fb51 (RTL 82f21e4); 90de6b1 |
+| DRC (the kit's deck) | none | none on the 87 of 432 windows that the deck ran on (run 6: 58 markers) | run 15d, full sign-off run, drc | 047fb51 (RTL 82f21e4) |
+| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | run 15d, full sign-off run, lvs | 047fb51 (RTL 82f21e4) |
+| Router's markers after detailed route | none | none: the trim stage's router converged in seven iterations (28,179 after the first), as did the ECO stage's before it (28,100) and the detailed route stage's; none in sign-off's trace (run 6: 3,416 and 2,460) | run 15d, eco and trim logs; run 15d, full sign-off run, routing | 047fb51 (RTL 82f21e4) |
 | Congestion after global route | no overflow | overflow 0, 32.3% usage | release 1.0 run, global_route log | 90de6b1 (RTL 82f21e4) |
-| Forwarding loops, register to register in one cycle | met at SS and FF | +165.6 ps at SS, +500.1 ps at FF (plate accumulator; tower accumulator +304.6 and +552.0 ps), every loaded net on sign-off's parasitics (run 6: +315.8 and +552.4 ps); report in runs/release-1.0_forwarding_loop.txt | release 1.0 run, forwarding_loop check | 90de6b1 (RTL 82f21e4) |
-| Scan shift through every chain | every chain shifts | 16 chains of 19,232 flops shift on the final netlist, and scan_en holds each value for 11 clk and 5 aclk cycles | release 1.0 run, scan_shift check | 90de6b1 (RTL 82f21e4) |
-| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist | release 1.0 run, four_state check | 90de6b1 (RTL 82f21e4) |
-| Starting utilization | 52% | 52.44% (cells at scan size and macros over the frozen 38,925.1 um² core; run 6: 52.05%) | release 1.0 run, start_utilization check on its scan database | 90de6b1 (RTL 82f21e4) |
-| Placed cells | about 50,000 (planned) | 82,000 at the start of placement, 103,929 standard cells in the final database (with the clock trees, the 5,953 delay cells of hold repair at global route and the ECO stage's 20), at LANES = 12 | release 1.0 run | 90de6b1 (RTL 82f21e4) |
-| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 81,961 logic cells (88,541 synthesised cells with buffers and ties) | release 1.0 run, size | 90de6b1 (RTL 82f21e4) |
+| Forwarding loops, register to register in one cycle | met at SS and FF | +169.6 ps at SS, +502.0 ps at FF (plate accumulator; tower accumulator +304.3 and +552.0 ps), every loaded net on sign-off's parasitics (run 6: +315.8 and +552.4 ps) | run 15d, forwarding_loop check | 047fb51 (RTL 82f21e4) |
+| Scan shift through every chain | every chain shifts | 16 chains of 19,232 flops shift on the final netlist, and scan_en holds each value for 11 clk and 5 aclk cycles | run 15d, scan_shift check | 047fb51 (RTL 82f21e4) |
+| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist and on the RTL | run 15d, four_state check | 047fb51 (RTL 82f21e4) |
+| Starting utilization | 52% | 52.44% (cells at scan size and macros over the frozen 38,925.1 um² core; run 6: 52.05%) | run 15d, start_utilization check on its scan database (the stages of run 14) | 047fb51 (RTL 82f21e4) |
+| Placed cells | about 50,000 (planned) | 82,000 at the start of placement, 105,327 standard cells in the final database (with the clock trees, the 5,953 delay cells of global route's hold repair, the ECO stage's 1,492 cells and the trim stage's 29), at LANES = 12 | run 15d | 047fb51 (RTL 82f21e4) |
+| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 81,961 logic cells (88,541 synthesised cells with buffers and ties) | run 15d, full sign-off run, size | 047fb51 (RTL 82f21e4) |
 
 ## Status
 
-The block is not signed off. The figures above come from the release 1.0 run (runs/release-1.0.rst,
-doc/release-1.0.rst) unless a row names another run: `make signoff` in a clean clone of the
-release commit 90de6b1, beside the lock folder, with an empty build folder and an empty HOME, which
-built every stage from synthesis to the GDS, the ECO stage, the hand-off views, the full `signoff
-run signoff/ntm.toml` and the project's own checks in 5 h 30 min (19,832 s; it exits 0, since every open item is on the pending list). The flow and the RTL of 90de6b1
-are those of 186592e (RTL 82f21e4). Its final database is that of the first release run (a clone
-that began at caef445 and moved to 186592e during detailed route): the DEF is equal line for line
-apart from the clone's path in synthesis-made net names. Sign-off's verdict in that run was
-`SIGNOFF OPEN ntm (not signed off): 26 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults`. `signoff run signoff/ntm.toml --release` on the same build gave `SIGNOFF FAIL ntm (not signed off): 26 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults`:
-with --release the pending rows do not excuse a miss, so every open item fails.
+The block is not signed off: one endpoint misses setup at SS by 6.0 ps. The figures above come
+from run 15d (runs/run15.rst) unless a row names another run: the flow at 047fb51, whose stages up
+to detailed route are those of run 14 (built from an empty build folder, kept in the build area),
+then the ECO stage and the new trim stage, fill and the GDS; then `make views` and the full
+`signoff run signoff/ntm.toml --record` on that database, and the project's own checks. Sign-off's
+verdict: `SIGNOFF OPEN ntm (not signed off): 28 passed; open: slack; not applicable: frozen,
+antenna, levels, faults, record`. Every check but slack passes, the die area goal among the goals
+(4 of 4); slack is open on its one pending row, setup at SS -6.0 ps at 1 of 41,435 endpoints, and
+every other slack item passes (hold at every corner and in both modes, setup at TT and FF, the shift
+mode). The project's own checks pass on the same database: four_state_reset, slvt_share (12.33%),
+start_utilization (52.44%), forwarding_loop (+169.6 ps at SS, +502.0 ps at FF) and scan_shift (16
+chains). The flow at the head (its stages, scripts and settings) is that of 047fb51; the commits
+after it change records, views, the pending list and comments. No release run (`make signoff` in a
+clean clone from an empty build folder) has been made of the flow at the head.
+
+Run 15 added the trim stage after the ECO stage (flow/trim.tcl). It reads the ECO stage's routed
+database on that database's own extraction, where the session's timing equals sign-off's (on run
+14d's ECO database it read -57.99 ps of setup and -3.00 ps of hold, as sign-off did), and makes
+edits that keep the nets: clock buffers resized for port-register skew (flow/trim_skew.tcl), smaller
+delay cells where hold allows, sizing for setup, larger and then new delay cells for hold, larger
+drivers and scan-enable splits for slew (flow/eco_trim.tcl); then it legalizes and routes every net
+again along the guides. The ECO stage now reads its constraints after its extraction, so that the
+port budgets count from the register that sign-off picks, puts the pair_ready group buffers behind
+four region buffers, and speeds only the clock leaves that clock a late port register, with port
+registers taken as sign-off takes them. From run 14d to 15d: setup at SS -58.0 ps at 93 endpoints to
+-6.0 ps at 1; hold at FF -3.0 ps at 3 to +1.5 ps; slew 5 pins at FF to none; port skew at SS 46.6
+to 41.4 ps. The miss that remains is a path through two long-wire buffers whose routes changed
+when the trim stage routed every net again (its session read at least +8.6 ps on every path before
+routing). Keeping the wire of the nets that the stage did not touch (15e and 15f) stopped the
+router on pins without access points and then left 1,065 markers, so the flow routes every net.
+
+The release 1.0 run (runs/release-1.0.rst, doc/release-1.0.rst) was `make signoff` in a clean
+clone of the release commit 90de6b1, beside the lock folder, with an empty build folder and an
+empty HOME: every stage from synthesis to the GDS, the ECO stage, the hand-off views, the full
+sign-off run and the project's own checks in 5 h 30 min (19,832 s). Its verdict was `SIGNOFF OPEN
+ntm (not signed off): 26 passed; open: ir, slack, clocks, electrical`; with --release, `SIGNOFF
+FAIL` on the same four.
 
 Run 14 (runs/run14.rst) built the flow of 6dd620d from an empty build folder through detailed
 route (the stages of run 13d) and took its routed database through four versions of the ECO stage,
 each followed by `signoff run signoff/ntm.toml --only slack,clocks,electrical,ir,routing,drc,lvs`.
-The flow at the head is the last of them, 14d (d78a66d), and the figures named "run 14d" above come
-from it: setup at SS -58.0 ps at 93 endpoints (TT and FF met), hold at FF -3.0 ps at 3 (TT and SS
+Its last version, 14d (d78a66d), read setup at SS -58.0 ps at 93 endpoints (TT and FF met), hold at FF -3.0 ps at 3 (TT and SS
 met), slew 5 pins at FF only (worst 321.0 ps), port skew 46.6 ps at SS (2 of 742; TT and FF
 within), VDD 1.67%, and routing, DRC and LVS clean. The ECO stage now rebuilds the pair_ready
 fan-out with one depth for every select pin (flow/eco_ready.tcl), resizes weak drivers, cuts the
@@ -88,8 +115,7 @@ clock gates' and scan flops' scan-enable nets into small groups behind buffers o
 buffers loads far from their driver (flow/eco_slew.tcl), speeds up slow clock leaves
 (flow/eco_clock.tcl), reads each delay cell's setup reserve again before it goes in, and keeps 60
 ps of setup slack in its hold repair. 14c (dcc42ca), without that last margin, met slew at every
-corner and had setup at SS -52.9 ps at 206 endpoints. No full sign-off run and no release run has
-been made of the flow at the head.
+corner and had setup at SS -52.9 ps at 206 endpoints.
 
 Run 13 (runs/run13.rst) took the release run's routed database through new versions of the ECO
 stage. In 13c (5ca5aad) the macro clock buffers move from their pins into the channel in front of
@@ -148,7 +174,10 @@ route (runs/run7.rst, runs/run8.rst); run 9 took it to the sign-off run. What ch
   routes the changed nets globally and every signal net again in detail along the guides, before
   fill (from run 12; runs/run12.rst).
   Its earlier form routed only the nets that it touched and their neighbours', and its router
-  stopped on pins without an access point (DRT-1231) in run 11.
+  stopped on pins without an access point (DRT-1231) in run 11. A trim stage (flow/trim.tcl,
+  from run 15) follows it on the ECO stage's routed database and that database's own extraction,
+  resizes and adds cells as Status describes, and routes every net again; in run 15d it took
+  1,274 s at fourteen threads after its extraction.
 
 At the end of global route, run 11 (flow b4c21e5) reached -0.4 ps of setup and -45.7 ps of hold
 (run 9: -69.1 and -37.3 ps; run 6: -237.0 and -57.3 ps), with no overflow and 5,953 delay cells
@@ -166,6 +195,12 @@ the router's first iteration took 12 min 54 s at fourteen threads and left 28,59
 minutes for the stage.
 
 Closed:
+- Run 15d's full sign-off run passes lock, rebuilt, size, structure, design, placement, equiv,
+  lvs, grid, coverage, crossings, bench (16 of 16), power, rtl, electrical (slew and capacitance at
+  every corner and in both modes), parasitics, corners, ir, macros, routing, gatesim (24 of 24),
+  exceptions, clocks (clock slew, and port-register skew at every corner), constrained, sdc, drc,
+  mutants (30 of 30; control 20 of 20, one more proved equivalent and one set aside by its rule) and
+  goals (4 of 4, the die area among them). Hold is met at every corner in both modes.
 - The release run's final database has no router marker, short or open in sign-off's trace, no
   marker of the kit's DRC deck and no LVS short or open; its sign-off run passes size, structure,
   design, placement, bench (16 of 16), equiv, coverage, crossings, grid, lvs, gatesim (24 of 24),
@@ -215,7 +250,9 @@ Closed:
   FF; 835 of 913 signal ports have arcs, the rest are constant or unused bits and scan_en; see the
   weakness below). On run 6's views a truncated Liberty, a LEF with a pin on the wrong layer and a
   truncated LEF each failed the read-back. The LEF and the Liberty views are committed under
-  views/ as hand-off views, and sign-off's rebuilt check passes on them against the release build.
+  views/ as hand-off views, and sign-off's rebuilt check passed on them against the release build.
+  The committed Liberty views are now run 15d's (`make views` on its final database, on its sign-off
+  parasitics; the LEF came out unchanged), and rebuilt passes on them in run 15d's full run.
 - The interface notes (doc/interface.rst) give every place where two requests meet on one address
   or resource in one cycle, with its outcome and the register that decides it; the integration notes
   (doc/integration.rst) give each hand-off view with its corner and what it rests on, the pins by
@@ -225,25 +262,26 @@ Closed:
   path of each mode and corner, written by scripts/timing_excerpt.py).
 
 Open (signoff/pending lists each sign-off item with its figure):
-- Not signed off (release 1.0 run; signoff/pending gives each item).
-- Setup at SS (run 14d): -58.0 ps at 93 endpoints. The worst are register paths inside lane 1
-  (operand_position into stage_1_z), through four HB4 delay cells, two of them from the ECO
-  stage's hold repair, and an XNOR2x2 into a far D pin; and pair_ready into the formatter's
-  gen_output[2] slices (-39.2 ps), where the ECO stage's group buffer takes 88 ps behind the input
-  buffer's net of 22 loads over some 50 um. The ECO session times the nets that it makes without
-  wire (a group buffer's stage: 23 ps there, 75 to 88 ps at sign-off), so its hold cells spend setup
-  slack that the wire then takes. The release 1.0 run read -9.3 ps at 7 endpoints and run 13d -47.5
-  ps at 111.
-- Hold at FF (run 14d): -3.0 ps at 3 endpoints, lane 1's operand_position into stage_1_x; TT and SS
-  met. Run 14a met hold at every corner (FF +0.6 ps), with setup at SS -140.2 ps.
-- Port-register skew (run 14d): 2 of 742 port registers stand more than 44.4 ps from the mean at
-  SS (worst 46.6 ps, the early u_plate_acc/gen_directory[42].epoch_bit); TT and FF within. The
-  ECO stage's faster clock leaves brought the late slot 7 record registers (56.5 ps in run 13d)
-  within the bar.
-- Slew (run 14d): 5 pins over 320 ps at FF (worst 321.0 ps, a scan-enable pin in u_merge on a net
-  that the ECO stage did not split); SS and TT met. Run 14c met slew at every corner.
-- Static IR drop: VDD 1.67% and VSS 1.61% in run 14d (estimate, on the specification's macro
-  power), both within 2%; the release run's 2.04% on VDD stands for that release.
+- Not signed off: run 15d's full sign-off run is SIGNOFF OPEN on one item.
+- Setup at SS (run 15d): -6.0 ps at 1 of 41,435 endpoints, u_export/taken into exp_data[24]. The
+  path passes two long-wire buffers (u_export/wire1545 and wire1544, 66 and 61 ps at SS). The trim
+  stage's session read at least +8.6 ps on every path, on the ECO database's own extraction, and
+  its sizing could not raise it further; the stage then routes every net again, and this path's
+  routes came back longer. Keeping the untouched nets' wire (runs 15e and 15f) left the router at
+  1,065 markers. Run 14d read -58.0 ps at 93 endpoints and the release 1.0 run -9.3 ps at 7.
+- Margins that are thin: hold at FF +1.5 ps (frc_data[0] into u_export/frc_data_q[0], one of two
+  inputs for which the trim stage's hold step found no pin with its setup reserve), port skew at SS
+  41.4 ps against 44.4, slew at FF 318.9 ps against 320 (a scan-enable pin).
+- Static IR drop: VDD 1.67% and VSS 1.62% (estimate, on the specification's macro power), both
+  within 2%; the release run's 2.04% on VDD stands for that release.
+- Weaknesses found in run 15: the trim stage's session loads the slow and fast corners only, so it
+  balances port registers without the typical corner that sign-off also checks; in one session
+  (15b) report_worst_slack read -542.5 ps right after the delay-cell step, where the setup repair's
+  own timing a moment later read -8.04 ps and the final reading +3.09 ps, and the cause was not
+  found; the clock tree's leaves differ by up to 61 ps at FF inside one lane (lane 1's
+  clkbuf_leaf_114_clk against clkbuf_leaf_106_clk), the skew that the delay cells of hold repair
+  answer, and the tree was not rebuilt; flow/eco_trim.tcl keeps ntm_trim_port_skew, which the trim
+  stage no longer calls, until the ECO stage's scripts next change.
 - Detailed routing converged on run 9's and run 11's databases, and sign-off's trace, the kit's
   deck and LVS agree (none). The first iteration's markers are still mostly on M2 beside cell pins
   (run 11: 28,323 after the first iteration). Run 8's first iteration took 2 h 40 min with the double-spacing rules on 3,952 clock nets
@@ -311,7 +349,8 @@ synthesis 3 minutes, floorplan to the stitched database 25, the clock trees 18, 
 detailed route 48 at fourteen threads, the ECO stage 39 (its extraction, repair, and the router
 again at fourteen), fill and the GDS 1, the views 10, the sign-off run 44 minutes at eight jobs
 (`make signoff` gives it NUM_CORES jobs, beside a second sign-off run) and the project's checks
-29 minutes.
+29 minutes. The trim stage, added since, took 1,274 s in run 15d, and run 15d's full sign-off run about 33
+minutes at six jobs.
 
 signoff/pending lists what sign-off does not pass yet, one row each: `ntm:CHECK:ITEM` and the
 figure with its cause. A row whose key has no colon is one of the project's own checks.
@@ -325,7 +364,7 @@ Other targets:
 | `make model` | regenerates tests/cases from the reference model and runs its property test |
 | `make test` | builds the testbench with Verilator and runs every run |
 | `make synth` | ORFS synthesis at the slow corner |
-| `make floorplan` ... `make final` | our own stages (floorplan, tapcell, pdn, scan, global_place, detail_place, scan_stitch, cts, global_route, detail_route, eco, final), each saving a database under build/flow; the cts and global_route stages also write reports/clock_tree_STAGE.txt |
+| `make floorplan` ... `make final` | our own stages (floorplan, tapcell, pdn, scan, global_place, detail_place, scan_stitch, cts, global_route, detail_route, eco, trim, final), each saving a database under build/flow; the cts and global_route stages also write reports/clock_tree_STAGE.txt |
 | `make gds` | the GDS from the final database, with the platform's layer map |
 | `make sources` | the supply feed points under the bump plan (signoff/ntm.sources.toml), from the power grid |
 | `make timing` | the slow-corner report after placement, by unit, with congestion |
