@@ -297,7 +297,9 @@ Open (signoff/pending lists each sign-off item with its figure):
   entry is not live, and the live bit is set only by a return that writes the epoch bit in the same
   cycle. The mutant shows only with scan_en
   high outside reset, where the specification defines no function. Sign-off's proof of this mutant
-  did not finish, so it stays a survivor.
+  did not finish, so it stays a survivor. In run 15d's full run sign-off set it aside by its own
+  rule, without proof (a mutant that changes only scan mode, among others), and drew another; it
+  stays listed here and in the design review table.
 - The flow's own SDC gives scan_en paths the tester's cycle, a multicycle of 11 clk cycles (hold 10)
   and 5 aclk cycles (hold 4). The assertion for it stands in the scan-shift simulation, which fails
   unless scan_en holds each new value for at least 11 clk and 5 aclk edges. On run 6's final
