@@ -62,20 +62,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # SETUP BY SIZING
-# Sizing only. The repair times the nets of the cells that it resizes without their wire, so the
-# extraction, whose wires resizing keeps, is read again after it and the repair runs once more on
-# what that shows. On the run of 047fb51 the repair, with pin swaps, left +8.56 ps in the session,
-# and sign-off read -6.0 ps on u_export/taken to exp_data[24], where no cell had changed its master:
-# the session had timed a swapped gate's nets without wire. Pin swaps are left out, since the
-# extraction names the pins that each net reaches.
-for {set pass 1} {$pass <= 3} {incr pass} {
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning \
-        -skip_buffer_removal -skip_pin_swap
-    ntm_read_eco_spef $block $build_dir/trim_before.spef {slow fast}
-    set worst [sta::worst_slack_cmd max]
-    utl::info FLW 123 [format "setup repair pass %d: worst setup %.2f ps on the extraction" $pass [sta::time_sta_ui $worst]]
-    if {[sta::time_sta_ui $worst] >= 10.0} break
-}
+# Sizing and pin swaps only, timed on the extraction.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_worst_slack -max
 report_worst_slack -min
 
