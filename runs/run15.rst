@@ -198,6 +198,22 @@ the trim stage on copies of 15c's build folder; their sessions read as 15d's (si
 
 Both attempts were taken back (f20393a): the flow at the head routes every wire again, as 15d's.
 
+15g: sizing without pin swaps, the extraction read again (e529ec4)
+------------------------------------------------------------------
+
+The setup repair times the nets of the cells that it changes without their wire. On a copy of
+15c's build folder, the trim stage sized without pin swaps and read the extraction again after each
+repair pass (resizing keeps every wire): the session then read +1.85 ps where the repair had left
++8.56 ps in 15d, and two more passes did not raise it. Hold +3.49 ps; 29 cells added; the router
+converged after its seventh iteration (27,949 markers after the first); 1,463 s.
+
+Sign-off (15g), the --only set: setup at SS -63.5 ps at 71 endpoints, all u_export/taken into the
+exp_data registers (the worst through u_export/_08694_, an OAI22x1 into 25.7 fF with 276 ps of
+slew, and the buffer tree wire2189 to load_slew2184); slew 13 pins over 320 ps at FF (worst 324.9
+ps, u_merge/gen_entry[45].entry[13]'s SE pin); hold at FF +2.6 ps, port skew at SS 41.9 ps,
+routing and DRC clean. Why the session's +1.85 ps came out 65 ps worse was not found in the time
+left; the change was taken back (78a0708), and the flow at the head is again 15d's.
+
 Figures
 -------
 

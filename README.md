@@ -282,6 +282,10 @@ Open (signoff/pending lists each sign-off item with its figure):
   clkbuf_leaf_114_clk against clkbuf_leaf_106_clk), the skew that the delay cells of hold repair
   answer, and the tree was not rebuilt; flow/eco_trim.tcl keeps ntm_trim_port_skew, which the trim
   stage no longer calls, until the ECO stage's scripts next change.
+- Run 15g (e529ec4, taken back): sizing without pin swaps with the extraction read again read +1.85
+  ps in the trim session and -63.5 ps at 71 endpoints at sign-off (u_export/taken into exp_data);
+  the cause was not found. The gap between the trim session and sign-off on the export stage's
+  taken paths is not understood, and the -6.0 ps of run 15d may rest on the same cause.
 - Detailed routing converged on run 9's and run 11's databases, and sign-off's trace, the kit's
   deck and LVS agree (none). The first iteration's markers are still mostly on M2 beside cell pins
   (run 11: 28,323 after the first iteration). Run 8's first iteration took 2 h 40 min with the double-spacing rules on 3,952 clock nets
