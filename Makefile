@@ -56,6 +56,7 @@ STAMP_global_route = flow/global_route.tcl flow/clock_report.tcl $(FLOW_COMMON)
 STAMP_detail_route = flow/detail_route.tcl $(FLOW_COMMON)
 STAMP_eco = flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl flow/eco_hold.tcl flow/eco_slew.tcl flow/eco_ready.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_trim.tcl $(FLOW_COMMON)
 STAMP_trim = flow/trim.tcl flow/eco_extract.tcl flow/eco_names.tcl flow/eco_hold.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_trim.tcl flow/trim_skew.tcl flow/trim_route.tcl $(FLOW_COMMON)
+STAMP_swap = flow/swap.tcl flow/vt_swap.tcl flow/swap_extract.tcl flow/eco_names.tcl flow/eco_slew.tcl flow/eco_trim.tcl $(FLOW_COMMON)
 STAMP_final = flow/final.tcl $(FLOW_COMMON)
 STAMP_report = flow/report_timing.tcl $(FLOW_COMMON)
 STAMP_gds = flow/gds.sh
@@ -80,7 +81,7 @@ $(BUILD)/results/1_synth.v: $(STAMPS)/synth.sha256
 
 # OWN STAGES
 # Each stage reads the previous stage's database and writes its own, from the project's root.
-STAGES = floorplan tapcell pdn scan global_place detail_place scan_stitch cts global_route detail_route eco trim final
+STAGES = floorplan tapcell pdn scan global_place detail_place scan_stitch cts global_route detail_route eco trim swap final
 OPENROAD = openroad -no_init -no_splash -exit
 
 .PHONY: $(STAGES)
@@ -109,7 +110,12 @@ $(BUILD)/trim.odb: $(BUILD)/eco.odb $(STAMPS)/trim.sha256
 	cd $(ROOT) && start=$$SECONDS && $(OPENROAD) flow/trim.tcl 2>&1 | tee $(BUILD)/logs/trim.log; \
 		status=$${PIPESTATUS[0]}; echo "stage trim took $$((SECONDS - start)) s" | tee -a $(BUILD)/logs/trim.log; test $$status -eq 0
 $(BUILD)/trim.odb: private NUM_CORES = $(ROUTE_CORES)
-$(BUILD)/final.odb: $(BUILD)/trim.odb $(STAMPS)/final.sha256
+$(BUILD)/swap.odb: $(BUILD)/trim.odb $(STAMPS)/swap.sha256
+	mkdir -p $(BUILD)/logs
+	cd $(ROOT) && $(OPENROAD) flow/swap_extract.tcl 2>&1 | tee $(BUILD)/logs/swap_extract.log; test $${PIPESTATUS[0]} -eq 0
+	cd $(ROOT) && start=$$SECONDS && $(OPENROAD) flow/swap.tcl 2>&1 | tee $(BUILD)/logs/swap.log; \
+		status=$${PIPESTATUS[0]}; echo "stage swap took $$((SECONDS - start)) s" | tee -a $(BUILD)/logs/swap.log; test $$status -eq 0
+$(BUILD)/final.odb: $(BUILD)/swap.odb $(STAMPS)/final.sha256
 
 $(BUILD)/%.odb:
 	mkdir -p $(BUILD)/logs

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage trim
+load_stage swap
 
 # FILL
 # Plain fillers of each threshold voltage close the rows (each row takes fillers of its own cells'

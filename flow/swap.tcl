@@ -1,0 +1,87 @@
+source flow/setup.tcl
+source flow/eco_names.tcl
+source flow/eco_slew.tcl
+source flow/eco_trim.tcl
+source flow/vt_swap.tcl
+
+# SWAP STAGE
+# The trim stage routes every net again after its edits, and the new routes move the slack of long
+# wires: on the run of 047fb51 its session read setup +8.6 ps at the slow corner before routing,
+# and sign-off -6.0 ps after, on u_export/taken into exp_data[24] through two long-wire buffers.
+# This stage reads the trim stage's routed database on that database's own extraction
+# (flow/eco_extract.tcl), where the session's figures are sign-off's, and changes only threshold
+# flavours (flow/vt_swap.tcl), which keep every cell's place and every wire. So what the session
+# reads at the end is what sign-off reads, and no routing follows.
+read_db $build_dir/trim.odb
+set_parasitics
+set_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+set renamed [ntm_plain_names $block]
+utl::info FLW 59 "[llength $renamed] escaped names made plain for the session"
+ntm_read_eco_spef $block $build_dir/swap_before.spef {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set wires_before [dict create]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    dict set wires_before [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire count]}]
+}
+
+# SETUP
+# Cells on the paths under 10 ps of setup slack take a faster flavour, where every path through the
+# cell keeps 4 ps of hold slack (or more than before) and its nets stay under 312 ps of slew, the
+# trim stage's bar.
+set setup_swaps [ntm_swap_for_setup 10 4 312 4]
+utl::info FLW 132 "[llength $setup_swaps] cells made faster for setup"
+report_worst_slack -max
+report_worst_slack -min
+
+# HOLD
+# Cells on the paths under 5 ps of hold slack take a slower flavour, where every path through the
+# cell keeps 10 ps of setup slack.
+set hold_swaps [ntm_swap_for_hold 5 10 312 4]
+utl::info FLW 133 "[llength $hold_swaps] cells made slower for hold"
+
+foreach swap [concat $setup_swaps $hold_swaps] {
+    lassign $swap name from to
+    utl::info FLW 134 "$name: $from to $to"
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# Every instance keeps its place and every net its wire; only masters change, each to another
+# flavour of the same cell.
+foreach inst [$block getInsts] {
+    set before [dict get $masters_before [$inst getName]]
+    set after [[$inst getMaster] getName]
+    if {$before ne $after && [regsub {_(R|L|SL)$} $before {}] ne [regsub {_(R|L|SL)$} $after {}]} {
+        utl::error FLW 135 "[$inst getName] changed from $before to $after"
+    }
+}
+if {[llength [$block getInsts]] != [dict size $masters_before]} {
+    utl::error FLW 136 "the stage changed the number of instances"
+}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    set now [expr {$wire eq "NULL" ? 0 : [$wire count]}]
+    if {![dict exists $wires_before [$net getName]] || [dict get $wires_before [$net getName]] != $now} {
+        utl::error FLW 137 "[$net getName] changed its wire"
+    }
+}
+
+utl::info FLW 60 "[ntm_escape_names $block $renamed] escaped names given back"
+write_db $build_dir/swap.odb

@@ -1,0 +1,160 @@
+# THRESHOLD SWAPS FOR THE SWAP STAGE
+# The kit's three threshold flavours of a cell (R, L and SL, slowest to fastest) have the same
+# abstract: the same size, pins and blockages, and differ only in their implant layers. A cell that
+# takes another flavour of its own function and drive therefore keeps its place and every wire, so
+# the session keeps timing on the routed database's own extraction, which is sign-off's, and the
+# stage needs no legalization and no routing.
+
+set ntm_flavour_ladder {R L SL}
+
+# The same cell one step faster (step 1) or slower (step -1) on the ladder, or "" at its end, for a
+# cell of the kit's three flavours that is not on the don't-use list. Delay cells (HB*) are left in
+# the flavour that hold repair gave them.
+proc ntm_flavour_step {lib_cell_name step} {
+    global ntm_flavour_ladder
+    if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $lib_cell_name -> base flavour]} {
+        return ""
+    }
+    if {[string match HB* $base]} {
+        return ""
+    }
+    set index [expr {[lsearch -exact $ntm_flavour_ladder $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $ntm_flavour_ladder]} {
+        return ""
+    }
+    set name ${base}_ASAP7_75t_[lindex $ntm_flavour_ladder $index]
+    if {[ntm_is_dont_use $name]} {
+        return ""
+    }
+    return [lindex [get_lib_cells -quiet */$name] 0]
+}
+
+# The worst setup (max) or hold (min) slack over all pins of an instance and the worst slew at the
+# loads of its outputs' nets, over the loaded corners (ps); 1e9 for none.
+proc ntm_inst_slacks {inst} {
+    set setup 1e9
+    set hold 1e9
+    set slew 0
+    foreach pin [get_pins -of_objects $inst] {
+        foreach {side var} {max setup min hold} {
+            set slack [get_property $pin slack_$side]
+            if {$slack ne "" && $slack ne "INF" && $slack < [set $var]} {
+                set $var $slack
+            }
+        }
+        if {[get_property $pin direction] eq "output"} {
+            set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+            if {$net ne "NULL"} {
+                set slew [expr {max($slew, [ntm_net_worst_slew $net])}]
+            }
+        }
+    }
+    return [list $setup $hold $slew]
+}
+
+# Cells that may take another flavour: those with a Liberty view whose outputs are not on a clock
+# network, so that clock buffers and clock gates keep the tree's balance.
+proc ntm_swappable {inst} {
+    if {[$inst liberty_cell] eq "NULL"} {
+        return 0
+    }
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin direction] eq "output" && [get_property $pin is_clock]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The instances on the worst path of each endpoint under the bar (setup: -path_delay max, hold:
+# min), each with the worst slack among the paths that name it, as a list of {name slack}, worst
+# first.
+proc ntm_path_cells {delay bar} {
+    set ends [find_timing_paths -path_delay $delay -slack_max $bar \
+        -group_path_count 100000 -endpoint_path_count 1]
+    set cells [dict create]
+    foreach end $ends {
+        set slack [get_property $end slack]
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [$pin instance]
+            if {$inst eq "NULL" || $inst eq "" || ![ntm_swappable $inst]} continue
+            set name [get_full_name $inst]
+            if {![dict exists $cells $name] || [dict get $cells $name] > $slack} {
+                dict set cells $name $slack
+            }
+        }
+    }
+    return [list [llength $ends] [lsort -real -index 1 [lmap {name slack} $cells {list $name $slack}]]]
+}
+
+# Setup: cells on the paths under setup_bar (ps) take the next faster flavour where that raises the
+# worst setup slack through the cell, and every path through it keeps hold_floor (ps) of hold slack
+# or more than before, and its nets keep slew_bar (ps) or less than before. Rounds go on while a
+# cell changes. Returns a list of {name from to}.
+proc ntm_swap_for_setup {setup_bar hold_floor slew_bar max_rounds} {
+    set swaps {}
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        lassign [ntm_path_cells max $setup_bar] ends cells
+        set round_swaps 0
+        set kept 0
+        foreach entry $cells {
+            set name [lindex $entry 0]
+            set inst [sta::find_instance $name]
+            set from [get_name [$inst liberty_cell]]
+            set faster [ntm_flavour_step $from 1]
+            if {$faster eq ""} continue
+            lassign [ntm_inst_slacks $inst] setup_before hold_before slew_before
+            if {$setup_before >= $setup_bar} continue
+            ntm_replace $name $faster
+            lassign [ntm_inst_slacks $inst] setup_after hold_after slew_after
+            if {$setup_after <= $setup_before + 0.05
+                || ($hold_after < $hold_floor && $hold_after < $hold_before)
+                || ($slew_after > $slew_bar && $slew_after > $slew_before)} {
+                ntm_replace $name [lindex [get_lib_cells */$from] 0]
+                incr kept
+                continue
+            }
+            lappend swaps [list $name $from [get_name $faster]]
+            incr round_swaps
+        }
+        utl::info FLW 130 "setup swap round $round: $ends endpoints under $setup_bar ps, [llength $cells] cells on them, $round_swaps made faster, $kept kept"
+        if {$round_swaps == 0} break
+    }
+    return $swaps
+}
+
+# Hold: cells on the paths under hold_bar (ps) take the next slower flavour where that raises the
+# worst hold slack through the cell, and every path through it keeps setup_floor (ps) of setup
+# slack, and its nets keep slew_bar (ps) or less than before. Returns a list of {name from to}.
+proc ntm_swap_for_hold {hold_bar setup_floor slew_bar max_rounds} {
+    set swaps {}
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        lassign [ntm_path_cells min $hold_bar] ends cells
+        set round_swaps 0
+        set kept 0
+        foreach entry $cells {
+            set name [lindex $entry 0]
+            set inst [sta::find_instance $name]
+            set from [get_name [$inst liberty_cell]]
+            set slower [ntm_flavour_step $from -1]
+            if {$slower eq ""} continue
+            lassign [ntm_inst_slacks $inst] setup_before hold_before slew_before
+            if {$hold_before >= $hold_bar} continue
+            ntm_replace $name $slower
+            lassign [ntm_inst_slacks $inst] setup_after hold_after slew_after
+            if {$hold_after <= $hold_before + 0.05 || $setup_after < $setup_floor
+                || ($slew_after > $slew_bar && $slew_after > $slew_before)} {
+                ntm_replace $name [lindex [get_lib_cells */$from] 0]
+                incr kept
+                continue
+            }
+            lappend swaps [list $name $from [get_name $slower]]
+            incr round_swaps
+        }
+        utl::info FLW 131 "hold swap round $round: $ends endpoints under $hold_bar ps, [llength $cells] cells on them, $round_swaps made slower, $kept kept"
+        if {$round_swaps == 0} break
+    }
+    return $swaps
+}
