@@ -195,7 +195,7 @@ SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 
 .PHONY: four-state slvt-share start-utilization forwarding-loop scan-sim scan-sim-broken scan-sim-enable-broken
-.PHONY: project-checks checks-broken
+.PHONY: project-checks checks-broken swap-guard-broken
 four-state:
 	cd $(ROOT) && python3 scripts/four_state.py --odb $(CHECK_ODB) --out $(CHECKS)/four_state
 	cd $(ROOT) && python3 scripts/four_state.py --rtl --out $(CHECKS)/four_state_rtl
@@ -229,6 +229,11 @@ scan-sim-enable-broken:
 		grep -q '^FAIL scan_shift scan_en held under 11 clk or 5 aclk cycles after 1 of 3 changes' $(CHECKS)/broken/scan_enable.log && \
 		! grep -q '^FAIL scan_shift chains' $(CHECKS)/broken/scan_enable.log
 
+# The swap stage's guard (flow/vt_swap.tcl) must stop on a resized, moved or added cell and on a net
+# without its wire, each made in memory on the final database.
+swap-guard-broken:
+	cd $(ROOT) && NTM_ODB=$(CHECK_ODB) $(OPENROAD) scripts/swap_guard_broken.tcl
+
 # Every check runs, and the target fails if any of them missed.
 project-checks:
 	@failed=""; \
@@ -238,8 +243,9 @@ project-checks:
 	if [ -n "$$failed" ]; then echo "project checks missed:$$failed"; exit 1; fi
 
 # Each check must fail on a bad input: the s_axi_awready register without its reset, an SLVT bar
-# of 1%, a utilization target of 60% and a multicycle exception on the plate loop.
-checks-broken: scan-sim-broken scan-sim-enable-broken
+# of 1%, a utilization target of 60% and a multicycle exception on the plate loop; and the swap
+# stage's guard on forbidden edits.
+checks-broken: scan-sim-broken scan-sim-enable-broken swap-guard-broken
 	mkdir -p $(CHECKS)/broken
 	cd $(ROOT) && python3 scripts/four_state.py --odb $(CHECK_ODB) --out $(CHECKS)/broken/four_state \
 		--drop-reset s_axi_awready > $(CHECKS)/broken/four_state.log 2>&1; status=$$?; \

@@ -29,15 +29,7 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-set wires_before [dict create]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    dict set wires_before [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire count]}]
-}
+set snapshot [ntm_layout_snapshot $block]
 
 # SETUP
 # Cells on the paths under 10 ps of setup slack take a faster flavour, where every path through the
@@ -64,24 +56,8 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators
 
 # Every instance keeps its place and every net its wire; only masters change, each to another
-# flavour of the same cell.
-foreach inst [$block getInsts] {
-    set before [dict get $masters_before [$inst getName]]
-    set after [[$inst getMaster] getName]
-    if {$before ne $after && [regsub {_(R|L|SL)$} $before {}] ne [regsub {_(R|L|SL)$} $after {}]} {
-        utl::error FLW 135 "[$inst getName] changed from $before to $after"
-    }
-}
-if {[llength [$block getInsts]] != [dict size $masters_before]} {
-    utl::error FLW 136 "the stage changed the number of instances"
-}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    set now [expr {$wire eq "NULL" ? 0 : [$wire count]}]
-    if {![dict exists $wires_before [$net getName]] || [dict get $wires_before [$net getName]] != $now} {
-        utl::error FLW 137 "[$net getName] changed its wire"
-    }
-}
+# flavour of the same cell (flow/vt_swap.tcl).
+ntm_check_flavour_swaps $block $snapshot
 
 utl::info FLW 60 "[ntm_escape_names $block $renamed] escaped names given back"
 write_db $build_dir/swap.odb

@@ -158,3 +158,50 @@ proc ntm_swap_for_hold {hold_bar setup_floor slew_bar max_rounds} {
     }
     return $swaps
 }
+
+# The master and place of every instance and the size of every net's wire (its count of wire
+# elements), for ntm_check_flavour_swaps.
+proc ntm_layout_snapshot {block} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set wires [dict create]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        dict set wires [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire count]}]
+    }
+    return [list $masters $wires]
+}
+
+# Stops the stage unless every instance kept its place and its master or took another flavour of
+# the same cell, the number of instances is the same, and every net kept its wire, against a
+# snapshot taken before the edits.
+proc ntm_check_flavour_swaps {block snapshot} {
+    lassign $snapshot masters wires
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set after [[$inst getMaster] getName]
+        if {![dict exists $masters $name]} {
+            utl::error FLW 136 "$name was added"
+        }
+        set place [dict get $masters $name]
+        set before [lindex $place 0]
+        if {$before ne $after && [regsub {_(R|L|SL)$} $before {}] ne [regsub {_(R|L|SL)$} $after {}]} {
+            utl::error FLW 135 "$name changed from $before to $after"
+        }
+        if {[lrange $place 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+            utl::error FLW 138 "$name moved from [lrange $place 1 end] to [$inst getLocation] [$inst getOrient]"
+        }
+    }
+    if {[llength [$block getInsts]] != [dict size $masters]} {
+        utl::error FLW 136 "the number of instances changed from [dict size $masters] to [llength [$block getInsts]]"
+    }
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        set now [expr {$wire eq "NULL" ? 0 : [$wire count]}]
+        if {![dict exists $wires [$net getName]] || [dict get $wires [$net getName]] != $now} {
+            utl::error FLW 137 "[$net getName] changed its wire"
+        }
+    }
+}
