@@ -300,6 +300,18 @@ placed standard cells without taps, and utilization counts cells, taps and macro
      - n/a
      - 233.280 x 166.860
      - 52.44% [#frozen]_
+   * - `run16 <run16.rst>`_
+     - 82f21e4
+     - 5897c1e
+     - 15d's trim database through the swap stage (threshold flavours, no routing), GDS, views and the full sign-off run: SIGNOFF PASS
+     - +6.4 [#signoff]_
+     - 0 [#signoff]_
+     - +15.2 / +4.3 [#signoff]_
+     - 0
+     - none: no routing in the swap stage; none in sign-off's trace
+     - 105,327
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
 
 .. [#tree] After the tree and its setup and hold repair, with propagated clocks, on placement
    parasitics. The run's build area was not kept; the figures are those read from its log at the

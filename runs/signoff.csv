@@ -9,10 +9,10 @@ ntm,core_area_um2,38925.1
 ntm,die_area_um2,40672.4
 ntm,excepted_endpoints,0
 ntm,exceptions,2
-ntm,hold_slack_ns,0.001547
+ntm,hold_slack_ns,0.004253
 ntm,period_ns,0.888889
-ntm,power_mw,142.565
-ntm,setup_slack_ns,-0.006037
+ntm,power_mw,142.564
+ntm,setup_slack_ns,0.006424
 ntm,synth_cells,88541
 ntm,timed_endpoints,83718
 ntm,wire_length_um,796852

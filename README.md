@@ -8,11 +8,11 @@ export records. It is one flat hard macro on ASAP7 at 1.125 GHz, with ten SRAM m
 `fakeram_256x128`, two `fakeregfile_64x64`, four `fakeregfile_128x64`), an AXI4-Lite register port on a
 562.5 MHz `aclk`, and full scan.
 
-![Routed layout of run 15d, cells by unit](runs/ntm_routed.png)
+![Routed layout of run 16, cells by unit](runs/ntm_routed.png)
 
-The picture is the final database of run 15d (the flow at 047fb51: the stages up to detailed route
-of run 14, built from an empty build folder, then its ECO and trim stages; RTL 82f21e4; see
-runs/run15.rst), drawn from its DEF by
+The picture is the final database of run 16 (the flow at 5897c1e: the stages up to detailed route
+of run 14, built from an empty build folder, then its ECO stage and run 15d's trim stage, then the
+swap stage; RTL 82f21e4; see runs/run16.rst), drawn from its DEF by
 flow/routed_image.py (`make routed-picture`). The standard cells are coloured by their top-level
 unit, and the ten SRAM macros are outlined and labelled with the instances that wrap them. Every
 pin is marked on the die edge, and each interface has its own labelled row of marks beside its
@@ -39,47 +39,58 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist pass gatesim (24 of 24 items, each run from three random starts and from all ones) | run 15d, full sign-off run, bench and gatesim; release 1.0 run the same | 047fb51 (RTL 82f21e4); 90de6b1 (RTL 82f21e4) |
-| Candidate rate over the sustained workload | at least 94% | 96.74% | run 15d, full sign-off run, goals | 047fb51 (RTL 82f21e4) |
-| Pair port bubbles | 0 | 0 | run 15d, full sign-off run, goals | 047fb51 (RTL 82f21e4) |
-| Return stall cycles, same-atom burst | 0 | 0 | run 15d, full sign-off run, goals | 047fb51 (RTL 82f21e4) |
-| Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | run 15d, full sign-off run, bench and gatesim | 047fb51 (RTL 82f21e4) |
-| Line and branch coverage | at least 90% each | 100.0% of lines (1,219 of 1,219), 99.8% of branches (501 of 502) | run 15d, full sign-off run, coverage | 047fb51 (RTL 82f21e4) |
-| Setup, routed and extracted, func mode | met at every corner | Run 15d (the flow at the head): SS -6.0 ps, 1 of 41,435 endpoints misses (u_export/taken into exp_data[24], through two long-wire buffers whose routes changed when the trim stage routed every net again); TT met (+87.3 ps); FF met (+127.5 ps). Run 14d: SS -58.0 ps at 93 endpoints. Release 1.0 run: SS -9.3 ps at 7 (run 6: -190.2 ps at 402) | run 15d, full sign-off run, slack; run 14d, sign-off subset; release 1.0 run, slack | 047fb51 (RTL 82f21e4); d78a66d; 90de6b1 |
-| Setup, shift mode (10 ns) | met at every corner | met (+7.63 ns at SS) | run 15d, full sign-off run, slack | 047fb51 (RTL 82f21e4) |
-| Hold, routed and extracted, both modes | met at every corner | met: FF +1.5 ps (frc_data[0] into u_export/frc_data_q[0]), TT +5.2 ps, SS +11.8 ps, in both modes. Run 14d: FF -3.0 ps at 3 endpoints. Release 1.0 run: FF -19.0 ps at 86, TT -9.7 ps at 21 (run 6: -45.9, -18.2, -3.0 ps) | run 15d, full sign-off run, slack; run 14d, sign-off subset; release 1.0 run, slack | 047fb51 (RTL 82f21e4); d78a66d; 90de6b1 |
-| Clock slew at the registers | at most 60 ps (sign-off's bar) | met, worst 52.4 ps at TT (run 6: 391.5 ps, 1,422 pins); port registers within 44.4 ps of the mean at every corner: SS 41.4 ps, TT 34.7, FF 30.8 (run 14d: 46.6 ps at SS, 2 of 742; release 1.0 run: 57.9 ps at SS, 4 of 742) | run 15d, full sign-off run, clocks | 047fb51 (RTL 82f21e4) |
-| Slew and capacitance | within Liberty's and the SDC's limits | met at every corner and in both modes: worst slew 306.1 / 306.3 / 318.9 ps at SS / TT / FF against 320 ps (a scan-enable pin); capacitance met. Run 14d: 5 pins over at FF. Release 1.0 run: 325 / 162 / 279 pins over | run 15d, full sign-off run, electrical; run 14d, sign-off subset; release 1.0 run, electrical | 047fb51 (RTL 82f21e4); d78a66d; 90de6b1 |
-| SLVT share | at most 28% of cells | 12.33% (12,990 of 105,327 standard cells) | run 15d, slvt_share check on the final database | 047fb51 (RTL 82f21e4) |
-| Power on the workload | reported | 142.6 mW at TT on the workload run, 100% of 372,537 pins annotated (estimate: the macros' power is the specification's). The release 1.0 run's breakdown, at 142.6 mW: 70.9 mW SRAM and register-file macros, 39.8 mW clock network, 20.0 mW sequential, 11.9 mW combinational, 1.5 mW of it leakage | run 15d, full sign-off run, power; release 1.0 run, power | 047fb51 (RTL 82f21e4); 90de6b1 (RTL 82f21e4) |
-| Static IR drop | at most 2% per rail | VDD 1.67% (11.7 mV), VSS 1.62% (11.3 mV) (estimate, on the specification's macro power); the drop maps in runs/ are run 15d's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer; run 13c moved those buffers into the channel (1.67%) | run 15d, full sign-off run, ir; release 1.0 run, ir | 047fb51 (RTL 82f21e4); 90de6b1 |
-| DRC (the kit's deck) | none | none on the 87 of 432 windows that the deck ran on (run 6: 58 markers) | run 15d, full sign-off run, drc | 047fb51 (RTL 82f21e4) |
-| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | run 15d, full sign-off run, lvs | 047fb51 (RTL 82f21e4) |
-| Router's markers after detailed route | none | none: the trim stage's router converged in seven iterations (28,179 after the first), as did the ECO stage's before it (28,100) and the detailed route stage's; none in sign-off's trace (run 6: 3,416 and 2,460) | run 15d, eco and trim logs; run 15d, full sign-off run, routing | 047fb51 (RTL 82f21e4) |
+| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist pass gatesim (24 of 24 items, each run from three random starts and from all ones) | run 16, full sign-off run, bench and gatesim; release 1.0 run the same | 5897c1e (RTL 82f21e4); 90de6b1 (RTL 82f21e4) |
+| Candidate rate over the sustained workload | at least 94% | 96.74% | run 16, full sign-off run, goals | 5897c1e (RTL 82f21e4) |
+| Pair port bubbles | 0 | 0 | run 16, full sign-off run, goals | 5897c1e (RTL 82f21e4) |
+| Return stall cycles, same-atom burst | 0 | 0 | run 16, full sign-off run, goals | 5897c1e (RTL 82f21e4) |
+| Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | run 16, full sign-off run, bench and gatesim | 5897c1e (RTL 82f21e4) |
+| Line and branch coverage | at least 90% each | 100.0% of lines (1,219 of 1,219), 99.8% of branches (501 of 502) | run 16, full sign-off run, coverage | 5897c1e (RTL 82f21e4) |
+| Setup, routed and extracted, func mode | met at every corner | met: SS +6.4 ps (u_export/taken into exp_data[67]), TT +87.4 ps, FF +127.6 ps. Run 15d: SS -6.0 ps at 1 of 41,435 endpoints. Run 14d: SS -58.0 ps at 93. Release 1.0 run: SS -9.3 ps at 7 (run 6: -190.2 ps at 402) | run 16, full sign-off run, slack; run 15d, full sign-off run; run 14d, sign-off subset; release 1.0 run, slack | 5897c1e (RTL 82f21e4); 047fb51; d78a66d; 90de6b1 |
+| Setup, shift mode (10 ns) | met at every corner | met (+7.63 ns at SS) | run 16, full sign-off run, slack | 5897c1e (RTL 82f21e4) |
+| Hold, routed and extracted, both modes | met at every corner | met: FF +4.3 ps (pair_ready into u_formatter/gen_output[1].output_slice[58]), TT +9.5 ps, SS +15.2 ps, in both modes. Run 15d: FF +1.5 ps. Run 14d: FF -3.0 ps at 3 endpoints. Release 1.0 run: FF -19.0 ps at 86, TT -9.7 ps at 21 (run 6: -45.9, -18.2, -3.0 ps) | run 16, full sign-off run, slack; run 14d, sign-off subset; release 1.0 run, slack | 5897c1e (RTL 82f21e4); d78a66d; 90de6b1 |
+| Clock slew at the registers | at most 60 ps (sign-off's bar) | met, worst 52.4 ps at TT (run 6: 391.5 ps, 1,422 pins); port registers within 44.4 ps of the mean at every corner: SS 41.4 ps, TT 34.7, FF 30.8 (run 14d: 46.6 ps at SS, 2 of 742; release 1.0 run: 57.9 ps at SS, 4 of 742) | run 16, full sign-off run, clocks | 5897c1e (RTL 82f21e4) |
+| Slew and capacitance | within Liberty's and the SDC's limits | met at every corner and in both modes: worst slew 306.1 / 306.3 / 318.9 ps at SS / TT / FF against 320 ps (a scan-enable pin); capacitance met. Run 14d: 5 pins over at FF. Release 1.0 run: 325 / 162 / 279 pins over | run 16, full sign-off run, electrical; run 14d, sign-off subset; release 1.0 run, electrical | 5897c1e (RTL 82f21e4); d78a66d; 90de6b1 |
+| SLVT share | at most 28% of cells | 12.33% (12,991 of 105,327 standard cells) | run 16, slvt_share check on the final database | 5897c1e (RTL 82f21e4) |
+| Power on the workload | reported | 142.6 mW at TT on the workload run, 100% of 372,537 pins annotated (estimate: the macros' power is the specification's). The release 1.0 run's breakdown, at 142.6 mW: 70.9 mW SRAM and register-file macros, 39.8 mW clock network, 20.0 mW sequential, 11.9 mW combinational, 1.5 mW of it leakage | run 16, full sign-off run, power; release 1.0 run, power | 5897c1e (RTL 82f21e4); 90de6b1 (RTL 82f21e4) |
+| Static IR drop | at most 2% per rail | VDD 1.67% (11.7 mV), VSS 1.62% (11.3 mV) (estimate, on the specification's macro power); the drop maps in runs/ are run 16's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer; run 13c moved those buffers into the channel (1.67%) | run 16, full sign-off run, ir; release 1.0 run, ir | 5897c1e (RTL 82f21e4); 90de6b1 |
+| DRC (the kit's deck) | none | none on the 87 of 432 windows that the deck ran on (run 6: 58 markers) | run 16, full sign-off run, drc | 5897c1e (RTL 82f21e4) |
+| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | run 16, full sign-off run, lvs | 5897c1e (RTL 82f21e4) |
+| Router's markers after detailed route | none | none: the trim stage's router converged in seven iterations (28,179 after the first), as did the ECO stage's before it (28,100) and the detailed route stage's; the swap stage routes nothing; none in sign-off's trace (run 6: 3,416 and 2,460) | run 15d, eco and trim logs; run 16, full sign-off run, routing | 047fb51 (RTL 82f21e4); 5897c1e |
 | Congestion after global route | no overflow | overflow 0, 32.3% usage | release 1.0 run, global_route log | 90de6b1 (RTL 82f21e4) |
-| Forwarding loops, register to register in one cycle | met at SS and FF | +169.6 ps at SS, +502.0 ps at FF (plate accumulator; tower accumulator +304.3 and +552.0 ps), every loaded net on sign-off's parasitics (run 6: +315.8 and +552.4 ps) | run 15d, forwarding_loop check | 047fb51 (RTL 82f21e4) |
-| Scan shift through every chain | every chain shifts | 16 chains of 19,232 flops shift on the final netlist, and scan_en holds each value for 11 clk and 5 aclk cycles | run 15d, scan_shift check | 047fb51 (RTL 82f21e4) |
-| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist and on the RTL | run 15d, four_state check | 047fb51 (RTL 82f21e4) |
-| Starting utilization | 52% | 52.44% (cells at scan size and macros over the frozen 38,925.1 um² core; run 6: 52.05%) | run 15d, start_utilization check on its scan database (the stages of run 14) | 047fb51 (RTL 82f21e4) |
-| Placed cells | about 50,000 (planned) | 82,000 at the start of placement, 105,327 standard cells in the final database (with the clock trees, the 5,953 delay cells of global route's hold repair, the ECO stage's 1,492 cells and the trim stage's 29), at LANES = 12 | run 15d | 047fb51 (RTL 82f21e4) |
-| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 81,961 logic cells (88,541 synthesised cells with buffers and ties) | run 15d, full sign-off run, size | 047fb51 (RTL 82f21e4) |
+| Forwarding loops, register to register in one cycle | met at SS and FF | +169.6 ps at SS, +502.0 ps at FF (plate accumulator; tower accumulator +304.3 and +552.0 ps), every loaded net on sign-off's parasitics (run 6: +315.8 and +552.4 ps) | run 16, forwarding_loop check | 5897c1e (RTL 82f21e4) |
+| Scan shift through every chain | every chain shifts | 16 chains of 19,232 flops shift on the final netlist, and scan_en holds each value for 11 clk and 5 aclk cycles | run 16, scan_shift check | 5897c1e (RTL 82f21e4) |
+| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist and on the RTL | run 16, four_state check | 5897c1e (RTL 82f21e4) |
+| Starting utilization | 52% | 52.44% (cells at scan size and macros over the frozen 38,925.1 um² core; run 6: 52.05%) | run 16, start_utilization check on its scan database (the stages of run 14) | 5897c1e (RTL 82f21e4) |
+| Placed cells | about 50,000 (planned) | 82,000 at the start of placement, 105,327 standard cells in the final database (with the clock trees, the 5,953 delay cells of global route's hold repair, the ECO stage's 1,492 cells and the trim stage's 29; the swap stage changed 21 cells' threshold flavour and added none), at LANES = 12 | run 16 | 5897c1e (RTL 82f21e4) |
+| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 81,961 logic cells (88,541 synthesised cells with buffers and ties) | run 16, full sign-off run, size | 5897c1e (RTL 82f21e4) |
 
 ## Status
 
-The block is not signed off: one endpoint misses setup at SS by 6.0 ps. The figures above come
-from run 15d (runs/run15.rst) unless a row names another run: the flow at 047fb51, whose stages up
-to detailed route are those of run 14 (built from an empty build folder, kept in the build area),
-then the ECO stage and the new trim stage, fill and the GDS; then `make views` and the full
-`signoff run signoff/ntm.toml --record` on that database, and the project's own checks. Sign-off's
-verdict: `SIGNOFF OPEN ntm (not signed off): 28 passed; open: slack; not applicable: frozen,
-antenna, levels, faults, record`. Every check but slack passes, the die area goal among the goals
-(4 of 4); slack is open on its one pending row, setup at SS -6.0 ps at 1 of 41,435 endpoints, and
-every other slack item passes (hold at every corner and in both modes, setup at TT and FF, the shift
-mode). The project's own checks pass on the same database: four_state_reset, slvt_share (12.33%),
+The block is signed off at its targets by the flow at 5897c1e: run 16's full sign-off run gives
+`SIGNOFF PASS ntm: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and
+signoff/pending is empty. The figures above come from run 16 (runs/run16.rst) unless a row names
+another run: the stages up to detailed route are those of run 14 (built from an empty build folder
+by the flow of 6dd620d, kept in the build area), the ECO stage of run 15c (22fdf6f) and the trim
+stage of run 15d (047fb51), whose scripts are the head's but for comments; then the new swap stage,
+fill and the GDS; then `make views`, the full `signoff run signoff/ntm.toml --record` on that
+database, and the project's own checks. Every check passes, the die area goal among the goals (4
+of 4): slack at every corner in both modes (setup at SS +6.4 ps, hold at FF +4.3 ps), clocks,
+electrical, IR (estimate), routing, DRC, LVS, bench, gatesim, coverage and mutants among them. The
+project's own checks pass on the same database: four_state_reset, slvt_share (12.33%),
 start_utilization (52.44%), forwarding_loop (+169.6 ps at SS, +502.0 ps at FF) and scan_shift (16
-chains). The flow at the head (its stages, scripts and settings) is that of 047fb51; the commits
-after it change records, views, the pending list and comments. No release run (`make signoff` in a
-clean clone from an empty build folder) has been made of the flow at the head.
+chains), and each broken input fails. The database was built stage by stage in copied build
+folders, not from one empty build folder; a release run of the flow at the head (`make signoff` in
+a clean clone from an empty build folder) is not part of these figures (Open, below).
+
+Run 16 added the swap stage after the trim stage (flow/swap.tcl, flow/vt_swap.tcl). The kit's
+three threshold flavours of a cell share one abstract, so a cell that takes another flavour keeps
+its place and every wire, and no routing follows. On the trim stage's routed database and its own
+extraction, where the session's timing is sign-off's, cells on paths under 10 ps of setup slack
+take a faster flavour and cells on paths under 5 ps of hold slack a slower one, each kept only if
+its paths keep their margins; a guard stops the stage if any cell changed drive or function, moved
+or was added, or any wire changed. In run 16 it changed 21 cells (10 faster, 11 slower): setup at
+SS went from -6.0 ps at one endpoint to +6.4 ps (its session read +6.42 ps), and hold at FF from
++1.5 to +4.3 ps.
 
 Run 15 added the trim stage after the ECO stage (flow/trim.tcl). It reads the ECO stage's routed
 database on that database's own extraction, where the session's timing equals sign-off's (on run
@@ -92,10 +103,11 @@ port budgets count from the register that sign-off picks, puts the pair_ready gr
 four region buffers, and speeds only the clock leaves that clock a late port register, with port
 registers taken as sign-off takes them. From run 14d to 15d: setup at SS -58.0 ps at 93 endpoints to
 -6.0 ps at 1; hold at FF -3.0 ps at 3 to +1.5 ps; slew 5 pins at FF to none; port skew at SS 46.6
-to 41.4 ps. The miss that remains is a path through two long-wire buffers whose routes changed
-when the trim stage routed every net again (its session read at least +8.6 ps on every path before
-routing). Keeping the wire of the nets that the stage did not touch (15e and 15f) stopped the
-router on pins without access points and then left 1,065 markers, so the flow routes every net.
+to 41.4 ps. What 15d left came from the trim stage's reroute: a path through two long-wire buffers
+whose routes came back slower (its session read at least +8.6 ps on every path before routing).
+Keeping the wire of the nets that the stage did not touch (15e and 15f) stopped the router on pins
+without access points and then left 1,065 markers, so the trim stage routes every net, and the
+swap stage, which routes nothing, closes what the reroute leaves.
 
 The release 1.0 run (runs/release-1.0.rst, doc/release-1.0.rst) was `make signoff` in a clean
 clone of the release commit 90de6b1, beside the lock folder, with an empty build folder and an
@@ -177,7 +189,9 @@ route (runs/run7.rst, runs/run8.rst); run 9 took it to the sign-off run. What ch
   stopped on pins without an access point (DRT-1231) in run 11. A trim stage (flow/trim.tcl,
   from run 15) follows it on the ECO stage's routed database and that database's own extraction,
   resizes and adds cells as Status describes, and routes every net again; in run 15d it took
-  1,274 s at fourteen threads after its extraction.
+  1,274 s at fourteen threads after its extraction. A swap stage (flow/swap.tcl, from run 16)
+  follows on the trim stage's routed database and its own extraction, changes only threshold
+  flavours, and routes nothing; in run 16 it took 99 s at eight threads after its extraction.
 
 At the end of global route, run 11 (flow b4c21e5) reached -0.4 ps of setup and -45.7 ps of hold
 (run 9: -69.1 and -37.3 ps; run 6: -237.0 and -57.3 ps), with no overflow and 5,953 delay cells
@@ -195,12 +209,16 @@ the router's first iteration took 12 min 54 s at fourteen threads and left 28,59
 minutes for the stage.
 
 Closed:
-- Run 15d's full sign-off run passes lock, rebuilt, size, structure, design, placement, equiv,
-  lvs, grid, coverage, crossings, bench (16 of 16), power, rtl, electrical (slew and capacitance at
-  every corner and in both modes), parasitics, corners, ir, macros, routing, gatesim (24 of 24),
-  exceptions, clocks (clock slew, and port-register skew at every corner), constrained, sdc, drc,
-  mutants (30 of 30; control 20 of 20, one more proved equivalent and one set aside by its rule) and
-  goals (4 of 4, the die area among them). Hold is met at every corner in both modes.
+- Signed off: run 16's full sign-off run (flow 5897c1e) is SIGNOFF PASS. It passes lock, rebuilt,
+  size, structure, design, placement, equiv, lvs, grid, coverage, crossings, bench (16 of 16),
+  power, rtl, electrical (slew and capacitance at every corner and in both modes), parasitics,
+  corners, ir, macros, routing, gatesim (24 of 24), slack (36 of 36: setup and hold at every corner
+  in both modes), exceptions, clocks (clock slew, and port-register skew at every corner),
+  constrained, sdc, drc, mutants (30 of 30; control 20 of 20, one more proved equivalent and one set
+  aside by its rule) and goals (4 of 4, the die area among them). signoff/pending is empty.
+- The project's own checks pass on run 16's final database (four_state_reset, slvt_share,
+  start_utilization, forwarding_loop at SS and FF, scan_shift), and each broken input fails, the
+  swap stage's guard among them (`make swap-guard-broken`).
 - The release run's final database has no router marker, short or open in sign-off's trace, no
   marker of the kit's DRC deck and no LVS short or open; its sign-off run passes size, structure,
   design, placement, bench (16 of 16), equiv, coverage, crossings, grid, lvs, gatesim (24 of 24),
@@ -251,8 +269,9 @@ Closed:
   weakness below). On run 6's views a truncated Liberty, a LEF with a pin on the wrong layer and a
   truncated LEF each failed the read-back. The LEF and the Liberty views are committed under
   views/ as hand-off views, and sign-off's rebuilt check passed on them against the release build.
-  The committed Liberty views are now run 15d's (`make views` on its final database, on its sign-off
-  parasitics; the LEF came out unchanged), and rebuilt passes on them in run 15d's full run.
+  The committed Liberty views are now run 16's (`make views` on its final database, on its own
+  extraction, equal to sign-off's but for the date line; the LEF came out unchanged), and rebuilt
+  passes on them in run 16's full run.
 - The interface notes (doc/interface.rst) give every place where two requests meet on one address
   or resource in one cycle, with its outcome and the register that decides it; the integration notes
   (doc/integration.rst) give each hand-off view with its corner and what it rests on, the pins by
@@ -261,21 +280,20 @@ Closed:
   picture (runs/ntm_routed.png) and the timing excerpt (runs/run6_timing.txt: worst setup and hold
   path of each mode and corner, written by scripts/timing_excerpt.py).
 
-Open (signoff/pending lists each sign-off item with its figure):
-- Not signed off: run 15d's full sign-off run is SIGNOFF OPEN on one item.
-- Setup at SS (run 15d): -6.0 ps at 1 of 41,435 endpoints, u_export/taken into exp_data[24]. The
-  path passes two long-wire buffers (u_export/wire1545 and wire1544, 66 and 61 ps at SS). The trim
-  stage's session read at least +8.6 ps on every path, on the ECO database's own extraction, and
-  its sizing could not raise it further; the stage then routes every net again, and this path's
-  routes came back longer. Keeping the untouched nets' wire (runs 15e and 15f) left the router at
-  1,065 markers. Run 14d read -58.0 ps at 93 endpoints and the release 1.0 run -9.3 ps at 7.
-- Margins that are thin: hold at FF +1.5 ps (frc_data[0] into u_export/frc_data_q[0], one of two
-  inputs for which the trim stage's hold step found no pin with its setup reserve), port skew at SS
-  41.4 ps against 44.4, slew at FF 318.9 ps against 320 (a scan-enable pin).
+Open (signoff/pending lists each sign-off item with its figure; it is empty after run 16):
+- No release run of the flow at the head: run 16's database was built stage by stage in copied
+  build folders (the stages up to detailed route from an empty build folder by the flow of 6dd620d,
+  whose inputs the head keeps), not by one `make signoff` in a clean clone from an empty build
+  folder. The last release run is release 1.0's (90de6b1).
+- Margins that are thin: setup at SS +6.4 ps (u_export/taken into the exp_data registers; 8
+  endpoints under 10 ps, whose cells had no faster flavour left), hold at FF +4.3 ps (pair_ready
+  into u_formatter's output registers), port skew at SS 41.4 ps against 44.4, slew at FF 318.9 ps
+  against 320 (a scan-enable pin).
 - Static IR drop: VDD 1.67% and VSS 1.62% (estimate, on the specification's macro power), both
   within 2%; the release run's 2.04% on VDD stands for that release.
-- Weaknesses found in run 15: the trim stage's session loads the slow and fast corners only, so it
-  balances port registers without the typical corner that sign-off also checks; in one session
+- Weaknesses found in runs 15 and 16: the trim and swap stages' sessions load the slow and fast
+  corners only, so the trim stage balances port registers, and the swap stage judges hold, without
+  the typical corner that sign-off also checks (run 16 read TT hold +9.5 ps at sign-off); in one session
   (15b) report_worst_slack read -542.5 ps right after the delay-cell step, where the setup repair's
   own timing a moment later read -8.04 ps and the final reading +3.09 ps, and the cause was not
   found; the clock tree's leaves differ by up to 61 ps at FF inside one lane (lane 1's
@@ -285,7 +303,9 @@ Open (signoff/pending lists each sign-off item with its figure):
 - Run 15g (e529ec4, taken back): sizing without pin swaps with the extraction read again read +1.85
   ps in the trim session and -63.5 ps at 71 endpoints at sign-off (u_export/taken into exp_data);
   the cause was not found. The gap between the trim session and sign-off on the export stage's
-  taken paths is not understood, and the -6.0 ps of run 15d may rest on the same cause.
+  taken paths is not understood. Run 15d's -6.0 ps came after the trim stage's reroute, and on the
+  routed database's own extraction the swap stage's session and sign-off agreed (+6.42 and +6.4
+  ps).
 - Detailed routing converged on run 9's and run 11's databases, and sign-off's trace, the kit's
   deck and LVS agree (none). The first iteration's markers are still mostly on M2 beside cell pins
   (run 11: 28,323 after the first iteration). Run 8's first iteration took 2 h 40 min with the double-spacing rules on 3,952 clock nets
@@ -356,7 +376,8 @@ detailed route 48 at fourteen threads, the ECO stage 39 (its extraction, repair,
 again at fourteen), fill and the GDS 1, the views 10, the sign-off run 44 minutes at eight jobs
 (`make signoff` gives it NUM_CORES jobs, beside a second sign-off run) and the project's checks
 29 minutes. The trim stage, added since, took 1,274 s in run 15d, and run 15d's full sign-off run about 33
-minutes at six jobs.
+minutes at six jobs; the swap stage took 99 s in run 16 after a two-minute extraction, and run 16's
+full sign-off run about 27 minutes at six jobs.
 
 signoff/pending lists what sign-off does not pass yet, one row each: `ntm:CHECK:ITEM` and the
 figure with its cause. A row whose key has no colon is one of the project's own checks.
@@ -370,7 +391,7 @@ Other targets:
 | `make model` | regenerates tests/cases from the reference model and runs its property test |
 | `make test` | builds the testbench with Verilator and runs every run |
 | `make synth` | ORFS synthesis at the slow corner |
-| `make floorplan` ... `make final` | our own stages (floorplan, tapcell, pdn, scan, global_place, detail_place, scan_stitch, cts, global_route, detail_route, eco, trim, final), each saving a database under build/flow; the cts and global_route stages also write reports/clock_tree_STAGE.txt |
+| `make floorplan` ... `make final` | our own stages (floorplan, tapcell, pdn, scan, global_place, detail_place, scan_stitch, cts, global_route, detail_route, eco, trim, swap, final), each saving a database under build/flow; the cts and global_route stages also write reports/clock_tree_STAGE.txt |
 | `make gds` | the GDS from the final database, with the platform's layer map |
 | `make sources` | the supply feed points under the bump plan (signoff/ntm.sources.toml), from the power grid |
 | `make timing` | the slow-corner report after placement, by unit, with congestion |
