@@ -312,6 +312,18 @@ placed standard cells without taps, and utilization counts cells, taps and macro
      - 105,327
      - 233.280 x 166.860
      - 52.44% [#frozen]_
+   * - `run17 <run17.rst>`_
+     - 82f21e4
+     - ae540ab
+     - release run: ``make signoff`` in a clean clone from an empty build folder, every stage to the GDS, views, full sign-off run and project checks: SIGNOFF FAIL (slack, clocks, electrical)
+     - -46.2 [#signoff]_
+     - n/a [#signoff]_
+     - +13.5 / +4.4 [#signoff]_
+     - 0
+     - none: the detailed route, ECO and trim stages' routers converged after the seventh iteration; none in sign-off's trace
+     - 105,313
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
 
 .. [#tree] After the tree and its setup and hold repair, with propagated clocks, on placement
    parasitics. The run's build area was not kept; the figures are those read from its log at the

@@ -8,17 +8,16 @@ export records. It is one flat hard macro on ASAP7 at 1.125 GHz, with ten SRAM m
 `fakeram_256x128`, two `fakeregfile_64x64`, four `fakeregfile_128x64`), an AXI4-Lite register port on a
 562.5 MHz `aclk`, and full scan.
 
-![Routed layout of run 16, cells by unit](runs/ntm_routed.png)
+![Routed layout of release run 17, cells by unit](runs/ntm_routed.png)
 
-The picture is the final database of run 16 (the flow at 5897c1e: the stages up to detailed route
-of run 14, built from an empty build folder, then its ECO stage and run 15d's trim stage, then the
-swap stage; RTL 82f21e4; see runs/run16.rst), drawn from its DEF by
+The picture is the final database of release run 17 (`make signoff` in a clean clone of ae540ab
+from an empty build folder; RTL 82f21e4; see runs/run17.rst), drawn from its DEF by
 flow/routed_image.py (`make routed-picture`). The standard cells are coloured by their top-level
 unit, and the ten SRAM macros are outlined and labelled with the instances that wrap them. Every
 pin is marked on the die edge, and each interface has its own labelled row of marks beside its
 edge, with its pin count. Wires are not drawn. The script's `--metals` option draws the routing
 layers from the GDS instead. runs/ntm_placed.png is the placed database of run 2, cells coloured by
-unit.
+unit. Run 16's picture is in the history at ae540ab.
 
 ## RTL freeze
 
@@ -39,48 +38,57 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist pass gatesim (24 of 24 items, each run from three random starts and from all ones) | run 16, full sign-off run, bench and gatesim; release 1.0 run the same | 5897c1e (RTL 82f21e4); 90de6b1 (RTL 82f21e4) |
-| Candidate rate over the sustained workload | at least 94% | 96.74% | run 16, full sign-off run, goals | 5897c1e (RTL 82f21e4) |
-| Pair port bubbles | 0 | 0 | run 16, full sign-off run, goals | 5897c1e (RTL 82f21e4) |
-| Return stall cycles, same-atom burst | 0 | 0 | run 16, full sign-off run, goals | 5897c1e (RTL 82f21e4) |
-| Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | run 16, full sign-off run, bench and gatesim | 5897c1e (RTL 82f21e4) |
-| Line and branch coverage | at least 90% each | 100.0% of lines (1,219 of 1,219), 99.8% of branches (501 of 502) | run 16, full sign-off run, coverage | 5897c1e (RTL 82f21e4) |
-| Setup, routed and extracted, func mode | met at every corner | met: SS +6.4 ps (u_export/taken into exp_data[67]), TT +87.4 ps, FF +127.6 ps. Run 15d: SS -6.0 ps at 1 of 41,435 endpoints. Run 14d: SS -58.0 ps at 93. Release 1.0 run: SS -9.3 ps at 7 (run 6: -190.2 ps at 402) | run 16, full sign-off run, slack; run 15d, full sign-off run; run 14d, sign-off subset; release 1.0 run, slack | 5897c1e (RTL 82f21e4); 047fb51; d78a66d; 90de6b1 |
-| Setup, shift mode (10 ns) | met at every corner | met (+7.63 ns at SS) | run 16, full sign-off run, slack | 5897c1e (RTL 82f21e4) |
-| Hold, routed and extracted, both modes | met at every corner | met: FF +4.3 ps (pair_ready into u_formatter/gen_output[1].output_slice[58]), TT +9.5 ps, SS +15.2 ps, in both modes. Run 15d: FF +1.5 ps. Run 14d: FF -3.0 ps at 3 endpoints. Release 1.0 run: FF -19.0 ps at 86, TT -9.7 ps at 21 (run 6: -45.9, -18.2, -3.0 ps) | run 16, full sign-off run, slack; run 14d, sign-off subset; release 1.0 run, slack | 5897c1e (RTL 82f21e4); d78a66d; 90de6b1 |
-| Clock slew at the registers | at most 60 ps (sign-off's bar) | met, worst 52.4 ps at TT (run 6: 391.5 ps, 1,422 pins); port registers within 44.4 ps of the mean at every corner: SS 41.4 ps, TT 34.7, FF 30.8 (run 14d: 46.6 ps at SS, 2 of 742; release 1.0 run: 57.9 ps at SS, 4 of 742) | run 16, full sign-off run, clocks | 5897c1e (RTL 82f21e4) |
-| Slew and capacitance | within Liberty's and the SDC's limits | met at every corner and in both modes: worst slew 306.1 / 306.3 / 318.9 ps at SS / TT / FF against 320 ps (a scan-enable pin); capacitance met. Run 14d: 5 pins over at FF. Release 1.0 run: 325 / 162 / 279 pins over | run 16, full sign-off run, electrical; run 14d, sign-off subset; release 1.0 run, electrical | 5897c1e (RTL 82f21e4); d78a66d; 90de6b1 |
-| SLVT share | at most 28% of cells | 12.33% (12,991 of 105,327 standard cells) | run 16, slvt_share check on the final database | 5897c1e (RTL 82f21e4) |
-| Power on the workload | reported | 142.6 mW at TT on the workload run, 100% of 372,537 pins annotated (estimate: the macros' power is the specification's). The release 1.0 run's breakdown, at 142.6 mW: 70.9 mW SRAM and register-file macros, 39.8 mW clock network, 20.0 mW sequential, 11.9 mW combinational, 1.5 mW of it leakage | run 16, full sign-off run, power; release 1.0 run, power | 5897c1e (RTL 82f21e4); 90de6b1 (RTL 82f21e4) |
-| Static IR drop | at most 2% per rail | VDD 1.67% (11.7 mV), VSS 1.62% (11.3 mV) (estimate, on the specification's macro power); the drop maps in runs/ are run 16's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer; run 13c moved those buffers into the channel (1.67%) | run 16, full sign-off run, ir; release 1.0 run, ir | 5897c1e (RTL 82f21e4); 90de6b1 |
-| DRC (the kit's deck) | none | none on the 87 of 432 windows that the deck ran on (run 6: 58 markers) | run 16, full sign-off run, drc | 5897c1e (RTL 82f21e4) |
-| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | run 16, full sign-off run, lvs | 5897c1e (RTL 82f21e4) |
-| Router's markers after detailed route | none | none: the trim stage's router converged in seven iterations (28,179 after the first), as did the ECO stage's before it (28,100) and the detailed route stage's; the swap stage routes nothing; none in sign-off's trace (run 6: 3,416 and 2,460) | run 15d, eco and trim logs; run 16, full sign-off run, routing | 047fb51 (RTL 82f21e4); 5897c1e |
-| Congestion after global route | no overflow | overflow 0, 32.3% usage | release 1.0 run, global_route log | 90de6b1 (RTL 82f21e4) |
-| Forwarding loops, register to register in one cycle | met at SS and FF | +169.6 ps at SS, +502.0 ps at FF (plate accumulator; tower accumulator +304.3 and +552.0 ps), every loaded net on sign-off's parasitics (run 6: +315.8 and +552.4 ps) | run 16, forwarding_loop check | 5897c1e (RTL 82f21e4) |
-| Scan shift through every chain | every chain shifts | 16 chains of 19,232 flops shift on the final netlist, and scan_en holds each value for 11 clk and 5 aclk cycles | run 16, scan_shift check | 5897c1e (RTL 82f21e4) |
-| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist and on the RTL | run 16, four_state check | 5897c1e (RTL 82f21e4) |
-| Starting utilization | 52% | 52.44% (cells at scan size and macros over the frozen 38,925.1 um² core; run 6: 52.05%) | run 16, start_utilization check on its scan database (the stages of run 14) | 5897c1e (RTL 82f21e4) |
-| Placed cells | about 50,000 (planned) | 82,000 at the start of placement, 105,327 standard cells in the final database (with the clock trees, the 5,953 delay cells of global route's hold repair, the ECO stage's 1,492 cells and the trim stage's 29; the swap stage changed 21 cells' threshold flavour and added none), at LANES = 12 | run 16 | 5897c1e (RTL 82f21e4) |
-| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 81,961 logic cells (88,541 synthesised cells with buffers and ties) | run 16, full sign-off run, size | 5897c1e (RTL 82f21e4) |
+| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist pass gatesim (24 of 24 items, each run from three random starts and from all ones) | release run 17, sign-off run, bench and gatesim; run 16 and release 1.0 the same | ae540ab (RTL 82f21e4); 5897c1e; 90de6b1 |
+| Candidate rate over the sustained workload | at least 94% | 96.74% | release run 17, sign-off run, goals | ae540ab (RTL 82f21e4) |
+| Pair port bubbles | 0 | 0 | release run 17, sign-off run, goals | ae540ab (RTL 82f21e4) |
+| Return stall cycles, same-atom burst | 0 | 0 | release run 17, sign-off run, goals | ae540ab (RTL 82f21e4) |
+| Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | release run 17, sign-off run, bench and gatesim | ae540ab (RTL 82f21e4) |
+| Line and branch coverage | at least 90% each | 100.0% of lines (1,219 of 1,219), 99.8% of branches (501 of 502) | release run 17, sign-off run, coverage | ae540ab (RTL 82f21e4) |
+| Setup, routed and extracted, func mode | met at every corner | **not met** at SS: -46.2 ps at 19 of 41,435 endpoints (u_export/taken into exp_data[67]); TT +86.7 ps, FF +127.6 ps. Run 16, another routing of the same scripts: SS +6.4 ps, met. Run 15d: SS -6.0 ps at 1. Release 1.0 run: SS -9.3 ps at 7 (run 6: -190.2 ps at 402) | release run 17, slack; run 16, full sign-off run; run 15d; release 1.0 run | ae540ab (RTL 82f21e4); 5897c1e; 047fb51; 90de6b1 |
+| Setup, shift mode (10 ns) | met at every corner | met (+7.62 ns at SS) | release run 17, slack | ae540ab (RTL 82f21e4) |
+| Hold, routed and extracted, both modes | met at every corner | met: FF +4.4 ps (pair_ready into u_formatter/gen_output[0].output_slice[27]), TT +8.8 ps, SS +13.5 ps, in both modes. Run 16: FF +4.3 ps. Run 14d: FF -3.0 ps at 3 endpoints. Release 1.0 run: FF -19.0 ps at 86 (run 6: -45.9, -18.2, -3.0 ps) | release run 17, slack; run 16; run 14d; release 1.0 run | ae540ab (RTL 82f21e4); 5897c1e; d78a66d; 90de6b1 |
+| Clock slew at the registers | at most 60 ps (sign-off's bar) | met, worst 54.4 ps at TT (run 6: 391.5 ps, 1,422 pins). Port registers within 44.4 ps of the mean: **not met** at SS, 47.3 ps (1 of 742, u_plate_acc/gen_directory[44].epoch_bit early); TT 35.2, FF 31.0 ps. Run 16: SS 41.4 ps, met | release run 17, clocks; run 16 | ae540ab (RTL 82f21e4); 5897c1e |
+| Slew and capacitance | within Liberty's and the SDC's limits | **not met** at FF: 6 pins over 320 ps in both modes, worst 320.9 ps (scan-enable pins of u_csr/cfg_chunk_sequence); SS 308.5 ps and TT 307.8 ps within; capacitance met (17.89 fF worst against 23.04). Run 16: met at every corner (318.9 ps at FF). Release 1.0 run: 325 / 162 / 279 pins over | release run 17, electrical; run 16; release 1.0 run | ae540ab (RTL 82f21e4); 5897c1e; 90de6b1 |
+| SLVT share | at most 28% of cells | 12.46% (13,122 of 105,313 standard cells) | release run 17, slvt_share check on the final database | ae540ab (RTL 82f21e4) |
+| Power on the workload | reported | 142.6 mW at TT on the workload run (estimate: the macros' power is the specification's): 70.9 mW SRAM and register-file macros, 39.7 mW clock network, 20.0 mW sequential, 11.9 mW combinational, 1.5 mW of it leakage | release run 17, power | ae540ab (RTL 82f21e4) |
+| Static IR drop | at most 2% per rail | VDD 1.67% (11.7 mV), VSS 1.62% (11.3 mV) (estimate, on the specification's macro power); the drop maps in runs/ are release run 17's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer; run 13c moved those buffers into the channel (1.67%) | release run 17, ir; release 1.0 run, ir | ae540ab (RTL 82f21e4); 90de6b1 |
+| DRC (the kit's deck) | none | none, 258 rules run (run 6: 58 markers) | release run 17, drc | ae540ab (RTL 82f21e4) |
+| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | release run 17, lvs | ae540ab (RTL 82f21e4) |
+| Router's markers after detailed route | none | none: the detailed route, ECO and trim stages' routers each converged after the seventh iteration (28,323, 28,330 and 28,455 markers after the first); the swap stage routes nothing; none in sign-off's trace (run 6: 3,416 and 2,460) | release run 17, stage logs and routing | ae540ab (RTL 82f21e4) |
+| Congestion after global route | no overflow | overflow 0, 32.3% usage | release run 17, global_route log | ae540ab (RTL 82f21e4) |
+| Forwarding loops, register to register in one cycle | met at SS and FF | +167.5 ps at SS, +501.2 ps at FF (plate accumulator; tower accumulator +305.3 and +552.5 ps), every loaded net on sign-off's parasitics (run 6: +315.8 and +552.4 ps) | release run 17, forwarding_loop check | ae540ab (RTL 82f21e4) |
+| Scan shift through every chain | every chain shifts | 16 chains of 19,232 flops shift on the final netlist, and scan_en holds each value for 11 clk and 5 aclk cycles | release run 17, scan_shift check | ae540ab (RTL 82f21e4) |
+| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist and on the RTL | release run 17, four_state check | ae540ab (RTL 82f21e4) |
+| Starting utilization | 52% | 52.44% (cells at scan size and macros over the frozen 38,925.1 um² core; run 6: 52.05%) | release run 17, start_utilization check on its scan database | ae540ab (RTL 82f21e4) |
+| Placed cells | about 50,000 (planned) | 82,000 at the start of placement, 105,313 standard cells in the final database (with the clock trees, the 5,953 delay cells of global route's hold repair, the ECO stage's 1,492 cells and the trim stage's 15; the swap stage changed the threshold flavour of 250 cells and added none), at LANES = 12 | release run 17 | ae540ab (RTL 82f21e4) |
+| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 81,961 logic cells (88,541 synthesised cells with buffers and ties) | release run 17, sign-off run, size | ae540ab (RTL 82f21e4) |
 
 ## Status
 
-The block is signed off at its targets by the flow at 5897c1e: run 16's full sign-off run gives
-`SIGNOFF PASS ntm: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and
-signoff/pending is empty. The figures above come from run 16 (runs/run16.rst) unless a row names
-another run: the stages up to detailed route are those of run 14 (built from an empty build folder
-by the flow of 6dd620d, kept in the build area), the ECO stage of run 15c (22fdf6f) and the trim
-stage of run 15d (047fb51), whose scripts are the head's but for comments; then the new swap stage,
-fill and the GDS; then `make views`, the full `signoff run signoff/ntm.toml --record` on that
-database, and the project's own checks. Every check passes, the die area goal among the goals (4
-of 4): slack at every corner in both modes (setup at SS +6.4 ps, hold at FF +4.3 ps), clocks,
-electrical, IR (estimate), routing, DRC, LVS, bench, gatesim, coverage and mutants among them. The
-project's own checks pass on the same database: four_state_reset, slvt_share (12.33%),
-start_utilization (52.44%), forwarding_loop (+169.6 ps at SS, +502.0 ps at FF) and scan_shift (16
-chains), and each broken input fails. The database was built stage by stage in copied build
-folders, not from one empty build folder; a release run of the flow at the head (`make signoff` in
-a clean clone from an empty build folder) is not part of these figures (Open, below).
+The block is **not signed off at the head**. Release run 17 (runs/run17.rst) was `make signoff` in
+a clean clone of ae540ab, beside the lock folder, from an empty build folder with an empty HOME:
+every stage from synthesis to the GDS in 2 h 8 min, the views, the full sign-off run and the
+project's own checks. Its verdict is `SIGNOFF FAIL ntm (not signed off): 25 passed; failed: slack,
+clocks, electrical, rebuilt, record`: setup at SS -46.2 ps at 19 of 41,435 endpoints (u_export/taken
+into the exp_data registers), port-register skew at SS 47.3 ps against 44.4 (one epoch bit), and 6
+scan-enable pins at FF 0.9 ps over the 320 ps slew limit. rebuilt and record failed only against
+run 16's committed views and figures, which are now this run's (a second full sign-off run of the
+same database with --record wrote runs/signoff.csv). Everything else passes, the goals (4 of 4)
+among them, and the project's own checks pass on its final database. signoff/pending lists the
+three failing checks' items with their causes. The figures above are run 17's unless a row names
+another run.
+
+Run 16's full sign-off run (flow 5897c1e) was `SIGNOFF PASS ntm: 29 passed`, on a database built
+stage by stage in copied build folders by the same stage scripts. Run 17 shows that this result
+does not rebuild: up to detailed route it repeated run 14 exactly, but the ECO stage's route does
+not repeat from the same database. A second run of the ECO stage on a copy of run 17's routed
+database, with the same placement edits at the same fourteen threads, gave every instance the same
+master and place and left 33,902 of 105,128 signal nets with another wire (27,966 markers after the
+router's first iteration against 28,330). The trim stage's reroute then cost 57 ps of setup (its
+session +7.33 ps before routing, -49.59 ps after), where in run 15d it cost 15 ps, and the swap
+stage's flavours gained only 3.4 ps of it back. The closure that run 16 reached rests on one
+routing; the flow has no margin against what a reroute does to the export stage's long nets.
+Run 16's build folder is no longer on the machine.
 
 Run 16 added the swap stage after the trim stage (flow/swap.tcl, flow/vt_swap.tcl). The kit's
 three threshold flavours of a cell share one abstract, so a cell that takes another flavour keeps
@@ -209,16 +217,18 @@ the router's first iteration took 12 min 54 s at fourteen threads and left 28,59
 minutes for the stage.
 
 Closed:
-- Signed off: run 16's full sign-off run (flow 5897c1e) is SIGNOFF PASS. It passes lock, rebuilt,
-  size, structure, design, placement, equiv, lvs, grid, coverage, crossings, bench (16 of 16),
-  power, rtl, electrical (slew and capacitance at every corner and in both modes), parasitics,
-  corners, ir, macros, routing, gatesim (24 of 24), slack (36 of 36: setup and hold at every corner
-  in both modes), exceptions, clocks (clock slew, and port-register skew at every corner),
-  constrained, sdc, drc, mutants (30 of 30; control 20 of 20, one more proved equivalent and one set
-  aside by its rule) and goals (4 of 4, the die area among them). signoff/pending is empty.
-- The project's own checks pass on run 16's final database (four_state_reset, slvt_share,
+- Release run 17 (ae540ab), from an empty build folder: lock, size, placement, structure, design,
+  bench (16 of 16), equiv, coverage, grid, lvs, rtl, gatesim (24 of 24), crossings, power,
+  parasitics, corners, macros, ir, drc, mutants (30 of 30; control 20 of 20), exceptions,
+  constrained, sdc, routing and goals (4 of 4, the die area among them) pass; hold at every corner
+  in both modes, setup at TT and FF and in shift mode, clock slew, and slew and capacitance at SS and
+  TT are met.
+- The project's own checks pass on release run 17's final database (four_state_reset, slvt_share,
   start_utilization, forwarding_loop at SS and FF, scan_shift), and each broken input fails, the
-  swap stage's guard among them (`make swap-guard-broken`).
+  swap stage's guard among them (`make swap-guard-broken`), in the same `make signoff`.
+- Run 16's full sign-off run (flow 5897c1e) was SIGNOFF PASS, 29 passed, on a database built stage
+  by stage; it does not rebuild (Status, above), so it stands as a record and not as the head's
+  sign-off.
 - The release run's final database has no router marker, short or open in sign-off's trace, no
   marker of the kit's DRC deck and no LVS short or open; its sign-off run passes size, structure,
   design, placement, bench (16 of 16), equiv, coverage, crossings, grid, lvs, gatesim (24 of 24),
@@ -269,9 +279,9 @@ Closed:
   weakness below). On run 6's views a truncated Liberty, a LEF with a pin on the wrong layer and a
   truncated LEF each failed the read-back. The LEF and the Liberty views are committed under
   views/ as hand-off views, and sign-off's rebuilt check passed on them against the release build.
-  The committed Liberty views are now run 16's (`make views` on its final database, on its own
-  extraction, equal to sign-off's but for the date line; the LEF came out unchanged), and rebuilt
-  passes on them in run 16's full run.
+  The committed Liberty views are now release run 17's (its `make views`, on its own extraction;
+  the LEF came out unchanged); since the ECO stage's route does not repeat, another build of the
+  same flow gives other Liberty views (rebuilt failed on run 16's in run 17).
 - The interface notes (doc/interface.rst) give every place where two requests meet on one address
   or resource in one cycle, with its outcome and the register that decides it; the integration notes
   (doc/integration.rst) give each hand-off view with its corner and what it rests on, the pins by
@@ -280,15 +290,23 @@ Closed:
   picture (runs/ntm_routed.png) and the timing excerpt (runs/run6_timing.txt: worst setup and hold
   path of each mode and corner, written by scripts/timing_excerpt.py).
 
-Open (signoff/pending lists each sign-off item with its figure; it is empty after run 16):
-- No release run of the flow at the head: run 16's database was built stage by stage in copied
-  build folders (the stages up to detailed route from an empty build folder by the flow of 6dd620d,
-  whose inputs the head keeps), not by one `make signoff` in a clean clone from an empty build
-  folder. The last release run is release 1.0's (90de6b1).
-- Margins that are thin: setup at SS +6.4 ps (u_export/taken into the exp_data registers; 8
-  endpoints under 10 ps, whose cells had no faster flavour left), hold at FF +4.3 ps (pair_ready
-  into u_formatter's output registers), port skew at SS 41.4 ps against 44.4, slew at FF 318.9 ps
-  against 320 (a scan-enable pin).
+Open (signoff/pending lists each sign-off item with its figure and cause):
+- Setup at SS: -46.2 ps at 19 endpoints in release run 17, u_export/taken into the exp_data
+  registers through the long-wire buffers wire4703 and wire1618 and a chain of seven slew buffers in
+  series (runs/run17.rst). The trim stage sizes in its session and then routes every net again, and
+  that reroute moved this path by 57 ps; the swap stage's flavours cannot win back more than a few
+  picoseconds there. Closing it needs margin against the reroute on that fan-out or an edit after
+  the last route that keeps the wires.
+- Port-register skew at SS: 47.3 ps against 44.4 at u_plate_acc/gen_directory[44].epoch_bit
+  (release run 17; run 16: 41.4 ps).
+- Slew at FF: 6 scan-enable pins of u_csr/cfg_chunk_sequence at 320.9 ps against 320, in both modes
+  (release run 17; run 16: 318.9 ps).
+- The ECO stage's route does not repeat: from the same routed database and the same placement, at
+  the same thread count, two runs left 33,902 of 105,128 signal nets with different wires (runs
+  17 and its repeat). Whether the incremental global route or the detailed router varies was not
+  separated. Until it repeats, or the flow has margin against it, a release run can differ from the
+  run whose figures are recorded.
+- Hold margins are thin: FF +4.4 ps (pair_ready into u_formatter's output registers), TT +8.8 ps.
 - Static IR drop: VDD 1.67% and VSS 1.62% (estimate, on the specification's macro power), both
   within 2%; the release run's 2.04% on VDD stands for that release.
 - Weaknesses found in runs 15 and 16: the trim and swap stages' sessions load the slow and fast
@@ -377,7 +395,11 @@ again at fourteen), fill and the GDS 1, the views 10, the sign-off run 44 minute
 (`make signoff` gives it NUM_CORES jobs, beside a second sign-off run) and the project's checks
 29 minutes. The trim stage, added since, took 1,274 s in run 15d, and run 15d's full sign-off run about 33
 minutes at six jobs; the swap stage took 99 s in run 16 after a two-minute extraction, and run 16's
-full sign-off run about 27 minutes at six jobs.
+full sign-off run about 27 minutes at six jobs. Release run 17 (ae540ab), beside a CI run at its
+start only, reached the GDS in 2 h 8 min (global route 38 minutes, detailed route 16, the ECO stage
+21, the trim stage 23, the swap stage 2), the views in 8 more, its sign-off run took 31 minutes at
+eight jobs, and the whole `make signoff` with the project's checks and their broken inputs took
+3 h 15 min (11,714 s).
 
 signoff/pending lists what sign-off does not pass yet, one row each: `ntm:CHECK:ITEM` and the
 figure with its cause. A row whose key has no colon is one of the project's own checks.
