@@ -54,8 +54,8 @@ STAMP_scan_stitch = flow/scan_stitch.tcl $(FLOW_COMMON)
 STAMP_cts = flow/cts.tcl flow/clock_tune.tcl flow/clock_report.tcl $(FLOW_COMMON)
 STAMP_global_route = flow/global_route.tcl flow/clock_report.tcl $(FLOW_COMMON)
 STAMP_detail_route = flow/detail_route.tcl $(FLOW_COMMON)
-STAMP_eco = flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl flow/eco_hold.tcl flow/eco_slew.tcl flow/eco_ready.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_trim.tcl flow/reroute.tcl flow/trim_route.tcl $(FLOW_COMMON)
-STAMP_trim = flow/trim.tcl flow/eco_extract.tcl flow/eco_names.tcl flow/eco_hold.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_trim.tcl flow/trim_skew.tcl flow/trim_route.tcl flow/reroute.tcl $(FLOW_COMMON)
+STAMP_eco = flow/eco.tcl flow/eco_extract.tcl flow/eco_names.tcl flow/eco_hold.tcl flow/eco_slew.tcl flow/eco_ready.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_trim.tcl $(FLOW_COMMON)
+STAMP_trim = flow/trim.tcl flow/eco_extract.tcl flow/eco_names.tcl flow/eco_hold.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_trim.tcl flow/trim_skew.tcl flow/trim_route.tcl $(FLOW_COMMON)
 STAMP_swap = flow/swap.tcl flow/vt_swap.tcl flow/swap_extract.tcl flow/eco_names.tcl flow/eco_slew.tcl flow/eco_trim.tcl $(FLOW_COMMON)
 STAMP_final = flow/final.tcl $(FLOW_COMMON)
 STAMP_report = flow/report_timing.tcl $(FLOW_COMMON)
@@ -103,16 +103,12 @@ $(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(STAMPS)/eco.sha256
 	cd $(ROOT) && $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract.log; test $${PIPESTATUS[0]} -eq 0
 	cd $(ROOT) && start=$$SECONDS && $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log; \
 		status=$${PIPESTATUS[0]}; echo "stage eco took $$((SECONDS - start)) s" | tee -a $(BUILD)/logs/eco.log; test $$status -eq 0
-	cd $(ROOT) && start=$$SECONDS && NTM_ROUTE_STAGE=eco $(OPENROAD) flow/reroute.tcl 2>&1 | tee $(BUILD)/logs/eco_route.log; \
-		status=$${PIPESTATUS[0]}; echo "stage eco's route took $$((SECONDS - start)) s" | tee -a $(BUILD)/logs/eco_route.log; test $$status -eq 0
 $(BUILD)/eco.odb: private NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/trim.odb: $(BUILD)/eco.odb $(STAMPS)/trim.sha256
 	mkdir -p $(BUILD)/logs
 	cd $(ROOT) && NTM_EXTRACT_STAGE=eco $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/logs/trim_extract.log; test $${PIPESTATUS[0]} -eq 0
 	cd $(ROOT) && start=$$SECONDS && $(OPENROAD) flow/trim.tcl 2>&1 | tee $(BUILD)/logs/trim.log; \
 		status=$${PIPESTATUS[0]}; echo "stage trim took $$((SECONDS - start)) s" | tee -a $(BUILD)/logs/trim.log; test $$status -eq 0
-	cd $(ROOT) && start=$$SECONDS && NTM_ROUTE_STAGE=trim $(OPENROAD) flow/reroute.tcl 2>&1 | tee $(BUILD)/logs/trim_route.log; \
-		status=$${PIPESTATUS[0]}; echo "stage trim's route took $$((SECONDS - start)) s" | tee -a $(BUILD)/logs/trim_route.log; test $$status -eq 0
 $(BUILD)/trim.odb: private NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/swap.odb: $(BUILD)/trim.odb $(STAMPS)/swap.sha256
 	mkdir -p $(BUILD)/logs

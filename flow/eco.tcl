@@ -85,6 +85,7 @@ utl::info FLW 77 "[llength $moved_macro_buffers] macro clock buffers moved in fr
 # that it timed at +3.7 ps and sign-off at -60.8 ps. A placement estimate for the changed nets,
 # with the extraction read again over it for the rest, made the setup repair itself go from -26.2
 # to -69.3 ps.
+global_route -start_incremental
 
 # SLOW CLOCK LEAVES
 # Leaf buffers whose stage takes over 75 ps in the session and that clock a port register over
@@ -159,14 +160,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# LEGALIZATION
-# Cells that the repair left alone are locked, so only new, resized and moved cells move. Every
-# signal net is then routed again in a session of its own (flow/reroute.tcl, flow/eco_route.tcl).
+# LEGALIZATION AND REROUTE
+# Cells that the repair left alone are locked, so only new, resized and moved cells move; every
+# signal net is then routed again along the guides (flow/eco_route.tcl).
 set cell_count [llength [$block getInsts]]
 set left [ntm_legalize_changed $block $masters_before [concat $moved_macro_buffers $ready_moved]]
-utl::info FLW 50 "[expr {$cell_count - [dict size $masters_before]}] cells added, $left left in place"
+set destroyed [ntm_reroute $block eco]
+utl::info FLW 50 "[expr {$cell_count - [dict size $masters_before]}] cells added, $left left in place, $destroyed nets routed again"
 
 # RESULT
 # Timing after the ECO is read by sign-off on its own extraction.
 utl::info FLW 60 "[ntm_escape_names $block $renamed] escaped names given back"
-write_db $build_dir/eco_placed.odb
+write_db $build_dir/eco.odb

@@ -29,31 +29,15 @@ proc ntm_legalize_changed {block masters_before moved} {
     return [llength $locked]
 }
 
-# ROUTING SESSION (flow/reroute.tcl)
-# The ECO and trim stages write their edited, legalized database, and a session of its own reads it
-# and routes every signal net again: a full global route, then the detailed router from the guides
-# alone. Routed in the editing session, after an incremental global route, the ECO stage's result
-# did not repeat: two runs of the stage on one routed database, with the same edits, the same
-# placement and the same connectivity at fourteen threads, left 33,902 of 105,128 nets with another
-# wire, and the global route alone gave other guides to the 31 to 38 nets that the session had made
-# (its scan-enable and pair_ready group nets), in the incremental and in a full global route alike.
-# Read back from the database, a full global route gave the same guides in two sessions. With only
-# the changed nets and their neighbours' nets destroyed, the router stopped on DRT-1231 at pins of
-# unchanged flops, at a new pin in each of two attempts on run 11 (about 25 minutes each): access
-# points found anew next to old wires. From the guides alone it meets the same pins as the detailed
-# route stage did. The layer adjustments are the global route stage's (flow/global_route.tcl).
-# allow_congestion lets the global route end with congestion, which the detailed router resolves
-# (flow/trim_route.tcl). Returns the number of nets whose wire was destroyed.
-proc ntm_route_all {block report_name allow_congestion} {
+# Global route takes the changed nets incrementally (the caller opened it with
+# global_route -start_incremental before its edits). The detailed router then routes every signal
+# net again along the guides. With only the changed nets and their neighbours' nets destroyed, it
+# stopped on DRT-1231 at pins of unchanged flops, at a new pin in each of two attempts on run 11
+# (about 25 minutes each): access points found anew next to old wires. From the guides alone it
+# meets the same pins as the detailed route stage did. Returns the number of nets routed again.
+proc ntm_reroute {block report_name} {
     global build_dir
-    file mkdir $build_dir/reports
-    set_global_routing_layer_adjustment M2 0.65
-    set_global_routing_layer_adjustment M3 0.50
-    set options [list -congestion_report_file $build_dir/reports/${report_name}_congestion.rpt]
-    if {$allow_congestion} {
-        lappend options -allow_congestion
-    }
-    global_route {*}$options
+    global_route -end_incremental
     set destroyed 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -63,6 +47,7 @@ proc ntm_route_all {block report_name allow_congestion} {
             incr destroyed
         }
     }
+    file mkdir $build_dir/reports
     detailed_route \
         -output_drc $build_dir/reports/${report_name}_route_drc.rpt \
         -or_seed 42 \

@@ -41,6 +41,7 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators
 
 set masters_before [ntm_masters $block]
+global_route -start_incremental
 
 # PORT SKEW
 # Sign-off's bar is 5% of the period (44.4 ps) from the mean arrival of the clock's registers, at
@@ -99,11 +100,11 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-# LEGALIZATION (flow/eco_route.tcl); every signal net is then routed again in a session of its
-# own (flow/reroute.tcl, flow/trim_route.tcl).
+# LEGALIZATION AND REROUTE (flow/eco_route.tcl, flow/trim_route.tcl)
 set cell_count [llength [$block getInsts]]
 set left [ntm_legalize_changed $block $masters_before {}]
-utl::info FLW 50 "[expr {$cell_count - [dict size $masters_before]}] cells added, $left left in place"
+set destroyed [ntm_trim_reroute $block]
+utl::info FLW 50 "[expr {$cell_count - [dict size $masters_before]}] cells added, $left left in place, $destroyed nets routed again"
 
 utl::info FLW 60 "[ntm_escape_names $block $renamed] escaped names given back"
-write_db $build_dir/trim_placed.odb
+write_db $build_dir/trim.odb
