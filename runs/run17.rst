@@ -73,7 +73,8 @@ ECO database (the two lists of instances were equal), but its router left 27,966
 first iteration, and 33,902 of 105,128 signal nets came out with another wire. So the ECO stage's
 incremental global route and detailed route, run again along the guides, give another routing on
 each run from the same database and placement at a fixed thread count, where the detailed route
-stage repeats. Which of the two routers varies was not separated.
+stage repeats. Run 18 (runs/run18.rst) traced it to the global route of the nets that the editing
+session makes.
 
 The trim stage sized for setup to +7.33 ps in its session and then routed every net again. On the
 routed trim database's own extraction the swap stage read setup -49.59 ps, 57 ps below the trim

@@ -324,6 +324,18 @@ placed standard cells without taps, and utilization counts cells, taps and macro
      - 105,313
      - 233.280 x 166.860
      - 52.44% [#frozen]_
+   * - `run18 <run18.rst>`_
+     - 82f21e4
+     - 0573667 (taken back)
+     - run 17's routed database through the ECO stage with its route in a session of its own (repeats exactly), stopped in the trim stage's sizing: no sign-off run
+     - -84.6 (trim session, on the ECO database)
+     - -298
+     - n/a
+     - n/a
+     - none: the ECO route converged after the seventh iteration (28,601 after the first)
+     - n/a
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
 
 .. [#tree] After the tree and its setup and hold repair, with propagated clocks, on placement
    parasitics. The run's build area was not kept; the figures are those read from its log at the

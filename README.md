@@ -302,10 +302,15 @@ Open (signoff/pending lists each sign-off item with its figure and cause):
 - Slew at FF: 6 scan-enable pins of u_csr/cfg_chunk_sequence at 320.9 ps against 320, in both modes
   (release run 17; run 16: 318.9 ps).
 - The ECO stage's route does not repeat: from the same routed database and the same placement, at
-  the same thread count, two runs left 33,902 of 105,128 signal nets with different wires (runs
-  17 and its repeat). Whether the incremental global route or the detailed router varies was not
-  separated. Until it repeats, or the flow has margin against it, a release run can differ from the
-  run whose figures are recorded.
+  the same thread count, two runs left 33,902 of 105,128 signal nets with different wires (run 17
+  and its repeat). Run 18 (runs/run18.rst) found the cause: in the editing session the global
+  route gives other guides on each run to the 31 to 38 nets that the session itself made (its
+  scan-enable and pair_ready group nets), and the detailed router's result then varies over a
+  third of the design. Read back in a session of its own, the edited database routed to
+  byte-identical databases twice (0573667); but that session's full global route, with the global
+  route stage's M2 and M3 adjustments, left the trim stage's session at -84.6 ps, and the change
+  was taken back (ced9b92). The trim stage's route is built the same way and has not been probed.
+  Until the route repeats, a release run can differ from the run whose figures are recorded.
 - Hold margins are thin: FF +4.4 ps (pair_ready into u_formatter's output registers), TT +8.8 ps.
 - Static IR drop: VDD 1.67% and VSS 1.62% (estimate, on the specification's macro power), both
   within 2%; the release run's 2.04% on VDD stands for that release.
