@@ -44,14 +44,21 @@ router from the guides and writes the stage's database.
   eco_far_2213610 (209.8 ps of stage delay), and exp_data[83] at -44.4 ps. The trim stage's sizing
   had not finished after five minutes, and the run was stopped there: no sign-off run.
 
-RESULT_025
+A second variant, the routing session with the set-up's adjustment of 0.25 on every signal layer
+and no M2 and M3 adjustment (as the editing session sets them), was run on the same eco_placed.odb
+(a probe copy of the script, not committed): 28,556 markers after the router's first iteration,
+and on its own extraction (flow/eco_extract.tcl) setup at SS -94.4 ps, on the same lane 9 clock-gate
+enables (-94.4 to -83.0 ps), then exp_data[83] (-35.3 ps) and u_formatter's skid entry 43 (-12.0
+ps). The adjustments are not the cause: a full global route of the edited placement routes these long
+nets worse than the editing session's incremental route did. How the incremental route treats the
+unchanged nets' earlier routes was not read in the router's documentation or source.
 
 What it means
 -------------
 
 A route that repeats is possible: the stage's database read back in a session of its own routes
-the same way each time. The global route stage's adjustments there gave a worse route for the
-ECO stage's long nets than the incremental route of the editing session, which runs with the
-set-up's adjustment of 0.25 on every signal layer (flow/setup.tcl, set_layers). Taken back; the next trial is the
-routing session with the editing session's adjustments, judged by the trim stage's session and then
-by sign-off.
+the same way each time. A full global route there, with either adjustment, routed the ECO stage's
+long nets about 80 ps worse than the editing session's incremental route. Taken back. The next
+trial is an incremental global route in the routing session, with the changed nets marked in the
+database's own order, judged by the trim stage's session and
+then by sign-off.

@@ -294,7 +294,7 @@ Open (signoff/pending lists each sign-off item with its figure and cause):
 - Setup at SS: -46.2 ps at 19 endpoints in release run 17, u_export/taken into the exp_data
   registers through the long-wire buffers wire4703 and wire1618 and a chain of seven slew buffers in
   series (runs/run17.rst). The trim stage sizes in its session and then routes every net again, and
-  that reroute moved this path by 57 ps; the swap stage's flavours cannot win back more than a few
+  that reroute took the worst setup slack from +7.33 to -49.59 ps; the swap stage's flavours cannot win back more than a few
   picoseconds there. Closing it needs margin against the reroute on that fan-out or an edit after
   the last route that keeps the wires.
 - Port-register skew at SS: 47.3 ps against 44.4 at u_plate_acc/gen_directory[44].epoch_bit
@@ -308,8 +308,8 @@ Open (signoff/pending lists each sign-off item with its figure and cause):
   scan-enable and pair_ready group nets), and the detailed router's result then varies over a
   third of the design. Read back in a session of its own, the edited database routed to
   byte-identical databases twice (0573667); but that session's full global route, with the global
-  route stage's M2 and M3 adjustments, left the trim stage's session at -84.6 ps, and the change
-  was taken back (ced9b92). The trim stage's route is built the same way and has not been probed.
+  route stage's M2 and M3 adjustments, left the trim stage's session at -84.6 ps (with the set-up's
+  adjustment on every layer, -94.4 ps), and the change was taken back (ced9b92). The trim stage's route is built the same way and has not been probed.
   Until the route repeats, a release run can differ from the run whose figures are recorded.
 - Hold margins are thin: FF +4.4 ps (pair_ready into u_formatter's output registers), TT +8.8 ps.
 - Static IR drop: VDD 1.67% and VSS 1.62% (estimate, on the specification's macro power), both
