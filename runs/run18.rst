@@ -53,6 +53,14 @@ ps). The adjustments are not the cause: a full global route of the edited placem
 nets worse than the editing session's incremental route did. How the incremental route treats the
 unchanged nets' earlier routes was not read in the router's documentation or source.
 
+A third variant (a probe script, not committed) ran an incremental global route in the routing
+session: the route was opened on the edited database read back, the 2,376 nets of new, moved or
+resized instances and the new nets without wire were marked by disconnecting and reconnecting one
+pin each, in name order, and the route was closed before the detailed router. Its router left
+26,940 markers after the first iteration in each of two runs and converged after the sixth, but
+the database still had unrouted nets (design_is_routed false), which nets was not read, and the
+extraction of it stopped on loaded nets without parasitics (FLW 58), so it was not timed.
+
 What it means
 -------------
 
