@@ -2,7 +2,7 @@ set ::ntm_mode flow
 source [file join [file dirname [info script]] clocks.sdc]
 
 # Scan enable stays free here, so that placement and repair see the shift paths as well as the
-# functional ones. The signoff modes hold it (func.sdc, shift.sdc).
+# functional ones. The functional sign-off mode holds it low (func.sdc).
 source [file join [file dirname [info script]] ports.sdc]
 
 # Scan enable changes only between shift and capture, within one 10 ns tester cycle, and is low in

@@ -1,7 +1,7 @@
 set ::ntm_mode shift
 source [file join [file dirname [info script]] clocks.sdc]
 
-# Scan enable is high while the chains shift, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free, so that its change between shift and capture is timed to the SE pins
+# and clock-gate test enables within the tester's cycle, without an exception.
 
 source [file join [file dirname [info script]] ports.sdc]

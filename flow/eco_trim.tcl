@@ -151,7 +151,7 @@ proc ntm_grow_delay_cells {setup_margin hold_margin max_rounds} {
 # Registers on port paths, as sign-off's port-skew check takes them: those that a timing path joins
 # to a port, at any depth. flow/clock_report.tcl's list follows at most 12 nets, and did not hold
 # the export FIFO's slot 7 record registers, which sign-off read 55.6 ps late on run 14a. The clock
-# ports and scan_en, which the sign-off modes hold, are left out. Returns a dict of database
+# ports and scan_en, which the functional mode holds, are left out. Returns a dict of database
 # instance names.
 proc ntm_port_registers {} {
     set found [dict create]
