@@ -46,7 +46,14 @@ report_worst_slack -min
 set hold_swaps [ntm_swap_for_hold 5 10 312 4]
 utl::info FLW 133 "[llength $hold_swaps] cells made slower for hold"
 
-foreach swap [concat $setup_swaps $hold_swaps] {
+# SLEW
+# The trim stage's reroute moves the slew of long nets past its 312 ps bar: on release run 17 the
+# scan-enable pins of u_csr/cfg_chunk_sequence read 320.9 ps at the fast corner against the
+# specification's 320. Here the session's figures are sign-off's, so the bar keeps only 4 ps.
+set slew_swaps [ntm_swap_for_slew $block 316 4 4]
+utl::info FLW 140 "[llength $slew_swaps] drivers made faster for slew"
+
+foreach swap [concat $setup_swaps $hold_swaps $slew_swaps] {
     lassign $swap name from to
     utl::info FLW 134 "$name: $from to $to"
 }

@@ -159,6 +159,43 @@ proc ntm_swap_for_hold {hold_bar setup_floor slew_bar max_rounds} {
     return $swaps
 }
 
+# Slew: the driver of each signal net over slew_bar (ps) takes the next faster flavour where that
+# lowers the worst slew at the net's loads, and every path through the driver keeps hold_floor (ps)
+# of hold slack or more than before. Rounds go on while a driver changes. Returns a list of
+# {name from to}.
+proc ntm_swap_for_slew {block slew_bar hold_floor max_rounds} {
+    set swaps {}
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        set nets [ntm_nets_over $block $slew_bar]
+        set round_swaps 0
+        set kept 0
+        foreach net $nets {
+            set name [[[$net getFirstOutput] getInst] getName]
+            set inst [sta::find_instance $name]
+            if {$inst eq "NULL" || $inst eq "" || ![ntm_swappable $inst]} continue
+            set from [get_name [$inst liberty_cell]]
+            set faster [ntm_flavour_step $from 1]
+            if {$faster eq ""} continue
+            set slew_before [ntm_net_worst_slew $net]
+            set hold_before [lindex [ntm_inst_slacks $inst] 1]
+            ntm_replace $name $faster
+            set slew_after [ntm_net_worst_slew $net]
+            set hold_after [lindex [ntm_inst_slacks $inst] 1]
+            if {$slew_after >= $slew_before - 0.05
+                || ($hold_after < $hold_floor && $hold_after < $hold_before)} {
+                ntm_replace $name [lindex [get_lib_cells */$from] 0]
+                incr kept
+                continue
+            }
+            lappend swaps [list $name $from [get_name $faster]]
+            incr round_swaps
+        }
+        utl::info FLW 139 "slew swap round $round: [llength $nets] nets over $slew_bar ps, $round_swaps drivers made faster, $kept kept"
+        if {$round_swaps == 0} break
+    }
+    return $swaps
+}
+
 # The master and place of every instance and the size of every net's wire (its count of wire
 # elements), for ntm_check_flavour_swaps.
 proc ntm_layout_snapshot {block} {
