@@ -78,9 +78,10 @@ every view the slow corner's clock-to-output. With a driving cell it adds that c
 they are counted once.
 
 The SRAM macros have a typical view only. Their timing enters every corner with a 10% derate, and
-their power in the drop analysis is the specification's estimate. The block's internal slack and
-its static drop therefore rest on the abstract macro models and are estimates. The port arcs of the
-Liberty views start or end at flops, because no macro output feeds a port.
+their power in the drop analysis is their Liberty power with an estimate added (see Power). The
+block's internal slack and its static drop therefore rest on the abstract macro models and are
+estimates. The port arcs of the Liberty views start or end at flops, because no macro output feeds
+a port.
 
 The kit gives one set of extraction rules, so the parasitics are the same at every corner and the
 corners differ in their cell libraries.
@@ -169,9 +170,9 @@ Resets
 ``rst_n`` is synchronous to ``clk`` and ``aresetn`` to ``aclk``, both active low. Each is
 synchronised inside the block by a pipeline of flops on its own clock, three for ``rst_n`` and two
 for ``aresetn``, whose first flop sits at the pin. The logic sees only the pipeline's output, so the
-chip has to meet only the port budget (400 ps for ``rst_n``, 889 ps for ``aresetn``), and a pulse of
-one cycle is enough. Either reset may be asserted alone, and the interface specification gives what
-each does.
+chip has to meet only the port budget (400 ps for ``rst_n``, 889 ps for ``aresetn``), and ``rst_n``
+must be held low for at least two cycles. Either reset may be asserted alone, and the interface
+specification gives what each does.
 
 The node must reset the force pipelines and the network channels with ``rst_n``. Pairs and returns
 in flight are then cleared together with the block's outstanding counts, so no return from before a
@@ -227,12 +228,14 @@ The chip feeds both rails from bump pads above the block. The pads are 16 um wid
 directions. The block's drop analysis takes its power sources as points on the M9 straps of the
 pad's own rail that lie under each pad, at the pad's centre and 6 um to either side along the
 strap. It places the VDD pads 25 um and the VSS pads 50 um from the die's lower-left corner, on that
-pitch. Since the straps repeat every 10 um, every pad finds one or two straps of its own rail below
+pitch. Since the straps repeat every 5 um, every pad finds one or two straps of its own rail below
 it wherever the chip's bump grid falls, but the drop figures hold for the grid that was analysed.
 
-For the drop analysis each ``fakeram_256x128`` draws 3.0 mW and each register file
-(``fakeregfile_64x64``, ``fakeregfile_128x64``) 1.5 mW, 21 mW for the ten macros. These figures
-rest on the abstract SRAM models and are estimates.
+The drop analysis takes the power of the workload run. For it, sign-off adds 3.0 mW to the Liberty
+power of each ``fakeram_256x128`` and 1.5 mW to that of each register file (``fakeregfile_64x64``,
+``fakeregfile_128x64``), 21 mW over the ten macros. With these additions the ten macros draw
+70.9 mW in release run 17's power result, which the drop figures use. These figures rest on the
+abstract SRAM models and are estimates.
 
 The static drop limit of 2% per rail (14 mV at 0.70 V) is the block's share of the node's budget.
 It covers the drop from the points under the pads to every cell and macro pin. The drop above the

@@ -555,8 +555,9 @@ Import streams and the stores
      - ``match_lane`` ``bank_0``, ``bank_1``, ``select_key``
    * - A record leaving the skid and another arriving in the same cycle
      - Both happen. With the skid empty, an arriving record goes straight on to its lane bank or set
-       buffer. The ready is registered from the skid's next count, so at most two records arrive
-       after the head stops, and the skid never holds a third.
+       buffer. The ready is registered from the skid's next count, so once both lane banks (or both
+       set buffers) are taken, the port takes at most two more records, and the skid never holds a
+       third.
      - ``import_stage`` ``tower_skid_count``, ``plate_skid_count``
    * - A tower group longer than LANES records
      - The group closes at its LANES-th record, and the extra records start a new group with the
@@ -802,7 +803,8 @@ and ``aresetn`` a two-flop pipeline before they reach the logic.
 flop, one stage ahead of the reset that reaches the logic. They are therefore low at exactly the
 edges at which the logic behind them is in reset.
 
-Either reset may be low for a single cycle, and neither reset creates an access on its own.
+``rst_n`` must be low for at least two cycles. ``aresetn`` may be low for a single cycle, and
+neither reset creates an access on its own.
 
 Outcomes around a ``clk`` reset:
 

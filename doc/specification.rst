@@ -79,7 +79,7 @@ the lanes and stored in them.
    * - 75:72, 79:76, 83:80
      - home-box offsets dx, dy, dz, two's complement, in boxes
    * - 103:84
-     - atom ID
+     - atom ID, unsigned
    * - 109:104
      - atom type
    * - 110
@@ -205,8 +205,9 @@ avoid matching those records against a new group or freeing what they still use.
 
 Tower sums form a ring of RING = floor(64 / LANES) group positions, 5 at 12 lanes. The tower slot
 of a lane is the ring position times LANES plus the lane, at most 59 at 12 lanes. The ring position
-is its own counter modulo RING, with an epoch bit that toggles at each wrap. It is not derived from
-the group sequence, because RING need not divide 2^16.
+is its own counter modulo RING, with an epoch bit that toggles at each wrap. After a ``clk`` reset
+the first group takes ring position 0 with epoch 0, and the first plate set takes set bit 0. The
+ring position is not derived from the group sequence, because RING need not divide 2^16.
 
 Start rules
 -----------
@@ -513,7 +514,7 @@ live entry of the range remains when done is seen. The export stage takes done i
 which it is high, and the ring position is free, or the plate sweep counted as done, from the next
 edge.
 
-.. list-table:: Sweep timing with no returns and room in the export FIFO
+.. list-table:: Sweep timing with no returns, while the sweep room admits every op
    :header-rows: 1
    :widths: 60 40
 
@@ -528,9 +529,14 @@ edge.
    * - done, empty range
      - 3
 
-Done always follows the last op by 5 cycles. At 12 lanes a ring position spans 12 tower entries in
-one or two groups, so a tower sweep is done within 29 cycles. A plate sweep of all 256 entries is
-done after 262.
+Done always follows the last op by 5 cycles. The table holds only while the sweep room admits every
+op. A sweep op waits for room in its export FIFO (see Export), and the 8-entry FIFO drains one
+record per cycle, so a long sweep cannot inject an op every cycle. In RTL simulation with
+``exp_ready`` high and no other traffic, a plate sweep of all 256 entries is done 369 cycles after
+its request rises. Its sums leave in runs of about five records with two idle cycles between runs,
+and the chunk-done record leaves 374 cycles after the chunk's last return. A ring position spans
+LANES tower entries in one or two groups, and a tower sweep is done within 30 cycles at 12 lanes
+and within 44 at 20 lanes.
 
 The chunk-done record for chunk c is formed in the export stage and is not queued. It may leave once
 the last pass of c has ended, its plate sweep is done, every ring position used by its groups has
@@ -905,16 +911,38 @@ candidates per second.
 Throughput
 ----------
 
-The target is at least 94% of LANES candidate tests per cycle over the sustained workload. That
-workload sends 4 groups per set and plate sets in box order, as the network sends them, with
-positions for which under one candidate in twenty is kept. The candidate rate is CANDIDATE_CYCLES
-over the ``clk`` cycles from the first record accepted at an import port to the last pair taken at
-the pair port, in percent, and the testbench reports it as ``candidate_rate_pct``. Pass and set
-changes cost no cycle by design, so the 6% allowance covers hit-FIFO stalls and start-up.
+The target is at least 94% of LANES candidate tests per cycle over the sustained workload, which
+the testbench's ``workload`` run plays. The candidate rate is CANDIDATE_CYCLES over the ``clk``
+cycles from the first record accepted at an import port to the last pair taken at the pair port, in
+percent, and the testbench reports it as ``candidate_rate_pct``. Pass and set changes cost no cycle
+by design, so the 6% allowance covers hit-FIFO stalls and start-up.
+
+The workload is built as follows:
+
+* Boxes are 2^20 coordinate units on a side, and the cutoff radius is 0.7 box sides (SHIFT = 12).
+* There are 8 chunks, each of 4 groups and one plate set, with new atoms in every chunk.
+* Each plate set holds 256 plates at random positions over the 3 x 3 slab, 28 or 29 in each box,
+  sent in box order.
+* The home column holds 4 x LANES tower atoms: the 28 plates of the home box, sent as towers as
+  well, and the rest split evenly between the boxes below and above it (10 in each at 12 lanes).
+  For each of those two boxes, four times as many atoms are placed at random and the quarter
+  nearest the home box is kept.
+* The tower atoms are sent in random order within each box and in box order from below to above,
+  LANES to a group.
+* Every pair is returned 6 cycles after it is taken, in issue order, and ``pair_ready`` and
+  ``exp_ready`` stay high.
+
+The target is held on this workload. Other workloads with plate sets in box order and under one
+candidate in twenty kept measure lower. In one, the 4 x LANES towers of a column lie in three dz
+boxes and are dealt over the groups in turn, each set holds 256 plates over the 3 x 3 slab in box
+order, and returns come back after 40 to 160 cycles. In RTL simulation at 12 lanes it gave 91.9% to
+97.6% over 34 random columns (mean 95.8%) at 4.9% kept, and 87.0% to 92.8% at 6.7% kept (0.8 pairs
+per cycle).
 
 The pair port takes one pair per cycle, so LANES times the kept fraction must stay under about
-0.85, which leaves room for bursts. At one kept candidate in twenty this bounds LANES at 17. The
-measured candidate rate at 12 lanes is in the design review (items R4 and R12).
+0.85. Staying under that bound is needed for the target but does not ensure it. At one kept
+candidate in twenty the bound limits LANES to 17. The measured candidate rate at 12 lanes is in the
+design review (items R4 and R12).
 
 The same bound holds for each pass, not only on average. Tower atoms above the plate slab own no
 pair, so groups that each hold one dz box in box order leave every pair of a chunk to its first
@@ -967,7 +995,8 @@ block's part of the node's budget. It covers the drop from the feed points under
 cell and macro pin, and the chip level budgets the drop above the pads, which adds to it.
 
 We estimate the block's power density at 1.3 to 1.6 W/mm², and 5.7 W/mm² over the register
-files. With the macro power of the integration notes, the ten macros draw 21 mW. The denser straps
+files. The drop analysis takes the ten macros at 70.9 mW, their power in release run 17's power
+result with the additions that the integration notes give (section Power). The denser straps
 over the macros and the feed points on the M9 straps under each pad are sized for that density.
 These power figures rest on the abstract macro models and are estimates.
 

@@ -51,7 +51,7 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 | Slew and capacitance | within Liberty's and the SDC's limits | **not met** at FF: 6 pins over 320 ps in both modes, worst 320.9 ps (scan-enable pins of u_csr/cfg_chunk_sequence); SS 308.5 ps and TT 307.8 ps within; capacitance met (17.89 fF worst against 23.04). Run 16: met at every corner (318.9 ps at FF). Release 1.0 run: 325 / 162 / 279 pins over | release run 17, electrical; run 16; release 1.0 run | ae540ab (RTL 82f21e4); 5897c1e; 90de6b1 |
 | SLVT share | at most 28% of cells | 12.46% (13,122 of 105,313 standard cells) | release run 17, slvt_share check on the final database | ae540ab (RTL 82f21e4) |
 | Power on the workload | reported | 142.6 mW at TT on the workload run (estimate: the macros' power is the specification's): 70.9 mW SRAM and register-file macros, 39.7 mW clock network, 20.0 mW sequential, 11.9 mW combinational, 1.5 mW of it leakage | release run 17, power | ae540ab (RTL 82f21e4) |
-| Static IR drop | at most 2% per rail | VDD 1.67% (11.7 mV), VSS 1.62% (11.3 mV) (estimate, on the specification's macro power); the drop maps in runs/ are release run 17's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer; run 13c moved those buffers into the channel (1.67%) | release run 17, ir; release 1.0 run, ir | ae540ab (RTL 82f21e4); 90de6b1 |
+| Static IR drop | at most 2% per rail | VDD 1.67% (11.7 mV), VSS 1.62% (11.3 mV) (estimate, on 70.9 mW for the ten macros, their Liberty power with the specification's additions, from release run 17's power result); the drop maps in runs/ are release run 17's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer; run 13c moved those buffers into the channel (1.67%) | release run 17, ir; release 1.0 run, ir | ae540ab (RTL 82f21e4); 90de6b1 |
 | DRC (the kit's deck) | none | none, 258 rules run (run 6: 58 markers) | release run 17, drc | ae540ab (RTL 82f21e4) |
 | LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | release run 17, lvs | ae540ab (RTL 82f21e4) |
 | Router's markers after detailed route | none | none: the detailed route, ECO and trim stages' routers each converged after the seventh iteration (28,323, 28,330 and 28,455 markers after the first); the swap stage routes nothing; none in sign-off's trace (run 6: 3,416 and 2,460) | release run 17, stage logs and routing | ae540ab (RTL 82f21e4) |
