@@ -948,8 +948,9 @@ The same bound holds for each pass, not only on average. Tower atoms above the p
 pair, so groups that each hold one dz box in box order leave every pair of a chunk to its first
 passes. A pass that keeps more pairs than its set has records still sends pairs after its broadcast,
 and its lane bank cannot take the group after next until they have left. The interface
-specification therefore requires the network to spread each dz box over a chunk's groups, and the
-target holds for tower groups sent that way (design review, item R15).
+specification therefore requires the network to spread each dz box over a chunk's groups. The
+testbench's tower-order case, sent that way, meets the target (design review, item R15), but the
+spread workload above shows that the order alone does not ensure it.
 
 The tower stream carries LANES records per pass, which is about 5% of its cycles at 12 lanes and
 256-record sets. The plate stream carries one set per chunk, a quarter of its cycles at 4 groups

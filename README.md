@@ -50,7 +50,7 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 | Clock slew at the registers | at most 60 ps (sign-off's bar) | met, worst 54.4 ps at TT (run 6: 391.5 ps, 1,422 pins). Port registers within 44.4 ps of the mean: **not met** at SS, 47.3 ps (1 of 742, u_plate_acc/gen_directory[44].epoch_bit early); TT 35.2, FF 31.0 ps. Run 16: SS 41.4 ps, met | release run 17, clocks; run 16 | ae540ab (RTL 82f21e4); 5897c1e |
 | Slew and capacitance | within Liberty's and the SDC's limits | **not met** at FF: 6 pins over 320 ps in both modes, worst 320.9 ps (scan-enable pins of u_csr/cfg_chunk_sequence); SS 308.5 ps and TT 307.8 ps within; capacitance met (17.89 fF worst against 23.04). Run 16: met at every corner (318.9 ps at FF). Release 1.0 run: 325 / 162 / 279 pins over | release run 17, electrical; run 16; release 1.0 run | ae540ab (RTL 82f21e4); 5897c1e; 90de6b1 |
 | SLVT share | at most 28% of cells | 12.46% (13,122 of 105,313 standard cells) | release run 17, slvt_share check on the final database | ae540ab (RTL 82f21e4) |
-| Power on the workload | reported | 142.6 mW at TT on the workload run (estimate: the macros' power is the specification's): 70.9 mW SRAM and register-file macros, 39.7 mW clock network, 20.0 mW sequential, 11.9 mW combinational, 1.5 mW of it leakage | release run 17, power | ae540ab (RTL 82f21e4) |
+| Power on the workload | reported | 142.6 mW at TT on the workload run (estimate: the macros' power is their Liberty power with the specification's additions): 70.9 mW SRAM and register-file macros, 39.7 mW clock network, 20.0 mW sequential, 11.9 mW combinational, 1.5 mW of it leakage | release run 17, power | ae540ab (RTL 82f21e4) |
 | Static IR drop | at most 2% per rail | VDD 1.67% (11.7 mV), VSS 1.62% (11.3 mV) (estimate, on 70.9 mW for the ten macros, their Liberty power with the specification's additions, from release run 17's power result); the drop maps in runs/ are release run 17's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer; run 13c moved those buffers into the channel (1.67%) | release run 17, ir; release 1.0 run, ir | ae540ab (RTL 82f21e4); 90de6b1 |
 | DRC (the kit's deck) | none | none, 258 rules run (run 6: 58 markers) | release run 17, drc | ae540ab (RTL 82f21e4) |
 | LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | release run 17, lvs | ae540ab (RTL 82f21e4) |
@@ -312,7 +312,7 @@ Open (signoff/pending lists each sign-off item with its figure and cause):
   adjustment on every layer, -94.4 ps), and the change was taken back (ced9b92). The trim stage's route is built the same way and has not been probed.
   Until the route repeats, a release run can differ from the run whose figures are recorded.
 - Hold margins are thin: FF +4.4 ps (pair_ready into u_formatter's output registers), TT +8.8 ps.
-- Static IR drop: VDD 1.67% and VSS 1.62% (estimate, on the specification's macro power), both
+- Static IR drop: VDD 1.67% and VSS 1.62% (estimate, on 70.9 mW for the ten macros, their Liberty power with the specification's additions), both
   within 2%; the release run's 2.04% on VDD stands for that release.
 - Weaknesses found in runs 15 and 16: the trim and swap stages' sessions load the slow and fast
   corners only, so the trim stage balances port registers, and the swap stage judges hold, without
