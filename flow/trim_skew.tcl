@@ -2,11 +2,10 @@
 # Sign-off holds every register on a port path within 5% of the period (44.4 ps) of the mean clock
 # arrival at each corner. On the run of 22fdf6f the trim stage's session read the plate directory's
 # epoch_bit registers 49.9 ps before the mean at the slow corner; one drive step down of their
-# gated subtree's last buffer (BUFx12 to BUFx10) did not move them, and the step of
-# flow/eco_trim.tcl (ntm_trim_port_skew) stops at the first step taken back. This one walks the
-# register's clock buffers from the register towards the root (through clock gates) and, for each,
-# the drives one after another, and keeps the best. ntm_trim_port_skew stays in flow/eco_trim.tcl,
-# unused, until the ECO stage's scripts, whose inputs include that file, next change.
+# gated subtree's last buffer (BUFx12 to BUFx10) did not move them, and a step that stops at the
+# first change taken back cannot go further. This one walks the register's clock buffers from the
+# register towards the root (through clock gates) and, for each, the drives one after another, and
+# keeps the best.
 
 # The buffers that clock an instance, nearest first, through clock gates: at most depth of them.
 proc ntm_clock_buffers {inst_name depth} {
