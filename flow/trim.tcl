@@ -62,8 +62,37 @@ report_worst_slack -max
 report_worst_slack -min
 
 # SETUP BY SIZING
-# Sizing and pin swaps only, timed on the extraction.
+# Sizing and pin swaps only, timed on the extraction. The cells on nets whose pins span over 100 um
+# keep their size and pins, since a changed pin sends its nets through the incremental global route
+# again, which does not keep a long net's layers. On run 19 the repair resized one load of
+# u_export/net4703, which runs 190 um from the export stage's taken buffer, and the net's guides
+# went from M6 to M2 to M5, its wire delay from 78 to 130 ps at the slow corner.
+set long_net_cells {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2} continue
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span <= 100} continue
+    foreach iterm $iterms {
+        set inst [sta::find_instance [[$iterm getInst] getName]]
+        if {$inst ne "NULL" && $inst ne ""} {
+            dict set long_net_cells [get_full_name $inst] $inst
+        }
+    }
+}
+utl::info FLW 141 "[dict size $long_net_cells] cells on nets over 100 um keep their size"
+set_dont_touch [dict values $long_net_cells]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+unset_dont_touch [dict values $long_net_cells]
 report_worst_slack -max
 report_worst_slack -min
 
