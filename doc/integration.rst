@@ -67,15 +67,17 @@ sign-off result.
      - the interface specification's budgets
    * - SDC
      - ``shift``
-     - both clocks at 100 MHz, ``scan_en`` held at 1, the scan pins at 2000 ps, the other ports at
-       their functional budgets
+     - both clocks at 100 MHz, the scan pins at 2000 ps with ``scan_en`` free, so that its change
+       between shift and capture is timed, the other ports at their functional budgets
      - the tester's cycle
 
 Each Liberty view is written in a session with its corner alone loaded, from the ``func``
 constraints without ``set_driving_cell``. With several corners loaded, the timing-model writer gives
 every view the slow corner's clock-to-output. With a driving cell it adds that cell's delay (about
 25 ps) into every arc, the clock pin's included. The chip times its own drivers into the pins, so
-they are counted once.
+they are counted once. The ``func`` constraints hold ``scan_en`` at 0, so the views have no arc on
+it. Its paths are timed by the block's sign-off in the ``shift`` mode, and the chip must deliver
+it within the 2000 ps budget of the interface specification.
 
 The SRAM macros have a typical view only. Their timing enters every corner with a 10% derate, and
 their power in the drop analysis is their Liberty power with an estimate added (see Power). The

@@ -262,8 +262,9 @@ at the clock edge.
      - 2000 (shift)
      - chain outputs, bits 14:0 on ``clk`` and bit 15 on ``aclk``, tied low in the RTL
 
-The scan pins take 2000 ps of the 10 ns tester cycle in shift mode. In functional mode they are
-idle and take half a ``clk`` cycle.
+The scan pins take 2000 ps of the 10 ns tester cycle in shift mode. For ``scan_en`` the budget
+covers its change between shift and capture, which the block times to every SE pin and clock-gate
+test enable. In functional mode the pins are idle and take half a ``clk`` cycle.
 
 Streams
 =======

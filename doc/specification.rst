@@ -626,7 +626,8 @@ Modes and scan
 ==============
 
 The block has two modes. In ``func`` both clocks run at their functional rates and ``scan_en`` is
-low. In ``shift`` both clocks run at 100 MHz from the tester and ``scan_en`` is high.
+low. In ``shift`` both clocks run at 100 MHz from the tester, and ``scan_en`` is high while the
+chains shift and low in the capture cycles between loads.
 
 Every flop is a scan flop. The chains are stitched by location after placement, in 16 chains, 15
 on ``clk`` (``scan_in[14:0]`` to ``scan_out[14:0]``) and one on ``aclk`` (``scan_in[15]`` to

@@ -354,7 +354,14 @@ Open (signoff/pending lists each sign-off item with its figure and cause):
   cycles between the loads it failed (`scripts/scan_shift.py --capture-cycles 4`, the run that
   `make scan-sim-enable-broken` makes). The bench clocks both at the tester's 10 ns, so it checks
   the count of edges and not the tester's timing. Sign-off times those paths in the shift mode at
-  100 MHz without an exception.
+  100 MHz without an exception: the shift constraints leave scan_en free (the func constraints hold
+  it at 0, and no other port is held by case analysis in either mode), so its change between shift
+  and capture is timed into the 21,363 SE pins and clock-gate test enables. In run 19 (flow
+  1bbc14d) the worst of them read setup +5.98 ns at SS and +6.57 ns at FF, hold +135.8 ps at SS and
+  +41.5 ps at FF (u_reset_aclk/stage[0], runs/run19_timing.txt). Before b8251ed the shift
+  constraints held scan_en at 1, and no path from it was timed in any sign-off mode. The Liberty
+  views are written from the func constraints and so carry no scan_en arc; the chip meets the
+  interface specification's 2000 ps budget at the pin.
 - The fill stage places plain fillers only (about 500,000 of them), no decap cells.
 - The forwarding-loop check read sign-off's SPEF with the slash as divider where the file names
   the bar, and so timed run 11's loops with 7,837 drivers unannotated and 1,986 in part (the same
