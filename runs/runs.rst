@@ -336,6 +336,30 @@ placed standard cells without taps, and utilization counts cells, taps and macro
      - n/a
      - 233.280 x 166.860
      - 52.44% [#frozen]_
+   * - `run19 <run19.rst>`_
+     - 82f21e4
+     - 1bbc14d
+     - every stage from an empty build folder to the GDS (scan_en free in the shift mode), views, full sign-off run and project checks: SIGNOFF FAIL (clocks, on a pending row under which nothing failed; slack open)
+     - -46.7 [#signoff]_
+     - -353 [#signoff]_
+     - +16.3 / +4.2 [#signoff]_
+     - 0
+     - none: the detailed route, ECO and trim stages' routers converged; none in sign-off's trace
+     - 105,325
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
+   * - `run19 19b <run19.rst>`_
+     - 82f21e4
+     - 7be9dbf
+     - run 19's ECO database through the trim stage with long-net cells held in its setup repair, swap, GDS, views, full sign-off run and project checks: SIGNOFF PASS
+     - +6.9 [#signoff]_
+     - 0 [#signoff]_
+     - +16.6 / +6.0 [#signoff]_
+     - 0
+     - none: the trim stage's router converged after the seventh iteration (28,093 after the first); none in sign-off's trace
+     - 105,325
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
 
 .. [#tree] After the tree and its setup and hold repair, with propagated clocks, on placement
    parasitics. The run's build area was not kept; the figures are those read from its log at the

@@ -8,16 +8,15 @@ export records. It is one flat hard macro on ASAP7 at 1.125 GHz, with ten SRAM m
 `fakeram_256x128`, two `fakeregfile_64x64`, four `fakeregfile_128x64`), an AXI4-Lite register port on a
 562.5 MHz `aclk`, and full scan.
 
-![Routed layout of release run 17, cells by unit](runs/ntm_routed.png)
+![Routed layout of run 19b, cells by unit](runs/ntm_routed.png)
 
-The picture is the final database of release run 17 (`make signoff` in a clean clone of ae540ab
-from an empty build folder; RTL 82f21e4; see runs/run17.rst), drawn from its DEF by
-flow/routed_image.py (`make routed-picture`). The standard cells are coloured by their top-level
-unit, and the ten SRAM macros are outlined and labelled with the instances that wrap them. Every
-pin is marked on the die edge, and each interface has its own labelled row of marks beside its
-edge, with its pin count. Wires are not drawn. The script's `--metals` option draws the routing
-layers from the GDS instead. runs/ntm_placed.png is the placed database of run 2, cells coloured by
-unit. Run 16's picture is in the history at ae540ab.
+The picture is the final database of run 19b (flow 7be9dbf, RTL 82f21e4; see runs/run19.rst),
+drawn from its DEF by flow/routed_image.py (`make routed-picture`). The standard cells are coloured
+by their top-level unit, and the ten SRAM macros are outlined and labelled with the instances that
+wrap them. Every pin is marked on the die edge, and each interface has its own labelled row of
+marks beside its edge, with its pin count. Wires are not drawn. The script's `--metals` option
+draws the routing layers from the GDS instead. runs/ntm_placed.png is the placed database of run
+2, cells coloured by unit. Release run 17's picture is in the history at b5999db.
 
 ## RTL freeze
 
@@ -38,57 +37,60 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist pass gatesim (24 of 24 items, each run from three random starts and from all ones) | release run 17, sign-off run, bench and gatesim; run 16 and release 1.0 the same | ae540ab (RTL 82f21e4); 5897c1e; 90de6b1 |
-| Candidate rate over the sustained workload | at least 94% | 96.74% | release run 17, sign-off run, goals | ae540ab (RTL 82f21e4) |
-| Pair port bubbles | 0 | 0 | release run 17, sign-off run, goals | ae540ab (RTL 82f21e4) |
-| Return stall cycles, same-atom burst | 0 | 0 | release run 17, sign-off run, goals | ae540ab (RTL 82f21e4) |
-| Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | release run 17, sign-off run, bench and gatesim | ae540ab (RTL 82f21e4) |
-| Line and branch coverage | at least 90% each | 100.0% of lines (1,219 of 1,219), 99.8% of branches (501 of 502) | release run 17, sign-off run, coverage | ae540ab (RTL 82f21e4) |
-| Setup, routed and extracted, func mode | met at every corner | **not met** at SS: -46.2 ps at 19 of 41,435 endpoints (u_export/taken into exp_data[67]); TT +86.7 ps, FF +127.6 ps. Run 16, another routing of the same scripts: SS +6.4 ps, met. Run 15d: SS -6.0 ps at 1. Release 1.0 run: SS -9.3 ps at 7 (run 6: -190.2 ps at 402) | release run 17, slack; run 16, full sign-off run; run 15d; release 1.0 run | ae540ab (RTL 82f21e4); 5897c1e; 047fb51; 90de6b1 |
-| Setup, shift mode (10 ns) | met at every corner | met (+7.62 ns at SS) | release run 17, slack | ae540ab (RTL 82f21e4) |
-| Hold, routed and extracted, both modes | met at every corner | met: FF +4.4 ps (pair_ready into u_formatter/gen_output[0].output_slice[27]), TT +8.8 ps, SS +13.5 ps, in both modes. Run 16: FF +4.3 ps. Run 14d: FF -3.0 ps at 3 endpoints. Release 1.0 run: FF -19.0 ps at 86 (run 6: -45.9, -18.2, -3.0 ps) | release run 17, slack; run 16; run 14d; release 1.0 run | ae540ab (RTL 82f21e4); 5897c1e; d78a66d; 90de6b1 |
-| Clock slew at the registers | at most 60 ps (sign-off's bar) | met, worst 54.4 ps at TT (run 6: 391.5 ps, 1,422 pins). Port registers within 44.4 ps of the mean: **not met** at SS, 47.3 ps (1 of 742, u_plate_acc/gen_directory[44].epoch_bit early); TT 35.2, FF 31.0 ps. Run 16: SS 41.4 ps, met | release run 17, clocks; run 16 | ae540ab (RTL 82f21e4); 5897c1e |
-| Slew and capacitance | within Liberty's and the SDC's limits | **not met** at FF: 6 pins over 320 ps in both modes, worst 320.9 ps (scan-enable pins of u_csr/cfg_chunk_sequence); SS 308.5 ps and TT 307.8 ps within; capacitance met (17.89 fF worst against 23.04). Run 16: met at every corner (318.9 ps at FF). Release 1.0 run: 325 / 162 / 279 pins over | release run 17, electrical; run 16; release 1.0 run | ae540ab (RTL 82f21e4); 5897c1e; 90de6b1 |
-| SLVT share | at most 28% of cells | 12.46% (13,122 of 105,313 standard cells) | release run 17, slvt_share check on the final database | ae540ab (RTL 82f21e4) |
-| Power on the workload | reported | 142.6 mW at TT on the workload run (estimate: the macros' power is their Liberty power with the specification's additions): 70.9 mW SRAM and register-file macros, 39.7 mW clock network, 20.0 mW sequential, 11.9 mW combinational, 1.5 mW of it leakage | release run 17, power | ae540ab (RTL 82f21e4) |
-| Static IR drop | at most 2% per rail | VDD 1.67% (11.7 mV), VSS 1.62% (11.3 mV) (estimate, on 70.9 mW for the ten macros, their Liberty power with the specification's additions, from release run 17's power result); the drop maps in runs/ are release run 17's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer; run 13c moved those buffers into the channel (1.67%) | release run 17, ir; release 1.0 run, ir | ae540ab (RTL 82f21e4); 90de6b1 |
-| DRC (the kit's deck) | none | none, 258 rules run (run 6: 58 markers) | release run 17, drc | ae540ab (RTL 82f21e4) |
-| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | release run 17, lvs | ae540ab (RTL 82f21e4) |
-| Router's markers after detailed route | none | none: the detailed route, ECO and trim stages' routers each converged after the seventh iteration (28,323, 28,330 and 28,455 markers after the first); the swap stage routes nothing; none in sign-off's trace (run 6: 3,416 and 2,460) | release run 17, stage logs and routing | ae540ab (RTL 82f21e4) |
-| Congestion after global route | no overflow | overflow 0, 32.3% usage | release run 17, global_route log | ae540ab (RTL 82f21e4) |
-| Forwarding loops, register to register in one cycle | met at SS and FF | +167.5 ps at SS, +501.2 ps at FF (plate accumulator; tower accumulator +305.3 and +552.5 ps), every loaded net on sign-off's parasitics (run 6: +315.8 and +552.4 ps) | release run 17, forwarding_loop check | ae540ab (RTL 82f21e4) |
-| Scan shift through every chain | every chain shifts | 16 chains of 19,232 flops shift on the final netlist, and scan_en holds each value for 11 clk and 5 aclk cycles | release run 17, scan_shift check | ae540ab (RTL 82f21e4) |
-| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist and on the RTL | release run 17, four_state check | ae540ab (RTL 82f21e4) |
-| Starting utilization | 52% | 52.44% (cells at scan size and macros over the frozen 38,925.1 um² core; run 6: 52.05%) | release run 17, start_utilization check on its scan database | ae540ab (RTL 82f21e4) |
-| Placed cells | about 50,000 (planned) | 82,000 at the start of placement, 105,313 standard cells in the final database (with the clock trees, the 5,953 delay cells of global route's hold repair, the ECO stage's 1,492 cells and the trim stage's 15; the swap stage changed the threshold flavour of 250 cells and added none), at LANES = 12 | release run 17 | ae540ab (RTL 82f21e4) |
-| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 81,961 logic cells (88,541 synthesised cells with buffers and ties) | release run 17, sign-off run, size | ae540ab (RTL 82f21e4) |
+| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist pass gatesim (24 of 24 items, each run from three random starts and from all ones) | run 19b, sign-off run, bench and gatesim; runs 19, 17 and release 1.0 the same | 7be9dbf (RTL 82f21e4); 1bbc14d; ae540ab; 90de6b1 |
+| Candidate rate over the sustained workload | at least 94% | 96.74% | run 19b, sign-off run, goals | 7be9dbf (RTL 82f21e4) |
+| Pair port bubbles | 0 | 0 | run 19b, sign-off run, goals | 7be9dbf (RTL 82f21e4) |
+| Return stall cycles, same-atom burst | 0 | 0 | run 19b, sign-off run, goals | 7be9dbf (RTL 82f21e4) |
+| Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | run 19b, sign-off run, bench and gatesim | 7be9dbf (RTL 82f21e4) |
+| Line and branch coverage | at least 90% each | 100.0% of lines (1,219 of 1,219), 99.8% of branches (501 of 502) | run 19b, sign-off run, coverage | 7be9dbf (RTL 82f21e4) |
+| Setup, routed and extracted, func mode | met at every corner | met: SS +6.9 ps (u_export/taken into exp_data[20]), TT +84.2 ps, FF +128.0 ps. Run 19, the same ECO database before the trim stage's fix: SS -46.7 ps at 20 endpoints. Release run 17: SS -46.2 ps at 19. Release 1.0 run: SS -9.3 ps at 7 (run 6: -190.2 ps at 402) | run 19b, sign-off run, slack; run 19; release run 17; release 1.0 run | 7be9dbf (RTL 82f21e4); 1bbc14d; ae540ab; 90de6b1 |
+| Setup, shift mode (10 ns) | met at every corner | met, +5.95 ns at SS, +6.54 ns at FF, on the scan_en paths, which the shift mode now times (21,363 endpoints) | run 19b, sign-off run, slack | 7be9dbf (RTL 82f21e4) |
+| Hold, routed and extracted, both modes | met at every corner | met: FF +6.0 ps (u_tower_acc/s4_write into stored_sum[94]), TT +8.1 ps, SS +16.6 ps, in both modes; the scan_en paths +42.7 ps at FF and +135.4 ps at SS. Release run 17: FF +4.4 ps. Release 1.0 run: FF -19.0 ps at 86 (run 6: -45.9, -18.2, -3.0 ps) | run 19b, sign-off run, slack; release run 17; release 1.0 run | 7be9dbf (RTL 82f21e4); ae540ab; 90de6b1 |
+| Clock slew at the registers | at most 60 ps (sign-off's bar) | met, worst 52.2 ps at TT (run 6: 391.5 ps, 1,422 pins). Port registers within 44.4 ps of the mean: met, SS 41.4 ps (u_plate_acc/gen_directory[44].epoch_bit), TT 34.1, FF 30.4 ps; in the shift mode, whose bar is 500 ps, 198.1 ps at SS over 19,137 registers. Release run 17: SS 47.3 ps, not met | run 19b, sign-off run, clocks; release run 17 | 7be9dbf (RTL 82f21e4); ae540ab |
+| Slew and capacitance | within Liberty's and the SDC's limits | met: worst slew 303.8 ps at SS, 281.8 ps at TT, 294.6 ps at FF; capacitance 18.14 fF worst against 23.04. Release run 17: 6 pins at FF over 320 ps (320.9 ps). Release 1.0 run: 325 / 162 / 279 pins over | run 19b, sign-off run, electrical; release run 17; release 1.0 run | 7be9dbf (RTL 82f21e4); ae540ab; 90de6b1 |
+| SLVT share | at most 28% of cells | 12.33% (12,990 of 105,325 standard cells) | run 19b, slvt_share check on the final database | 7be9dbf (RTL 82f21e4) |
+| Power on the workload | reported | 142.6 mW at TT on the workload run (estimate: the macros' power is their Liberty power with the specification's additions), (release run 17's breakdown of the same total: 70.9 mW SRAM and register-file macros, 39.7 mW clock network, 20.0 mW sequential, 11.9 mW combinational, 1.5 mW of it leakage) | run 19b, sign-off run, power; release run 17 | 7be9dbf (RTL 82f21e4); ae540ab |
+| Static IR drop | at most 2% per rail | VDD 1.67% (11.7 mV), VSS 1.62% (11.3 mV) (estimate, on the macros' Liberty power with the specification's additions, 70.9 mW for the ten in release run 17's power result); the drop maps in runs/ are run 19b's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer; run 13c moved those buffers into the channel (1.67%) | run 19b, sign-off run, ir; release 1.0 run, ir | 7be9dbf (RTL 82f21e4); 90de6b1 |
+| DRC (the kit's deck) | none | none, 258 rules run (run 6: 58 markers) | run 19b, sign-off run, drc | 7be9dbf (RTL 82f21e4) |
+| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | run 19b, sign-off run, lvs | 7be9dbf (RTL 82f21e4) |
+| Router's markers after detailed route | none | none: the detailed route, ECO and trim stages' routers converged (28,323, 28,046 and 28,093 markers after the first iteration); the swap stage routes nothing; none in sign-off's trace (run 6: 3,416 and 2,460) | runs 19 and 19b, stage logs; run 19b, sign-off run, routing | 1bbc14d; 7be9dbf (RTL 82f21e4) |
+| Congestion after global route | no overflow | overflow 0, 32.3% usage | run 19, global_route log | 1bbc14d (RTL 82f21e4) |
+| Forwarding loops, register to register in one cycle | met at SS and FF | +170.1 ps at SS, +502.1 ps at FF (plate accumulator; tower accumulator +304.4 and +551.8 ps), every loaded net on sign-off's parasitics (run 6: +315.8 and +552.4 ps) | run 19b, forwarding_loop check | 7be9dbf (RTL 82f21e4) |
+| Scan shift through every chain | every chain shifts | 16 chains of 19,232 flops shift on the final netlist, and scan_en holds each value for 11 clk and 5 aclk cycles | run 19b, scan_shift check | 7be9dbf (RTL 82f21e4) |
+| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist and on the RTL | run 19b, four_state check | 7be9dbf (RTL 82f21e4) |
+| Starting utilization | 52% | 52.44% (cells at scan size and macros over the frozen 38,925.1 um² core; run 6: 52.05%) | run 19b, start_utilization check on its scan database | 7be9dbf (RTL 82f21e4) |
+| Placed cells | about 50,000 (planned) | 82,000 at the start of placement, 105,325 standard cells in the final database (with the clock trees, the delay cells of global route's hold repair, the ECO stage's 1,492 cells and the trim stage's 27; the swap stage changed the threshold flavour of 22 cells and added none), at LANES = 12 | run 19b | 7be9dbf (RTL 82f21e4) |
+| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 81,961 logic cells (88,541 synthesised cells with buffers and ties) | run 19b, sign-off run, size | 7be9dbf (RTL 82f21e4) |
 
 ## Status
 
-The block is **not signed off at the head**. Release run 17 (runs/run17.rst) was `make signoff` in
-a clean clone of ae540ab, beside the lock folder, from an empty build folder with an empty HOME:
-every stage from synthesis to the GDS in 2 h 8 min, the views, the full sign-off run and the
-project's own checks. Its verdict is `SIGNOFF FAIL ntm (not signed off): 25 passed; failed: slack,
-clocks, electrical, rebuilt, record`: setup at SS -46.2 ps at 19 of 41,435 endpoints (u_export/taken
-into the exp_data registers), port-register skew at SS 47.3 ps against 44.4 (one epoch bit), and 6
-scan-enable pins at FF 0.9 ps over the 320 ps slew limit. rebuilt and record failed only against
-run 16's committed views and figures, which are now this run's (a second full sign-off run of the
-same database with --record wrote runs/signoff.csv). Everything else passes, the goals (4 of 4)
-among them, and the project's own checks pass on its final database. signoff/pending lists the
-three failing checks' items with their causes. The figures above are run 17's unless a row names
-another run.
+The flow at the head (7be9dbf) gave `SIGNOFF PASS ntm: 29 passed` on run 19b's database, with
+signoff/pending empty, and the project's own checks pass on that database (runs/run19.rst). The
+block is **not yet signed off by a release run**: no `make signoff` of this flow has been run from
+an empty build folder, and the ECO stage's route does not repeat from run to run (see Open), so a
+release run can route differently from run 19b. The figures above are run 19b's unless a row
+names another run.
 
-Run 16's full sign-off run (flow 5897c1e) was `SIGNOFF PASS ntm: 29 passed`, on a database built
-stage by stage in copied build folders by the same stage scripts. Run 17 shows that this result
-does not rebuild: up to detailed route it repeated run 14 exactly, but the ECO stage's route does
-not repeat from the same database. A second run of the ECO stage on a copy of run 17's routed
-database, with the same placement edits at the same fourteen threads, gave every instance the same
-master and place and left 33,902 of 105,128 signal nets with another wire (27,966 markers after the
-router's first iteration against 28,330). The trim stage's reroute then cost 57 ps of setup (its
-session +7.33 ps before routing, -49.59 ps after), where in run 15d it cost 15 ps, and the swap
-stage's flavours gained only 3.4 ps of it back. The closure that run 16 reached rests on one
-routing; the flow has no margin against what a reroute does to the export stage's long nets.
-Run 16's build folder is no longer on the machine.
+Run 19 built the flow of 1bbc14d from an empty build folder to the GDS, with the shift mode
+leaving scan_en free, then the views, the full sign-off run and the project's checks. Its verdict
+was `SIGNOFF FAIL ntm (not signed off): 26 passed; failed: clocks; open: slack`: setup at SS -46.7
+ps at 20 endpoints, and clocks failed only on the pending row for port skew, under which nothing
+failed any more (41.3 ps). Slew at FF passed (305.3 ps), and the scan_en paths passed at every
+corner. The setup miss was one net: the trim stage's setup repair resized a load of
+u_export/net4703, a 190 um net from the export stage's taken buffer, and the incremental global
+route then put the net's trunk on M2 to M5 instead of M6, 52 ps slower at SS, where the session
+timed the old wire. Run 19b took run 19's ECO database through the trim stage again with every
+cell on a net whose pins span over 100 um held at its size in that repair (7be9dbf): the session
+read the same +5.38 ps, the reroute left -0.65 ps, and the swap stage +4.36 ps. Sign-off read
+setup +6.9 ps at SS and hold +6.0 ps at FF.
+
+Release run 17 (runs/run17.rst) was `make signoff` in a clean clone of ae540ab, beside the lock
+folder, from an empty build folder with an empty HOME (3 h 15 min). Its verdict was `SIGNOFF FAIL
+ntm (not signed off): 25 passed; failed: slack, clocks, electrical, rebuilt, record`: setup at SS
+-46.2 ps through the same buffer (wire4703), port-register skew at SS 47.3 ps and 6 scan-enable
+pins at FF 0.9 ps over the slew limit. Run 16's full sign-off run (flow 5897c1e) was `SIGNOFF PASS
+ntm: 29 passed`, on a database built stage by stage in copied build folders; run 17 showed that
+it did not rebuild.
 
 Run 16 added the swap stage after the trim stage (flow/swap.tcl, flow/vt_swap.tcl). The kit's
 three threshold flavours of a cell share one abstract, so a cell that takes another flavour keeps
@@ -217,15 +219,18 @@ the router's first iteration took 12 min 54 s at fourteen threads and left 28,59
 minutes for the stage.
 
 Closed:
-- Release run 17 (ae540ab), from an empty build folder: lock, size, placement, structure, design,
-  bench (16 of 16), equiv, coverage, grid, lvs, rtl, gatesim (24 of 24), crossings, power,
-  parasitics, corners, macros, ir, drc, mutants (30 of 30; control 20 of 20), exceptions,
-  constrained, sdc, routing and goals (4 of 4, the die area among them) pass; hold at every corner
-  in both modes, setup at TT and FF and in shift mode, clock slew, and slew and capacitance at SS and
-  TT are met.
-- The project's own checks pass on release run 17's final database (four_state_reset, slvt_share,
+- Run 19b (7be9dbf): SIGNOFF PASS, 29 passed (lock, rebuilt, size, structure, design, bench 16 of
+  16, placement, equiv, coverage, lvs, grid, crossings, electrical, parasitics, slack, corners,
+  rtl, gatesim 24 of 24, power, macros, drc, ir, mutants 30 of 30, exceptions, clocks, constrained,
+  sdc, routing, goals 4 of 4), with signoff/pending empty. Setup and hold are met at every corner
+  in both modes, the scan_en paths of the shift mode among them.
+- The project's own checks pass on run 19b's final database (four_state_reset, slvt_share,
   start_utilization, forwarding_loop at SS and FF, scan_shift), and each broken input fails, the
-  swap stage's guard among them (`make swap-guard-broken`), in the same `make signoff`.
+  swap stage's guard among them (`make swap-guard-broken`).
+- Sign-off times scan_en in the shift mode (21,363 endpoints; run 19 and 19b). Until b8251ed the
+  shift constraints held it at 1 and no path from it was timed in any mode.
+- Release run 17 (ae540ab), from an empty build folder, passed every check but slack, clocks and
+  electrical (and rebuilt and record against run 16's records), and its project checks passed.
 - Run 16's full sign-off run (flow 5897c1e) was SIGNOFF PASS, 29 passed, on a database built stage
   by stage; it does not rebuild (Status, above), so it stands as a record and not as the head's
   sign-off.
@@ -279,9 +284,9 @@ Closed:
   weakness below). On run 6's views a truncated Liberty, a LEF with a pin on the wrong layer and a
   truncated LEF each failed the read-back. The LEF and the Liberty views are committed under
   views/ as hand-off views, and sign-off's rebuilt check passed on them against the release build.
-  The committed Liberty views are now release run 17's (its `make views`, on its own extraction;
-  the LEF came out unchanged); since the ECO stage's route does not repeat, another build of the
-  same flow gives other Liberty views (rebuilt failed on run 16's in run 17).
+  The committed Liberty views are now run 19b's (its `make views`, on its own extraction; the LEF
+  came out unchanged); since the ECO stage's route does not repeat, another build of the same flow
+  gives other Liberty views (rebuilt failed on run 16's in run 17).
 - The interface notes (doc/interface.rst) give every place where two requests meet on one address
   or resource in one cycle, with its outcome and the register that decides it; the integration notes
   (doc/integration.rst) give each hand-off view with its corner and what it rests on, the pins by
@@ -290,17 +295,14 @@ Closed:
   picture (runs/ntm_routed.png) and the timing excerpt (runs/run6_timing.txt: worst setup and hold
   path of each mode and corner, written by scripts/timing_excerpt.py).
 
-Open (signoff/pending lists each sign-off item with its figure and cause):
-- Setup at SS: -46.2 ps at 19 endpoints in release run 17, u_export/taken into the exp_data
-  registers through the long-wire buffers wire4703 and wire1618 and a chain of seven slew buffers in
-  series (runs/run17.rst). The trim stage sizes in its session and then routes every net again, and
-  that reroute took the worst setup slack from +7.33 to -49.59 ps; the swap stage's flavours cannot win back more than a few
-  picoseconds there. Closing it needs margin against the reroute on that fan-out or an edit after
-  the last route that keeps the wires.
-- Port-register skew at SS: 47.3 ps against 44.4 at u_plate_acc/gen_directory[44].epoch_bit
-  (release run 17; run 16: 41.4 ps).
-- Slew at FF: 6 scan-enable pins of u_csr/cfg_chunk_sequence at 320.9 ps against 320, in both modes
-  (release run 17; run 16: 318.9 ps).
+Open (signoff/pending is empty; run 19b's sign-off run passed every check):
+- No release run of the flow at the head: run 19b's database was built by run 19 (every stage
+  from an empty build folder to the ECO stage, from inputs that 7be9dbf keeps) and run 19b's trim,
+  swap and GDS stages, not by one `make signoff` from a clean checkout.
+- Setup margin at SS is thin: +6.9 ps on u_export/taken into exp_data[20], whose 190 um net
+  u_export/net4703 crosses the die from the west edge to the export registers beside the
+  accumulators. The trim stage's reroute still cost 6 ps there (+5.38 ps in its session, -0.65 ps
+  after), which the swap stage won back.
 - The ECO stage's route does not repeat: from the same routed database and the same placement, at
   the same thread count, two runs left 33,902 of 105,128 signal nets with different wires (run 17
   and its repeat). Run 18 (runs/run18.rst) found the cause: in the editing session the global
@@ -311,9 +313,9 @@ Open (signoff/pending lists each sign-off item with its figure and cause):
   route stage's M2 and M3 adjustments, left the trim stage's session at -84.6 ps (with the set-up's
   adjustment on every layer, -94.4 ps), and the change was taken back (ced9b92). The trim stage's route is built the same way and has not been probed.
   Until the route repeats, a release run can differ from the run whose figures are recorded.
-- Hold margins are thin: FF +4.4 ps (pair_ready into u_formatter's output registers), TT +8.8 ps.
-- Static IR drop: VDD 1.67% and VSS 1.62% (estimate, on 70.9 mW for the ten macros, their Liberty power with the specification's additions), both
-  within 2%; the release run's 2.04% on VDD stands for that release.
+- Hold margins are thin: FF +6.0 ps (u_tower_acc/s4_write into stored_sum[94]), TT +8.1 ps.
+- Static IR drop: VDD 1.67% and VSS 1.62% (run 19b; estimate, on the macros' Liberty power with the
+  specification's additions), both within 2%; the release run's 2.04% on VDD stands for that release.
 - Weaknesses found in runs 15 and 16: the trim and swap stages' sessions load the slow and fast
   corners only, so the trim stage balances port registers, and the swap stage judges hold, without
   the typical corner that sign-off also checks (run 16 read TT hold +9.5 ps at sign-off); in one session
@@ -321,8 +323,14 @@ Open (signoff/pending lists each sign-off item with its figure and cause):
   own timing a moment later read -8.04 ps and the final reading +3.09 ps, and the cause was not
   found; the clock tree's leaves differ by up to 61 ps at FF inside one lane (lane 1's
   clkbuf_leaf_114_clk against clkbuf_leaf_106_clk), the skew that the delay cells of hold repair
-  answer, and the tree was not rebuilt; flow/eco_trim.tcl keeps ntm_trim_port_skew, which the trim
-  stage no longer calls, until the ECO stage's scripts next change.
+  answer, and the tree was not rebuilt.
+- The sustained workload that measures the throughput target sends its towers in box order, LANES
+  to a group, where the interface specification requires the network to deal each dz box over the
+  groups; a workload dealt that way measured 91.9% to 97.6% over 34 columns (specification,
+  Throughput). The clk_reset bench run applies a one-cycle rst_n pulse, which the interface
+  specification now rules out (rst_n low for at least two cycles).
+- The swap stage's slew step (drivers over 316 ps take a faster flavour) made no change in runs 19
+  and 19b, where no net was over its bar, so it has not been seen to act on a layout.
 - Run 15g (e529ec4, taken back): sizing without pin swaps with the extraction read again read +1.85
   ps in the trim session and -63.5 ps at 71 endpoints at sign-off (u_export/taken into exp_data);
   the cause was not found. The gap between the trim session and sign-off on the export stage's
