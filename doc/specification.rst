@@ -933,12 +933,12 @@ The workload is built as follows:
 * Every pair is returned 6 cycles after it is taken, in issue order, and ``pair_ready`` and
   ``exp_ready`` stay high.
 
-The target is held on this workload. Other workloads with plate sets in box order and under one
-candidate in twenty kept measure lower. In one, the 4 x LANES towers of a column lie in three dz
-boxes and are dealt over the groups in turn, each set holds 256 plates over the 3 x 3 slab in box
-order, and returns come back after 40 to 160 cycles. In RTL simulation at 12 lanes it gave 91.9% to
-97.6% over 34 random columns (mean 95.8%) at 4.9% kept, and 87.0% to 92.8% at 6.7% kept (0.8 pairs
-per cycle).
+The target is held on this workload at 12 lanes. Other workloads with plate sets in box order and
+under one candidate in twenty kept measure lower. In one, the 4 x LANES towers of a column lie in
+three dz boxes and are dealt over the groups in turn, each set holds 256 plates over the 3 x 3 slab
+in box order, and returns come back after 40 to 160 cycles. In RTL simulation at 12 lanes it gave
+91.9% to 97.6% over 34 random columns (mean 95.8%) at 4.9% kept, and 87.0% to 92.8% at 6.7% kept
+(0.8 pairs per cycle).
 
 The pair port takes one pair per cycle, so LANES times the kept fraction must stay under about
 0.85. Staying under that bound is needed for the target but does not ensure it. At one kept
