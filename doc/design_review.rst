@@ -118,14 +118,14 @@ sweep_returns, region plays tower_order and epochs plays interleave.
        constraints.
    * - R12
      - At LANES = 12 with plain round-robin, a lane whose FIFO reaches 15 entries stalls every lane
-       until the pointer comes round to it, up to LANES cycles later. The ``workload`` run gave
-       ``candidate_rate_pct`` 92.64 with 467 stall cycles (94.27% over the sustained window),
-       below the target of 94.
+       until the pointer comes round to it, up to LANES cycles later. The ``workload`` run, with its
+       towers then sent in box order, gave ``candidate_rate_pct`` 92.64 with 467 stall cycles
+       (94.27% over the sustained window), below the target of 94.
      - medium
      - Lanes whose registered nearly-full flag is set (a fill of 15 or more) are served first, in
        round-robin order among themselves, and otherwise every lane with a hit in round-robin
-       order. The ``workload`` run then gives 96.74 with 92 stall cycles (98.82% over the
-       sustained window).
+       order. The ``workload`` run, with each dz box dealt over the groups, gives 96.21 with 59
+       stall cycles (99.29% over the sustained window).
      - The ``workload`` run, and the merge's assertion that a nearly-full lane with a hit is the
        one served, active in every run.
    * - R13

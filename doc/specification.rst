@@ -928,8 +928,10 @@ The workload is built as follows:
   well, and the rest split evenly between the boxes below and above it (10 in each at 12 lanes).
   For each of those two boxes, four times as many atoms are placed at random and the quarter
   nearest the home box is kept.
-* The tower atoms are sent in random order within each box and in box order from below to above,
-  LANES to a group.
+* The tower atoms are taken in random order within each box and in box order from below to above,
+  and dealt over the chunk's four groups in turn, as the interface specification requires
+  (section Tower group order): atom n, counting from 0, goes to group n mod 4, so that each group
+  holds LANES atoms and its share of every box.
 * Every pair is returned 6 cycles after it is taken, in issue order, and ``pair_ready`` and
   ``exp_ready`` stay high.
 
@@ -1020,7 +1022,7 @@ keeps all of its own checks.
      - Checks
    * - ``workload``
      - ``workload``
-     - sustained workload in box order, ``candidate_rate_pct`` at least 94, activity for power
+     - sustained workload, ``candidate_rate_pct`` at least 94, activity for power
    * - ``backpressure``
      - ``backpressure``, ``done_last``
      - random ``pair_ready`` and ``exp_ready`` over dense hits, ``pair_port_bubbles`` = 0, then

@@ -92,14 +92,16 @@ def workload(lanes):
             if dx == 0 and dy == 0:
                 home = list(atoms)
 
-        # column atoms nearest the home box fill the groups, in box order
+        # Column atoms nearest the home box fill the groups. As the interface specification's tower group
+        # order requires, each dz box is dealt over the four groups in turn: taken from below to above,
+        # the n-th tower atom goes to group n mod 4, so every group holds its share of each box.
         rest = 4 * lanes - len(home)
         below = sorted((case.atom((0, 0, -1)) for _ in range(2 * rest)), key=lambda a: -a.z)[:rest - rest // 2]
         above = sorted((case.atom((0, 0, 1)) for _ in range(2 * rest)), key=lambda a: a.z)[:rest // 2]
         for atoms in (below, home, above):
             case.rng.shuffle(atoms)
         towers = below + home + above
-        groups = [towers[i:i + lanes] for i in range(0, len(towers), lanes)]
+        groups = [towers[number::4] for number in range(4)]
         chunks.append((groups, plates))
     case.segment(config, chunks)
     return case
