@@ -235,9 +235,9 @@ it wherever the chip's bump grid falls, but the drop figures hold for the grid t
 
 The drop analysis takes the power of the workload run. For it, sign-off adds 3.0 mW to the Liberty
 power of each ``fakeram_256x128`` and 1.5 mW to that of each register file (``fakeregfile_64x64``,
-``fakeregfile_128x64``), 21 mW over the ten macros. With these additions the ten macros draw
-70.9 mW in release run 17's power result, which the drop figures use. These figures rest on the
-abstract SRAM models and are estimates.
+``fakeregfile_128x64``), 21 mW over the ten macros. With these additions the ten macros draw 70.9 mW
+in run 19c's power result, on the sustained workload, which the drop figures use. These figures rest
+on the abstract SRAM models and are estimates.
 
 The static drop limit of 2% per rail (14 mV at 0.70 V) is the block's share of the node's budget.
 It covers the drop from the points under the pads to every cell and macro pin. The drop above the

@@ -999,7 +999,7 @@ block's part of the node's budget. It covers the drop from the feed points under
 cell and macro pin, and the chip level budgets the drop above the pads, which adds to it.
 
 We estimate the block's power density at 1.3 to 1.6 W/mm², and 5.7 W/mm² over the register
-files. The drop analysis takes the ten macros at 70.9 mW, their power in release run 17's power
+files. The drop analysis takes the ten macros at 70.9 mW, their power in run 19c's power
 result with the additions that the integration notes give (section Power). The denser straps
 over the macros and the feed points on the M9 straps under each pad are sized for that density.
 These power figures rest on the abstract macro models and are estimates.

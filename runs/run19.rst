@@ -159,3 +159,48 @@ run 19's build (every stage to the ECO stage from inputs that 7be9dbf keeps unch
 the next (run 18), so a release run can route the ECO stage differently. The trim stage's own
 reroute now loses about 6 ps on the worst path (+5.38 ps in its session, -0.65 ps after), and
 the swap stage closes that here with 4.4 ps to spare.
+
+Run 19c: run 19b's database on the sustained workload dealt over the groups
+---------------------------------------------------------------------------
+
+The sustained workload now deals the tower atoms of each dz box over a chunk's four groups in turn,
+as the interface specification requires (860c9b3; the same atoms and plates as before, the groups
+regrouped). Run 19c ran ``signoff run signoff/ntm.toml -D build=build/flow -j 6 --record --out
+build/signoff/ntm28`` (1,934 s) in a clone of 860c9b3 beside the lock folder, on run 19b's build
+folder and views, so the database, the parasitics and the timing are run 19b's and only the bench,
+its activity and what rests on them are new. Its verdict:
+
+``SIGNOFF PASS ntm: 29 passed; not applicable: frozen, antenna, levels, faults, record``.
+
+.. list-table:: Run 19b and run 19c, same database
+   :header-rows: 1
+
+   * - Figure
+     - Run 19b (towers in box order)
+     - Run 19c (each dz box dealt over the groups)
+   * - candidate_rate_pct (goals)
+     - 96.74
+     - 96.21
+   * - Stall cycles, sustained window (RTL simulation, ``workload`` run)
+     - 92, 98.82%
+     - 59, 99.29%
+   * - Power at TT on the workload run (estimate)
+     - 142.6 mW
+     - 142.8 mW
+   * - Static drop VDD / VSS (estimate)
+     - 1.666% / 1.618%
+     - 1.666% (11.7 mV) / 1.620% (11.3 mV)
+
+The power of run 19c, from sign-off's table of instances (power/instances.tsv), which holds the
+Liberty power and leaves out the 21.0 mW that the specification adds for the ten macros: 121.8 mW,
+of which 49.9 mW in the macros (70.9 mW with the additions), 39.6 mW in the clock trees' cells
+(instances named clkbuf*, clkload* and delaybuf*_clk) and the ICG clock gates, 20.1 mW in flops and
+latches and 12.3 mW in the other cells; by kind 99.8 mW internal, 20.5 mW switching and 1.5 mW
+leakage. That split by instance name is this record's, not sign-off's.
+
+Every other check passed with run 19b's figures: setup SS +6.9 ps, hold FF +6.0 ps, bench 16 of
+16, gatesim 24 of 24, coverage, mutants 30 of 30 (control 20 of 20), drc, lvs, routing, and goals
+4 of 4 (pair port bubbles 0, return stall cycles 0, die area 40,672 um²). The tower-order case of
+the ``region`` run is unchanged (box order 92.88%, spread 95.79%). The drop maps in runs/ are run
+19c's (`make drop-map`). The project's checks read only the database and its parasitics, which are
+run 19b's, and were not run again.

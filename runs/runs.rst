@@ -360,6 +360,18 @@ placed standard cells without taps, and utilization counts cells, taps and macro
      - 105,325
      - 233.280 x 166.860
      - 52.44% [#frozen]_
+   * - `run19 19c <run19.rst>`_
+     - 82f21e4
+     - 7be9dbf (workload 860c9b3)
+     - run 19b's database, full sign-off run on the sustained workload dealt over the groups: SIGNOFF PASS, candidate rate 96.21%
+     - +6.9 [#signoff]_
+     - 0 [#signoff]_
+     - +16.6 / +6.0 [#signoff]_
+     - 0
+     - none in sign-off's trace
+     - 105,325
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
 
 .. [#tree] After the tree and its setup and hold repair, with propagated clocks, on placement
    parasitics. The run's build area was not kept; the figures are those read from its log at the

@@ -1,5 +1,5 @@
 name,figure,value
-ntm,bench_candidate_rate_pct,96.74
+ntm,bench_candidate_rate_pct,96.21
 ntm,bench_pair_port_bubbles,0
 ntm,bench_return_stall_cycles,0
 ntm,bench_tower_box_order_rate_pct,92.88
@@ -11,7 +11,7 @@ ntm,excepted_endpoints,0
 ntm,exceptions,1
 ntm,hold_slack_ns,0.006017
 ntm,period_ns,0.888889
-ntm,power_mw,142.564
+ntm,power_mw,142.823
 ntm,setup_slack_ns,0.006865
 ntm,synth_cells,88541
 ntm,timed_endpoints,105081

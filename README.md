@@ -38,9 +38,9 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist pass gatesim (24 of 24 items, each run from three random starts and from all ones) | run 19b, sign-off run, bench and gatesim; runs 19, 17 and release 1.0 the same | 7be9dbf (RTL 82f21e4); 1bbc14d; ae540ab; 90de6b1 |
-| Candidate rate over the sustained workload | at least 94% | 96.74% | run 19b, sign-off run, goals | 7be9dbf (RTL 82f21e4) |
-| Pair port bubbles | 0 | 0 | run 19b, sign-off run, goals | 7be9dbf (RTL 82f21e4) |
-| Return stall cycles, same-atom burst | 0 | 0 | run 19b, sign-off run, goals | 7be9dbf (RTL 82f21e4) |
+| Candidate rate over the sustained workload | at least 94% (at 12 lanes) | 96.21%, with the tower atoms of each dz box dealt over the groups as the interface requires | run 19c, sign-off run, goals | workload 860c9b3 on 7be9dbf's database (RTL 82f21e4) |
+| Pair port bubbles | 0 | 0 | run 19c, sign-off run, goals | 860c9b3 on 7be9dbf's database (RTL 82f21e4) |
+| Return stall cycles, same-atom burst | 0 | 0 | run 19c, sign-off run, goals | 860c9b3 on 7be9dbf's database (RTL 82f21e4) |
 | Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | run 19b, sign-off run, bench and gatesim | 7be9dbf (RTL 82f21e4) |
 | Line and branch coverage | at least 90% each | 100.0% of lines (1,219 of 1,219), 99.8% of branches (501 of 502) | run 19b, sign-off run, coverage | 7be9dbf (RTL 82f21e4) |
 | Setup, routed and extracted, func mode | met at every corner | met: SS +6.9 ps (u_export/taken into exp_data[20]), TT +84.2 ps, FF +128.0 ps. Run 19, the same ECO database before the trim stage's fix: SS -46.7 ps at 20 endpoints. Release run 17: SS -46.2 ps at 19. Release 1.0 run: SS -9.3 ps at 7 (run 6: -190.2 ps at 402) | run 19b, sign-off run, slack; run 19; release run 17; release 1.0 run | 7be9dbf (RTL 82f21e4); 1bbc14d; ae540ab; 90de6b1 |
@@ -49,8 +49,8 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 | Clock slew at the registers | at most 60 ps (sign-off's bar) | met, worst 52.2 ps at TT (run 6: 391.5 ps, 1,422 pins). Port registers within 44.4 ps of the mean: met, SS 41.4 ps (u_plate_acc/gen_directory[44].epoch_bit), TT 34.1, FF 30.4 ps; in the shift mode, whose bar is 500 ps, 198.1 ps at SS over 19,137 registers. Release run 17: SS 47.3 ps, not met | run 19b, sign-off run, clocks; release run 17 | 7be9dbf (RTL 82f21e4); ae540ab |
 | Slew and capacitance | within Liberty's and the SDC's limits | met: worst slew 303.8 ps at SS, 281.8 ps at TT, 294.6 ps at FF; capacitance 18.14 fF worst against 23.04. Release run 17: 6 pins at FF over 320 ps (320.9 ps). Release 1.0 run: 325 / 162 / 279 pins over | run 19b, sign-off run, electrical; release run 17; release 1.0 run | 7be9dbf (RTL 82f21e4); ae540ab; 90de6b1 |
 | SLVT share | at most 28% of cells | 12.33% (12,990 of 105,325 standard cells) | run 19b, slvt_share check on the final database | 7be9dbf (RTL 82f21e4) |
-| Power on the workload | reported | 142.6 mW at TT on the workload run (estimate: the macros' power is their Liberty power with the specification's additions), (release run 17's breakdown of the same total: 70.9 mW SRAM and register-file macros, 39.7 mW clock network, 20.0 mW sequential, 11.9 mW combinational, 1.5 mW of it leakage) | run 19b, sign-off run, power; release run 17 | 7be9dbf (RTL 82f21e4); ae540ab |
-| Static IR drop | at most 2% per rail | VDD 1.67% (11.7 mV), VSS 1.62% (11.3 mV) (estimate, on the macros' Liberty power with the specification's additions, 70.9 mW for the ten in release run 17's power result); the drop maps in runs/ are run 19b's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer; run 13c moved those buffers into the channel (1.67%) | run 19b, sign-off run, ir; release 1.0 run, ir | 7be9dbf (RTL 82f21e4); 90de6b1 |
+| Power on the workload | reported | 142.8 mW at TT on the workload run (estimate: the macros' power is their Liberty power with the specification's additions): 70.9 mW in the ten macros, 39.6 mW in the clock trees and clock gates, 20.1 mW in flops and latches, 12.3 mW in other cells, 1.5 mW of it leakage (split by instance name from sign-off's table of instances, runs/run19.rst) | run 19c, sign-off run, power | 860c9b3 on 7be9dbf's database (RTL 82f21e4) |
+| Static IR drop | at most 2% per rail | VDD 1.67% (11.7 mV), VSS 1.62% (11.3 mV) (estimate, on the macros' Liberty power with the specification's additions, 70.9 mW for the ten in run 19c's power result); the drop maps in runs/ are run 19c's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer; run 13c moved those buffers into the channel (1.67%) | run 19c, sign-off run, ir; release 1.0 run, ir | 860c9b3 on 7be9dbf's database (RTL 82f21e4); 90de6b1 |
 | DRC (the kit's deck) | none | none, 258 rules run (run 6: 58 markers) | run 19b, sign-off run, drc | 7be9dbf (RTL 82f21e4) |
 | LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | run 19b, sign-off run, lvs | 7be9dbf (RTL 82f21e4) |
 | Router's markers after detailed route | none | none: the detailed route, ECO and trim stages' routers converged (28,323, 28,046 and 28,093 markers after the first iteration); the swap stage routes nothing; none in sign-off's trace (run 6: 3,416 and 2,460) | runs 19 and 19b, stage logs; run 19b, sign-off run, routing | 1bbc14d; 7be9dbf (RTL 82f21e4) |
@@ -69,7 +69,11 @@ signoff/pending empty, and the project's own checks pass on that database (runs/
 block is **not yet signed off by a release run**: no `make signoff` of this flow has been run from
 an empty build folder, and the ECO stage's route does not repeat from run to run (see Open), so a
 release run can route differently from run 19b. The figures above are run 19b's unless a row
-names another run.
+names another run. Run 19c (runs/run19.rst) ran the full sign-off run again on run 19b's database
+and views with the sustained workload dealt as the interface requires (860c9b3): `SIGNOFF PASS
+ntm: 29 passed`, candidate rate 96.21%, power 142.8 mW and static drop VDD 1.67% / VSS 1.62%
+(estimates), every timing and layout figure as in run 19b. The rows for the workload's figures
+(candidate rate, pair port bubbles, return stall cycles, power, drop) are run 19c's.
 
 Run 19 built the flow of 1bbc14d from an empty build folder to the GDS, with the shift mode
 leaving scan_en free, then the views, the full sign-off run and the project's checks. Its verdict
@@ -219,6 +223,9 @@ the router's first iteration took 12 min 54 s at fourteen threads and left 28,59
 minutes for the stage.
 
 Closed:
+- Run 19c (860c9b3's bench on run 19b's database): SIGNOFF PASS, 29 passed, with the sustained
+  workload's tower atoms of each dz box dealt over a chunk's groups as the interface specification
+  requires; candidate rate 96.21% against the 94% target at 12 lanes.
 - Run 19b (7be9dbf): SIGNOFF PASS, 29 passed (lock, rebuilt, size, structure, design, bench 16 of
   16, placement, equiv, coverage, lvs, grid, crossings, electrical, parasitics, slack, corners,
   rtl, gatesim 24 of 24, power, macros, drc, ir, mutants 30 of 30, exceptions, clocks, constrained,
@@ -314,7 +321,7 @@ Open (signoff/pending is empty; run 19b's sign-off run passed every check):
   adjustment on every layer, -94.4 ps), and the change was taken back (ced9b92). The trim stage's route is built the same way and has not been probed.
   Until the route repeats, a release run can differ from the run whose figures are recorded.
 - Hold margins are thin: FF +6.0 ps (u_tower_acc/s4_write into stored_sum[94]), TT +8.1 ps.
-- Static IR drop: VDD 1.67% and VSS 1.62% (run 19b; estimate, on the macros' Liberty power with the
+- Static IR drop: VDD 1.67% and VSS 1.62% (run 19c; estimate, on the macros' Liberty power with the
   specification's additions), both within 2%; the release run's 2.04% on VDD stands for that release.
 - Weaknesses found in runs 15 and 16: the trim and swap stages' sessions load the slow and fast
   corners only, so the trim stage balances port registers, and the swap stage judges hold, without
@@ -324,11 +331,12 @@ Open (signoff/pending is empty; run 19b's sign-off run passed every check):
   found; the clock tree's leaves differ by up to 61 ps at FF inside one lane (lane 1's
   clkbuf_leaf_114_clk against clkbuf_leaf_106_clk), the skew that the delay cells of hold repair
   answer, and the tree was not rebuilt.
-- The sustained workload that measures the throughput target sends its towers in box order, LANES
-  to a group, where the interface specification requires the network to deal each dz box over the
-  groups; a workload dealt that way measured 91.9% to 97.6% over 34 columns (specification,
-  Throughput). The clk_reset bench run applies a one-cycle rst_n pulse, which the interface
-  specification now rules out (rst_n low for at least two cycles).
+- The candidate rate is measured on one draw of the sustained workload (one seed, 96.21%). Another
+  workload, with the towers of a column in three dz boxes dealt over the groups and returns after 40
+  to 160 cycles, measured 91.9% to 97.6% over 34 columns in RTL simulation (specification,
+  Throughput), so the target is not held on every workload of that kind.
+- The clk_reset bench run applies a one-cycle rst_n pulse, which the interface specification now
+  rules out (rst_n low for at least two cycles).
 - The swap stage's slew step (drivers over 316 ps take a faster flavour) made no change in runs 19
   and 19b, where no net was over its bar, so it has not been seen to act on a layout.
 - Run 15g (e529ec4, taken back): sizing without pin swaps with the extraction read again read +1.85
