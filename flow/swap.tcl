@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/eco_names.tcl
 source flow/eco_slew.tcl
 source flow/eco_trim.tcl
+source flow/trim_skew.tcl
 source flow/vt_swap.tcl
 
 # SWAP STAGE
@@ -31,6 +32,19 @@ report_check_types -max_slew -max_capacitance -violators
 
 set snapshot [ntm_layout_snapshot $block]
 
+# PORT SKEW
+# Sign-off holds every port register within 44.4 ps of the mean clock arrival at each corner. The
+# trim stage works to 42 ps by clock-buffer drives, and where no drive serves it leaves the register
+# over: on release run 20 it left u_plate_acc/gen_directory[44].epoch_bit at -46.3 ps at the slow
+# corner, and sign-off read 46.9 ps at SS. Here the register's three nearest clock buffers may take a
+# slower flavour (an early register) or a faster one (a late register), each kept only if the
+# register comes nearer the mean, no other port register goes over 42 ps, and the worst setup and
+# hold slack keep 4 ps or what they had.
+set port_swaps [ntm_swap_for_port_skew 42.0 3 4 4]
+utl::info FLW 146 "[llength $port_swaps] clock buffers given another flavour for port skew"
+report_worst_slack -max
+report_worst_slack -min
+
 # SETUP
 # Cells on the paths under 10 ps of setup slack take a faster flavour, where every path through the
 # cell keeps 4 ps of hold slack (or more than before) and its nets stay under 312 ps of slew, the
@@ -53,6 +67,10 @@ utl::info FLW 133 "[llength $hold_swaps] cells made slower for hold"
 set slew_swaps [ntm_swap_for_slew $block 316 4 4]
 utl::info FLW 140 "[llength $slew_swaps] drivers made faster for slew"
 
+foreach change $port_swaps {
+    lassign $change register name from to
+    utl::info FLW 134 "$name: $from to $to (port register $register)"
+}
 foreach swap [concat $setup_swaps $hold_swaps $slew_swaps] {
     lassign $swap name from to
     utl::info FLW 134 "$name: $from to $to"

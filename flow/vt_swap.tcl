@@ -242,3 +242,71 @@ proc ntm_check_flavour_swaps {block snapshot} {
         }
     }
 }
+
+# Port skew: each port register over bar_ps from the mean clock arrival at a loaded corner, the
+# worst first, has its clock buffers (the nearest max_buffers, through clock gates; see
+# flow/trim_skew.tcl) take a slower flavour if it is early or a faster one if it is late, one buffer
+# and one step at a time. A step is kept if it brings the register over 0.5 ps nearer the mean, no
+# other port register goes over the bar, and the design's worst setup and hold slack each stay at
+# or above the lower of its value before and its floor (ps). The trim stage can only change drives,
+# which keep a buffer's place; a flavour also keeps every wire. Returns {register buffer from to}
+# for each buffer changed.
+proc ntm_swap_for_port_skew {bar_ps max_buffers setup_floor hold_floor} {
+    set port_names [ntm_port_registers]
+    set changes {}
+    set offsets [ntm_port_offsets $port_names]
+    set over {}
+    dict for {register corners} $offsets {
+        set offset [ntm_worst_offset $corners]
+        if {abs($offset) > $bar_ps} {
+            lappend over [list $register $offset]
+        }
+    }
+    utl::info FLW 142 [format "%d port registers over %.1f ps of the mean at a loaded corner" [llength $over] $bar_ps]
+    foreach entry [lsort -real -decreasing -index 1 [lmap e $over {list [lindex $e 0] [expr {abs([lindex $e 1])}]}]] {
+        set register [lindex $entry 0]
+        set start [ntm_worst_offset [dict get $offsets $register]]
+        set offset $start
+        foreach buffer [ntm_clock_buffers $register $max_buffers] {
+            if {abs($offset) <= $bar_ps} break
+            set name [$buffer getName]
+            set from [[$buffer getMaster] getName]
+            set other [ntm_flavour_step $from [expr {$offset < 0 ? -1 : 1}]]
+            if {$other eq ""} continue
+            set setup_before [sta::worst_slack -max]
+            set hold_before [sta::worst_slack -min]
+            ntm_replace $name $other
+            set trial [ntm_port_offsets $port_names]
+            set spoilt 0
+            dict for {other_register corners} $trial {
+                if {$other_register ne $register && abs([ntm_worst_offset $corners]) > $bar_ps
+                    && abs([ntm_worst_offset [dict get $offsets $other_register]]) <= $bar_ps} {
+                    set spoilt 1
+                    break
+                }
+            }
+            set trial_offset [ntm_worst_offset [dict get $trial $register]]
+            set setup_after [sta::worst_slack -max]
+            set hold_after [sta::worst_slack -min]
+            set floor_setup [expr {min($setup_before, $setup_floor * 1e-12)}]
+            set floor_hold [expr {min($hold_before, $hold_floor * 1e-12)}]
+            if {$spoilt || abs($trial_offset) >= abs($offset) - 0.5
+                || $setup_after < $floor_setup || $hold_after < $floor_hold} {
+                ntm_replace $name [lindex [get_lib_cells */$from] 0]
+                utl::info FLW 143 [format "%s: %s %s -> %s not kept (%+.1f -> %+.1f ps, setup %.2f ps, hold %.2f ps%s)" \
+                    $register $name $from [get_name $other] $offset $trial_offset [expr {$setup_after * 1e12}] \
+                    [expr {$hold_after * 1e12}] [expr {$spoilt ? ", another register over the bar" : ""}]]
+                continue
+            }
+            lappend changes [list $register $name $from [get_name $other]]
+            utl::info FLW 144 [format "%s: %s %s -> %s, %+.1f -> %+.1f ps" $register $name $from [get_name $other] \
+                $offset $trial_offset]
+            set offsets $trial
+            set offset $trial_offset
+        }
+        if {abs($offset) > $bar_ps} {
+            utl::info FLW 145 [format "%s stays at %+.1f ps (from %+.1f)" $register $offset $start]
+        }
+    }
+    return $changes
+}
