@@ -372,6 +372,30 @@ placed standard cells without taps, and utilization counts cells, taps and macro
      - 105,325
      - 233.280 x 166.860
      - 52.44% [#frozen]_
+   * - `release run 20 <run20.rst>`_
+     - 82f21e4
+     - a87c047
+     - make signoff from an empty build folder, empty HOME: SIGNOFF FAIL, 28 passed; clocks (port skew at SS 46.9 ps at one register) and rebuilt failed
+     - +2.2 [#signoff]_
+     - 0 [#signoff]_
+     - +16.4 / +4.2 [#signoff]_
+     - 0
+     - none: detailed route, ECO and trim stages converged (28,323, 28,327 and 28,216 after the first iteration); none in sign-off's trace
+     - 105,339
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
+   * - `run20 20b <run20.rst>`_
+     - 82f21e4
+     - 5304059
+     - release run 20's build folder, the swap stage with its port-skew step, GDS, views, full sign-off run and project checks: SIGNOFF PASS
+     - +2.2 [#signoff]_
+     - 0 [#signoff]_
+     - +16.2 / +3.4 [#signoff]_
+     - 0
+     - none in sign-off's trace; the swap stage routes nothing
+     - 105,339
+     - 233.280 x 166.860
+     - 52.44% [#frozen]_
 
 .. [#tree] After the tree and its setup and hold repair, with propagated clocks, on placement
    parasitics. The run's build area was not kept; the figures are those read from its log at the

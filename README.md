@@ -8,9 +8,9 @@ export records. It is one flat hard macro on ASAP7 at 1.125 GHz, with ten SRAM m
 `fakeram_256x128`, two `fakeregfile_64x64`, four `fakeregfile_128x64`), an AXI4-Lite register port on a
 562.5 MHz `aclk`, and full scan.
 
-![Routed layout of run 19b, cells by unit](runs/ntm_routed.png)
+![Routed layout of run 20b, cells by unit](runs/ntm_routed.png)
 
-The picture is the final database of run 19b (flow 7be9dbf, RTL 82f21e4; see runs/run19.rst),
+The picture is the final database of run 20b (flow 5304059, RTL 82f21e4; see runs/run20.rst),
 drawn from its DEF by flow/routed_image.py (`make routed-picture`). The standard cells are coloured
 by their top-level unit, and the ten SRAM macros are outlined and labelled with the instances that
 wrap them. Every pin is marked on the die edge, and each interface has its own labelled row of
@@ -37,43 +37,53 @@ Figures resting on the abstract SRAM models (their timing and power views) are e
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist pass gatesim (24 of 24 items, each run from three random starts and from all ones) | run 19b, sign-off run, bench and gatesim; runs 19, 17 and release 1.0 the same | 7be9dbf (RTL 82f21e4); 1bbc14d; ae540ab; 90de6b1 |
-| Candidate rate over the sustained workload | at least 94% (at 12 lanes) | 96.21%, with the tower atoms of each dz box dealt over the groups as the interface requires | run 19c, sign-off run, goals | workload 860c9b3 on 7be9dbf's database (RTL 82f21e4) |
-| Pair port bubbles | 0 | 0 | run 19c, sign-off run, goals | 860c9b3 on 7be9dbf's database (RTL 82f21e4) |
-| Return stall cycles, same-atom burst | 0 | 0 | run 19c, sign-off run, goals | 860c9b3 on 7be9dbf's database (RTL 82f21e4) |
-| Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | run 19b, sign-off run, bench and gatesim | 7be9dbf (RTL 82f21e4) |
-| Line and branch coverage | at least 90% each | 100.0% of lines (1,219 of 1,219), 99.8% of branches (501 of 502) | run 19b, sign-off run, coverage | 7be9dbf (RTL 82f21e4) |
-| Setup, routed and extracted, func mode | met at every corner | met: SS +6.9 ps (u_export/taken into exp_data[20]), TT +84.2 ps, FF +128.0 ps. Run 19, the same ECO database before the trim stage's fix: SS -46.7 ps at 20 endpoints. Release run 17: SS -46.2 ps at 19. Release 1.0 run: SS -9.3 ps at 7 (run 6: -190.2 ps at 402) | run 19b, sign-off run, slack; run 19; release run 17; release 1.0 run | 7be9dbf (RTL 82f21e4); 1bbc14d; ae540ab; 90de6b1 |
-| Setup, shift mode (10 ns) | met at every corner | met, +5.95 ns at SS, +6.54 ns at FF, on the scan_en paths, which the shift mode now times (21,363 endpoints) | run 19b, sign-off run, slack | 7be9dbf (RTL 82f21e4) |
-| Hold, routed and extracted, both modes | met at every corner | met: FF +6.0 ps (u_tower_acc/s4_write into stored_sum[94]), TT +8.1 ps, SS +16.6 ps, in both modes; the scan_en paths +42.7 ps at FF and +135.4 ps at SS. Release run 17: FF +4.4 ps. Release 1.0 run: FF -19.0 ps at 86 (run 6: -45.9, -18.2, -3.0 ps) | run 19b, sign-off run, slack; release run 17; release 1.0 run | 7be9dbf (RTL 82f21e4); ae540ab; 90de6b1 |
-| Clock slew at the registers | at most 60 ps (sign-off's bar) | met, worst 52.2 ps at TT (run 6: 391.5 ps, 1,422 pins). Port registers within 44.4 ps of the mean: met, SS 41.4 ps (u_plate_acc/gen_directory[44].epoch_bit), TT 34.1, FF 30.4 ps; in the shift mode, whose bar is 500 ps, 198.1 ps at SS over 19,137 registers. Release run 17: SS 47.3 ps, not met | run 19b, sign-off run, clocks; release run 17 | 7be9dbf (RTL 82f21e4); ae540ab |
-| Slew and capacitance | within Liberty's and the SDC's limits | met: worst slew 303.8 ps at SS, 281.8 ps at TT, 294.6 ps at FF; capacitance 18.14 fF worst against 23.04. Release run 17: 6 pins at FF over 320 ps (320.9 ps). Release 1.0 run: 325 / 162 / 279 pins over | run 19b, sign-off run, electrical; release run 17; release 1.0 run | 7be9dbf (RTL 82f21e4); ae540ab; 90de6b1 |
-| SLVT share | at most 28% of cells | 12.33% (12,990 of 105,325 standard cells) | run 19b, slvt_share check on the final database | 7be9dbf (RTL 82f21e4) |
-| Power on the workload | reported | 142.8 mW at TT on the workload run (estimate: the macros' power is their Liberty power with the specification's additions): 70.9 mW in the ten macros, 39.6 mW in the clock trees and clock gates, 20.1 mW in flops and latches, 12.3 mW in other cells, 1.5 mW of it leakage (split by instance name from sign-off's table of instances, runs/run19.rst) | run 19c, sign-off run, power | 860c9b3 on 7be9dbf's database (RTL 82f21e4) |
-| Static IR drop | at most 2% per rail | VDD 1.67% (11.7 mV), VSS 1.62% (11.3 mV) (estimate, on the macros' Liberty power with the specification's additions, 70.9 mW for the ten in run 19c's power result); the drop maps in runs/ are run 19c's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer; run 13c moved those buffers into the channel (1.67%) | run 19c, sign-off run, ir; release 1.0 run, ir | 860c9b3 on 7be9dbf's database (RTL 82f21e4); 90de6b1 |
-| DRC (the kit's deck) | none | none, 258 rules run (run 6: 58 markers) | run 19b, sign-off run, drc | 7be9dbf (RTL 82f21e4) |
-| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | run 19b, sign-off run, lvs | 7be9dbf (RTL 82f21e4) |
-| Router's markers after detailed route | none | none: the detailed route, ECO and trim stages' routers converged (28,323, 28,046 and 28,093 markers after the first iteration); the swap stage routes nothing; none in sign-off's trace (run 6: 3,416 and 2,460) | runs 19 and 19b, stage logs; run 19b, sign-off run, routing | 1bbc14d; 7be9dbf (RTL 82f21e4) |
-| Congestion after global route | no overflow | overflow 0, 32.3% usage | run 19, global_route log | 1bbc14d (RTL 82f21e4) |
-| Forwarding loops, register to register in one cycle | met at SS and FF | +170.1 ps at SS, +502.1 ps at FF (plate accumulator; tower accumulator +304.4 and +551.8 ps), every loaded net on sign-off's parasitics (run 6: +315.8 and +552.4 ps) | run 19b, forwarding_loop check | 7be9dbf (RTL 82f21e4) |
-| Scan shift through every chain | every chain shifts | 16 chains of 19,232 flops shift on the final netlist, and scan_en holds each value for 11 clk and 5 aclk cycles | run 19b, scan_shift check | 7be9dbf (RTL 82f21e4) |
-| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist and on the RTL | run 19b, four_state check | 7be9dbf (RTL 82f21e4) |
-| Starting utilization | 52% | 52.44% (cells at scan size and macros over the frozen 38,925.1 um² core; run 6: 52.05%) | run 19b, start_utilization check on its scan database | 7be9dbf (RTL 82f21e4) |
-| Placed cells | about 50,000 (planned) | 82,000 at the start of placement, 105,325 standard cells in the final database (with the clock trees, the delay cells of global route's hold repair, the ECO stage's 1,492 cells and the trim stage's 27; the swap stage changed the threshold flavour of 22 cells and added none), at LANES = 12 | run 19b | 7be9dbf (RTL 82f21e4) |
-| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 81,961 logic cells (88,541 synthesised cells with buffers and ties) | run 19b, sign-off run, size | 7be9dbf (RTL 82f21e4) |
+| Issued pairs and force sums equal the reference model | pair for pair, bit-exact | all 12 bench runs pass, which play the 16 cases (bench 16 of 16 items: the 12 runs, the dut, both clocks and the reset); the synthesised and the final netlist pass gatesim (24 of 24 items, each run from three random starts and from all ones) | run 20b, sign-off run, bench and gatesim; release run 20, runs 19b, 19c, 17 and release 1.0 the same | 5304059 (RTL 82f21e4); a87c047; 7be9dbf; ae540ab; 90de6b1 |
+| Candidate rate over the sustained workload | at least 94% (at 12 lanes) | 96.21%, with the tower atoms of each dz box dealt over the groups as the interface requires (run 19c the same) | run 20b, sign-off run, goals | 5304059 (RTL 82f21e4) |
+| Pair port bubbles | 0 | 0 | run 20b, sign-off run, goals | 5304059 (RTL 82f21e4) |
+| Return stall cycles, same-atom burst | 0 | 0 | run 20b, sign-off run, goals | 5304059 (RTL 82f21e4) |
+| Back-to-back returns to one atom at full rate, testbench | no stall cycle, sums bit-exact | the burst run accepts all 64 returns of one tower atom and all 24 of one plate atom on consecutive cycles, frc_ready stays high and every sum equals the model's, on the RTL and on the synthesised and final netlists | run 20b, sign-off run, bench and gatesim | 5304059 (RTL 82f21e4) |
+| Line and branch coverage | at least 90% each | 100.0% of lines (1,219 of 1,219), 99.8% of branches (501 of 502) | run 20b, sign-off run, coverage | 5304059 (RTL 82f21e4) |
+| Setup, routed and extracted, func mode | met at every corner | met: SS +2.2 ps (u_export/taken into exp_data[67]), TT +84.0 ps, FF +126.0 ps. Release run 20: SS +2.2 ps. Run 19b: SS +6.9 ps. Run 19: SS -46.7 ps at 20 endpoints. Release run 17: SS -46.2 ps at 19. Release 1.0 run: SS -9.3 ps at 7 (run 6: -190.2 ps at 402) | run 20b, sign-off run, slack; release run 20; run 19b; run 19; release run 17; release 1.0 run | 5304059 (RTL 82f21e4); a87c047; 7be9dbf; 1bbc14d; ae540ab; 90de6b1 |
+| Setup, shift mode (10 ns) | met at every corner | met, +5.98 ns at SS, +6.55 ns at FF, on the scan_en paths, which the shift mode times (21,363 endpoints) | run 20b, sign-off run, slack | 5304059 (RTL 82f21e4) |
+| Hold, routed and extracted, both modes | met at every corner | met: FF +3.4 ps (frc_data[18] into u_export/frc_data_q[18]), TT +7.8 ps, SS +16.2 ps, in both modes; the scan_en paths +37.3 ps at FF and +133.8 ps at SS. Release run 20: FF +4.2 ps. Run 19b: FF +6.0 ps. Release run 17: FF +4.4 ps. Release 1.0 run: FF -19.0 ps at 86 (run 6: -45.9, -18.2, -3.0 ps) | run 20b, sign-off run, slack; release run 20; run 19b; release run 17; release 1.0 run | 5304059 (RTL 82f21e4); a87c047; 7be9dbf; ae540ab; 90de6b1 |
+| Clock slew at the registers | at most 60 ps (sign-off's bar) | met, worst 52.5 ps at TT (run 6: 391.5 ps, 1,422 pins). Port registers within 44.4 ps of the mean: met, SS 40.7 ps (gen_lane[3].u_lane/fifo_entry[3][9]), TT 33.4, FF 30.3 ps; in the shift mode, whose bar is 500 ps, 201.6 ps at SS over 19,137 registers. Release run 20: SS 46.9 ps (u_plate_acc/gen_directory[44].epoch_bit), not met. Release run 17: SS 47.3 ps, not met | run 20b, sign-off run, clocks; release run 20; release run 17 | 5304059 (RTL 82f21e4); a87c047; ae540ab |
+| Slew and capacitance | within Liberty's and the SDC's limits | met: worst slew 309.6 ps at SS, 296.6 ps at TT, 309.7 ps at FF; capacitance 18.19 fF worst against 23.04. Release run 17: 6 pins at FF over 320 ps (320.9 ps). Release 1.0 run: 325 / 162 / 279 pins over | run 20b, sign-off run, electrical; release run 17; release 1.0 run | 5304059 (RTL 82f21e4); ae540ab; 90de6b1 |
+| SLVT share | at most 28% of cells | 12.33% (12,988 of 105,339 standard cells) | run 20b, slvt_share check on the final database | 5304059 (RTL 82f21e4) |
+| Power on the workload | reported | 142.8 mW at TT on the workload run (estimate: the macros' power is their Liberty power with the specification's additions): 70.9 mW in the ten macros, 39.6 mW in the clock trees and clock gates, 20.1 mW in flops and latches, 12.3 mW in other cells, 1.5 mW of it leakage (split by instance name from sign-off's table of instances, runs/run19.rst; run 20b's split is the same to 0.1 mW) | run 20b, sign-off run, power; run 19c | 5304059 (RTL 82f21e4); 860c9b3 |
+| Static IR drop | at most 2% per rail | VDD 1.67% (11.7 mV), VSS 1.62% (11.3 mV) (estimate, on the macros' Liberty power with the specification's additions, 70.9 mW for the ten in the power result of runs 19c and 20b); the drop maps in runs/ are run 20b's. Release 1.0 run: VDD 2.04% (14.3 mV) at the plate accumulator's macro clock buffer; run 13c moved those buffers into the channel (1.67%) | run 20b, sign-off run, ir; release 1.0 run, ir | 5304059 (RTL 82f21e4); 90de6b1 |
+| DRC (the kit's deck) | none | none, 258 rules run (run 6: 58 markers) | run 20b, sign-off run, drc | 5304059 (RTL 82f21e4) |
+| LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) | no open or short | none (run 6: 112 shorts) | run 20b, sign-off run, lvs | 5304059 (RTL 82f21e4) |
+| Router's markers after detailed route | none | none: the detailed route, ECO and trim stages' routers converged (28,323, 28,327 and 28,216 markers after the first iteration); the swap stage routes nothing; none in sign-off's trace (run 6: 3,416 and 2,460) | release run 20, stage logs; run 20b, sign-off run, routing | a87c047; 5304059 (RTL 82f21e4) |
+| Congestion after global route | no overflow | overflow 0, 32.30% usage | release run 20, global_route log | a87c047 (RTL 82f21e4) |
+| Forwarding loops, register to register in one cycle | met at SS and FF | +170.6 ps at SS, +502.5 ps at FF (plate accumulator; tower accumulator +305.8 and +552.9 ps), every loaded net on sign-off's parasitics (run 6: +315.8 and +552.4 ps) | run 20b, forwarding_loop check | 5304059 (RTL 82f21e4) |
+| Scan shift through every chain | every chain shifts | 16 chains of 19,232 flops shift on the final netlist, and scan_en holds each value for 11 clk and 5 aclk cycles | run 20b, scan_shift check | 5304059 (RTL 82f21e4) |
+| No control output unknown after reset | none | 0 unknown of 600 samples on the final netlist and on the RTL | run 20b, four_state check | 5304059 (RTL 82f21e4) |
+| Starting utilization | 52% | 52.44% (cells at scan size and macros over the frozen 38,925.1 um² core; run 6: 52.05%) | run 20b, start_utilization check on its scan database (release run 20's) | 5304059 (RTL 82f21e4) |
+| Placed cells | about 50,000 (planned) | 82,000 at the start of placement, 105,339 standard cells in the final database (with the clock trees, the delay cells of global route's hold repair, the ECO stage's 1,492 cells and the trim stage's 41; the swap stage changed the threshold flavour of 25 cells and added none), at LANES = 12 | run 20b | 5304059 (RTL 82f21e4) |
+| Synthesised size against the plan of the locked limits (100,000 cells) | at most 1.5 times | 81,961 logic cells (88,541 synthesised cells with buffers and ties) | run 20b, sign-off run, size | 5304059 (RTL 82f21e4) |
 
 ## Status
 
-The flow at the head (7be9dbf) gave `SIGNOFF PASS ntm: 29 passed` on run 19b's database, with
-signoff/pending empty, and the project's own checks pass on that database (runs/run19.rst). The
-block is **not yet signed off by a release run**: no `make signoff` of this flow has been run from
-an empty build folder, and the ECO stage's route does not repeat from run to run (see Open), so a
-release run can route differently from run 19b. The figures above are run 19b's unless a row
-names another run. Run 19c (runs/run19.rst) ran the full sign-off run again on run 19b's database
-and views with the sustained workload dealt as the interface requires (860c9b3): `SIGNOFF PASS
-ntm: 29 passed`, candidate rate 96.21%, power 142.8 mW and static drop VDD 1.67% / VSS 1.62%
-(estimates), every timing and layout figure as in run 19b. The rows for the workload's figures
-(candidate rate, pair port bubbles, return stall cycles, power, drop) are run 19c's.
+The flow at the head (5304059) gave `SIGNOFF PASS ntm: 29 passed` on run 20b's database, with
+signoff/pending empty, and the project's own checks pass on that database (runs/run20.rst). Run 20b
+is release run 20's build folder with the swap stage and what follows built again: release run 20
+was `make signoff` from an empty build folder with an empty HOME (a87c047, whose inputs to every
+stage up to the trim stage 5304059 keeps), and its verdict was `SIGNOFF FAIL ntm (not signed off):
+28 passed; failed: clocks, rebuilt`: one port register, u_plate_acc/gen_directory[44].epoch_bit,
+46.9 ps before the mean at SS against 44.4 ps, which the trim stage's drive walk could not close,
+and Liberty views that differ from the committed ones, since the ECO stage's route does not repeat.
+The swap stage's new port-skew step (5304059) gives such a register's clock buffers a slower or a
+faster threshold flavour, which keeps every wire; on release run 20's trim database it took the
+register to 39.5 ps before the mean in its session, and sign-off read the worst port register at SS
+40.7 ps from the mean. The block is **not yet signed off by one release run**: no `make signoff` of
+5304059 has run from an empty build folder in one go, and a release run can route the ECO stage
+differently (see Open). The figures above are run 20b's unless a row names another run; the
+committed Liberty views and runs/signoff.csv are run 20b's.
+
+Run 19c (runs/run19.rst) ran the full sign-off run on run 19b's database and views with the
+sustained workload dealt as the interface requires (860c9b3): `SIGNOFF PASS ntm: 29 passed`,
+candidate rate 96.21%, power 142.8 mW and static drop VDD 1.67% / VSS 1.62% (estimates). Run 19b
+(7be9dbf) had given `SIGNOFF PASS ntm: 29 passed` with setup +6.9 ps at SS and hold +6.0 ps at FF.
 
 Run 19 built the flow of 1bbc14d from an empty build folder to the GDS, with the shift mode
 leaving scan_en free, then the views, the full sign-off run and the project's checks. Its verdict
@@ -223,6 +233,11 @@ the router's first iteration took 12 min 54 s at fourteen threads and left 28,59
 minutes for the stage.
 
 Closed:
+- Run 20b (5304059, on release run 20's build folder from the swap stage on): SIGNOFF PASS, 29
+  passed, with signoff/pending empty; port skew at SS 40.7 ps, setup +2.2 ps at SS, hold +3.4 ps at
+  FF. The project's own checks pass on its final database and each broken input fails.
+- Release run 20 (a87c047), `make signoff` from an empty build folder with an empty HOME, passed
+  every check but clocks (one port register 2.5 ps over) and rebuilt, and its project checks passed.
 - Run 19c (860c9b3's bench on run 19b's database): SIGNOFF PASS, 29 passed, with the sustained
   workload's tower atoms of each dz box dealt over a chunk's groups as the interface specification
   requires; candidate rate 96.21% against the 94% target at 12 lanes.
@@ -291,7 +306,7 @@ Closed:
   weakness below). On run 6's views a truncated Liberty, a LEF with a pin on the wrong layer and a
   truncated LEF each failed the read-back. The LEF and the Liberty views are committed under
   views/ as hand-off views, and sign-off's rebuilt check passed on them against the release build.
-  The committed Liberty views are now run 19b's (its `make views`, on its own extraction; the LEF
+  The committed Liberty views are now run 20b's (its `make views`, on its own extraction; the LEF
   came out unchanged); since the ECO stage's route does not repeat, another build of the same flow
   gives other Liberty views (rebuilt failed on run 16's in run 17).
 - The interface notes (doc/interface.rst) give every place where two requests meet on one address
@@ -302,14 +317,15 @@ Closed:
   picture (runs/ntm_routed.png) and the timing excerpt (runs/run6_timing.txt: worst setup and hold
   path of each mode and corner, written by scripts/timing_excerpt.py).
 
-Open (signoff/pending is empty; run 19b's sign-off run passed every check):
-- No release run of the flow at the head: run 19b's database was built by run 19 (every stage
-  from an empty build folder to the ECO stage, from inputs that 7be9dbf keeps) and run 19b's trim,
-  swap and GDS stages, not by one `make signoff` from a clean checkout.
-- Setup margin at SS is thin: +6.9 ps on u_export/taken into exp_data[20], whose 190 um net
-  u_export/net4703 crosses the die from the west edge to the export registers beside the
-  accumulators. The trim stage's reroute still cost 6 ps there (+5.38 ps in its session, -0.65 ps
-  after), which the swap stage won back.
+Open (signoff/pending is empty; run 20b's sign-off run passed every check):
+- No release run of the flow at the head in one go: run 20b's database was built by release run
+  20 (every stage from an empty build folder to the trim stage, from inputs that 5304059 keeps)
+  and run 20b's swap, final and GDS stages, not by one `make signoff` of 5304059 from a clean
+  checkout. Release run 20 itself failed port skew by 2.5 ps, which the port-skew step answers.
+- Setup margin at SS is thin: +2.2 ps on u_export/taken into exp_data[67] (run 19b: +6.9 ps),
+  whose 190 um net u_export/net4703 crosses the die from the west edge to the export registers
+  beside the accumulators. In release run 20 the trim stage's session read +5.34 ps and the swap
+  stage's session -0.20 ps after the reroute, and the swap stage's setup step won back 2.4 ps.
 - The ECO stage's route does not repeat: from the same routed database and the same placement, at
   the same thread count, two runs left 33,902 of 105,128 signal nets with different wires (run 17
   and its repeat). Run 18 (runs/run18.rst) found the cause: in the editing session the global
@@ -320,8 +336,9 @@ Open (signoff/pending is empty; run 19b's sign-off run passed every check):
   route stage's M2 and M3 adjustments, left the trim stage's session at -84.6 ps (with the set-up's
   adjustment on every layer, -94.4 ps), and the change was taken back (ced9b92). The trim stage's route is built the same way and has not been probed.
   Until the route repeats, a release run can differ from the run whose figures are recorded.
-- Hold margins are thin: FF +6.0 ps (u_tower_acc/s4_write into stored_sum[94]), TT +8.1 ps.
-- Static IR drop: VDD 1.67% and VSS 1.62% (run 19c; estimate, on the macros' Liberty power with the
+- Hold margins are thin: FF +3.4 ps (frc_data[18] into u_export/frc_data_q[18]), TT +7.8 ps (run
+  19b: +6.0 and +8.1 ps).
+- Static IR drop: VDD 1.67% and VSS 1.62% (run 20b; estimate, on the macros' Liberty power with the
   specification's additions), both within 2%; the release run's 2.04% on VDD stands for that release.
 - Weaknesses found in runs 15 and 16: the trim and swap stages' sessions load the slow and fast
   corners only, so the trim stage balances port registers, and the swap stage judges hold, without
@@ -337,8 +354,11 @@ Open (signoff/pending is empty; run 19b's sign-off run passed every check):
   Throughput), so the target is not held on every workload of that kind.
 - The clk_reset bench run applies a one-cycle rst_n pulse, which the interface specification now
   rules out (rst_n low for at least two cycles).
-- The swap stage's slew step (drivers over 316 ps take a faster flavour) made no change in runs 19
-  and 19b, where no net was over its bar, so it has not been seen to act on a layout.
+- The swap stage's slew step (drivers over 316 ps take a faster flavour) made no change in runs 19,
+  19b, 20 and 20b, where no net was over its bar, so it has not been seen to act on a layout. Its
+  port-skew step has acted once (run 20b, two clock buffers); its guard reads setup and hold at the
+  slow and fast corners only, and sign-off read hold 0.8 ps lower at FF and 0.9 ps lower at TT than
+  before it.
 - Run 15g (e529ec4, taken back): sizing without pin swaps with the extraction read again read +1.85
   ps in the trim session and -63.5 ps at 71 endpoints at sign-off (u_export/taken into exp_data);
   the cause was not found. The gap between the trim session and sign-off on the export stage's
