@@ -345,7 +345,7 @@ Open (signoff/pending is empty; run 20b's sign-off run passed every check):
   the typical corner that sign-off also checks (run 16 read TT hold +9.5 ps at sign-off); in one session
   (15b) report_worst_slack read -542.5 ps right after the delay-cell step, where the setup repair's
   own timing a moment later read -8.04 ps and the final reading +3.09 ps, and the cause was not
-  found; the clock tree's leaves differ by up to 61 ps at FF inside one lane (lane 1's
+  found (release run 20's trim session read -515.67 ps at the same point); the clock tree's leaves differ by up to 61 ps at FF inside one lane (lane 1's
   clkbuf_leaf_114_clk against clkbuf_leaf_106_clk), the skew that the delay cells of hold repair
   answer, and the tree was not rebuilt.
 - The candidate rate is measured on one draw of the sustained workload (one seed, 96.21%). Another
